@@ -1,0 +1,484 @@
+Crepe-TIP interface specification
+=================================
+
+Crepe-TIP turns a dual-band pixel stream into a temperature per pixel. This note gives
+everything that can be seen at its ports: the words it accepts, the exact arithmetic, the
+cycle of every output, and the outcome wherever two requests meet on one resource. The
+bench and the reference model are written from it. Cycle numbers count rising edges of
+``clk``; "cycle t" is the clock period in which a word is presented at the pins and at whose
+end it is sampled.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Use
+   * - ``clk``
+     - in
+     - 1
+     - west
+     - core clock, 100 MHz (25 MHz in scan shift)
+   * - ``rst_n``
+     - in
+     - 1
+     - west
+     - reset, active low, asynchronous assertion
+   * - ``test_mode``
+     - in
+     - 1
+     - west
+     - 0 in function; 1 in scan test
+   * - ``scan_en``
+     - in
+     - 1
+     - west
+     - 0 in function; 1 shifts the scan chains
+   * - ``scan_in``
+     - in
+     - 8
+     - west
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - west
+     - scan chain outputs
+   * - ``in_valid``
+     - in
+     - 1
+     - north
+     - a word is present on ``in_data``
+   * - ``in_data``
+     - in
+     - 32
+     - north
+     - input word
+   * - ``out_valid``
+     - out
+     - 1
+     - south
+     - a pixel result is present on ``out_data``
+   * - ``out_data``
+     - out
+     - 32
+     - south
+     - pixel result
+   * - ``out_stat_valid``
+     - out
+     - 1
+     - south
+     - one pulse per frame
+   * - ``out_stat_data``
+     - out
+     - 32
+     - south
+     - frame status word
+
+Every input is sampled straight into a register and every output comes straight from one.
+The stream has no back-pressure. ``in_data`` is ignored while ``in_valid`` is 0. In function,
+``test_mode`` and ``scan_en`` are held at 0 and ``scan_out`` carries no meaning.
+
+Input word
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Pixel word
+   * - [11:0]
+     - band A raw sample
+   * - [23:12]
+     - band B raw sample
+   * - [24]
+     - line start
+   * - [25]
+     - frame start
+   * - [31:26]
+     - tag = 0
+
+A word with a tag other than 0 is a configuration word:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tag
+     - Word
+     - Fields
+   * - 1
+     - select
+     - [13:0] start address, [17:16] target
+   * - 2
+     - data
+     - [15:0] value
+   * - 3 to 63
+     - none
+     - dropped (see Status word)
+
+Bits that no field names are ignored.
+
+Frames
+------
+
+A frame is a W x H region of interest sent as pixel words on consecutive cycles in raster
+order, 16 <= W <= 256, 3 <= H <= 256 and W x H <= 4096. A pixel word with the frame-start
+bit begins a frame and is its pixel 0. Pixel sigma of a frame lies at column
+``x = sigma mod W`` and row ``y = sigma div W``. The line-start bit is expected to be 1
+exactly when x = 0, so pixel 0 carries both bits.
+
+A frame ends:
+
+- after its W x H-th pixel (a complete frame);
+- at the first cycle that holds no pixel word (``in_valid`` = 0 or a configuration word);
+- at a pixel word with the frame-start bit, which also begins the next frame.
+
+A frame that ends before W x H pixels is short. The n pixels received (n >= 1) are all
+processed and output; the window rules below say which neighbours they use. Pixels of a
+frame with W x H above 4096 use map word ``sigma mod 4096``; such frames are outside the
+contract but are defined by these rules.
+
+Frames are separated by a gap of at least 256 cycles (from the cycle after a frame's last
+pixel to the cycle before the next frame start), in which configuration words may be sent.
+At the largest frame, 4,096 pixels and a 256-cycle gap give one frame every 4,352 cycles.
+
+Accepted and refused frame starts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A frame start at cycle t0 is accepted when both hold for the previous accepted frame
+(first pixel at t0p, last pixel at tlp, width Wp):
+
+- t0 - tlp >= 257 (a gap of at least 256 cycles), and
+- t0 - t0p >= Wp + 24.
+
+The first frame start after reset is always accepted. The second condition only binds for
+frames of fewer than Wp - 232 pixels. A frame start that is not accepted is refused: it
+still ends a frame in progress, but no frame begins, so it and the pixel words after it are
+dropped until the next accepted frame start. The next accepted frame is flagged GAP and
+DROP.
+
+We refuse such starts rather than run the new frame, because the previous frame's last
+line may still be in the line buffers, and a frame that started then would overwrite
+samples that are still to be used. The sensor receiver only starts a frame early after a fault, and the frame after the
+fault is then lost as well.
+
+At an accepted start the frame takes the pending per-frame values: W, H, the emissivity
+factor, the tracker enable and the shift (see Tracker). Each unit copies the frame's
+values when the frame's first pixel reaches it, so a value changes exactly at a frame
+boundary everywhere.
+
+Configuration
+-------------
+
+Configuration words are accepted outside frames. A select word sets the target and the
+word address; each following data word writes its value at the current address and then
+increments the address by one. Targets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Space
+     - Address
+     - Write
+   * - 0
+     - registers
+     - 0 to 5
+     - register at the address
+   * - 1
+     - map
+     - 0 to 16383
+     - pixel index ``addr[13:2]``, field ``addr[1:0]``
+   * - 2
+     - Planck table
+     - 0 to 511
+     - entry ``addr[8:1]``, field ``addr[0]``
+   * - 3
+     - none
+     - any
+     - every following data word is dropped
+
+After reset no target is selected, so data words are dropped until a select word arrives.
+A data word whose address lies outside the target's space is dropped and the address still
+increments (modulo 2^14). The address persists across frames.
+
+Registers
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Reset
+     - Meaning
+   * - 0
+     - WIDTH
+     - [8:0]
+     - 64
+     - W; a value outside 16 to 256 is dropped
+   * - 1
+     - HEIGHT
+     - [8:0]
+     - 64
+     - H; a value outside 3 to 256 is dropped
+   * - 2
+     - EMISSIVITY
+     - [15:0]
+     - 0x8000
+     - emissivity factor, unsigned 1.15
+   * - 3
+     - SHIFT_X
+     - [9:0]
+     - none
+     - sets the tracker shift s_x, signed, 1/1024 px
+   * - 4
+     - SHIFT_Y
+     - [9:0]
+     - none
+     - sets the tracker shift s_y, signed, 1/1024 px
+   * - 5
+     - CONTROL
+     - [0]
+     - 1
+     - tracker enable
+
+The registers are pending values, which a frame takes at its start. SHIFT_X and SHIFT_Y
+are commands: a value written replaces, at the next frame start, the shift that the tracker
+would give that axis.
+Registers cannot be read.
+
+Map
+~~~
+
+The map holds four fields per pixel index (0 to 4095): field 0 dark A (value [11:0]),
+field 1 gain A (value [15:0], unsigned 2.14), field 2 dark B ([11:0]) and field 3 gain B
+([15:0]). A map write changes one field of one pixel and takes effect for the next frame
+start that follows it by at least two cycles.
+
+Planck table
+~~~~~~~~~~~~
+
+Entry i (0 to 255) holds field 0, the temperature T_i (unsigned 12.4 K), and field 1, the
+slope S_i (signed 16-bit two's complement, in 1/16 K per ratio bin). A Planck data word in
+cycle v is written only if v >= tl + W + 15, where tl is the last pixel of the most recent
+frame and W its width; an earlier one is dropped. Writes are always accepted before the
+first frame after reset. Loading n Planck words after a frame of width W therefore needs a
+gap of at least W + 15 + n cycles, guard included, so a full table (512 words) after a
+64-wide frame needs a gap of 591 cycles, and at the minimum gap of 256 no Planck
+word can be written after a frame with W >= 241.
+
+Guard
+~~~~~
+
+The last configuration word before a frame start must be followed by at least one cycle
+without a configuration or pixel word (the guard, G = 1). A configuration word immediately
+followed by a frame start is discarded, whatever its target, and the frame is flagged DROP.
+With one idle cycle between them the write is seen by that frame: the frame's pixel 0 uses
+a map word written by it, and the frame takes a register written by it.
+
+Arithmetic
+----------
+
+All widths are unsigned unless stated. ``>>`` is a right shift that rounds toward minus
+infinity, also for signed values.
+
+Dark and flat correction
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each band, with raw sample r (12 bits), dark d (12 bits) and gain g (unsigned 2.14):
+
+::
+
+   diff = max(r - d, 0)
+   corr = (diff * g + 8192) >> 14
+
+corr is 14 bits. Since (4095 x 65535 + 8192) >> 14 = 16,380, which is below 16,383, the
+14-bit saturation in the requirements can never act, and the result is kept in 14 bits
+(the RTL asserts that the product's upper bits are zero).
+
+Registration window
+~~~~~~~~~~~~~~~~~~~
+
+Output pixel sigma (column x, row y) of a frame of n received pixels uses a 3 x 3 window
+N(i, j) of corrected band B, i the column offset and j the row offset in -1, 0, 1:
+N(i, j) = Bc(x + i, y + j), then replaced as follows:
+
+1. If x = 0, the left column (i = -1) takes the centre column (i = 0).
+2. If x = W - 1 or sigma + 1 >= n, the right column (i = +1) takes the centre column.
+3. If y = 0, the top row (j = -1) takes the middle row (j = 0).
+4. The bottom row (j = +1) takes the middle row unless sigma + W + 1 < n (for x < W - 1)
+   or sigma + W < n (for x = W - 1).
+
+Rows and columns outside the frame therefore replicate the nearest one, and pixels next to
+the end of a short frame use only samples that were received. Column replacements are
+applied first; the result does not depend on the order.
+
+Registration
+~~~~~~~~~~~~
+
+The frame's shift (s_x, s_y) is held in 1/1024 px, signed 10-bit, -512 to 511. Each axis is
+rounded to 1/16 px steps and split into an offset and a fraction:
+
+::
+
+   step = (s + 32) >> 6          range -8 to 8
+   o    = step >> 4              -1 or 0
+   f    = step & 15              0 to 15
+
+With P(a, b) = N(o_x + a, o_y + b) for a, b in 0, 1:
+
+::
+
+   B' = ( (16 - f_x)(16 - f_y) P(0,0) + f_x (16 - f_y) P(1,0)
+        + (16 - f_x) f_y P(0,1) + f_x f_y P(1,1) + 128 ) >> 8
+
+B' is 14 bits. The corrected band A of the same pixel, Ac, is used as it is.
+
+Ratio and emissivity
+~~~~~~~~~~~~~~~~~~~~
+
+::
+
+   sat_q = (Ac >= 4 * B')                       includes B' = 0
+   q     = sat_q ? 0xFFFF : floor(Ac * 16384 / B')      unsigned 2.14, 16 bits
+   p     = q * e                                 e = emissivity, unsigned 1.15
+   sat   = sat_q or (p >> 15) >= 65536
+   ratio = sat ? 0xFFFF : p >> 15                unsigned 2.14
+
+The quotient is truncated, and so is the scaled product.
+
+Planck inversion
+~~~~~~~~~~~~~~~~
+
+::
+
+   i = ratio[15:8], frac = ratio[7:0]
+   t = T_i + ((S_i * frac) >> 8)          S_i signed, so t may fall
+   temperature = sat ? 0xFFFF : min(max(t, 0), 0xFFFE)
+
+The code 0xFFFF is reserved for a saturated ratio (B' = 0, quotient overflow, or an
+emissivity product of 4.0 or more); no table entry can produce it.
+
+Tracker
+-------
+
+With LANES = 9 the lanes are the offsets (dx, dy) in -1, 0, 1, lane number
+(dy + 1) x 3 + (dx + 1), centre 4. With LANES = 5 they are (0,-1), (-1,0), (0,0), (1,0)
+and (0,1), numbered 0 to 4, centre 2.
+
+During a frame, lane (dx, dy) accumulates ``a * b`` over the interior pixels
+(1 <= x <= W - 2, 1 <= y <= H - 2), with ``a = Ac >> 2`` at (x, y) and ``b = Bc >> 2`` at
+(x + dx, y + dy), both 12 bits, into 36 bits (modulo 2^36; no overflow for W x H <= 4096).
+Accumulators restart at each frame's first pixel.
+
+A frame updates the shift when it is complete, it is not flagged FRAMING, and its tracker
+enable is 1. Its update is computed after its last pixel and is done before its status
+word leaves:
+
+- The peak is the lane with the largest sum. Ties go to the centre if it is among the
+  largest, otherwise to the lowest lane number.
+- Peak at the centre: per axis, with L, M, R the sums of the lanes at -1, 0, +1 on that
+  axis (the other offset 0), ``den = 2M - L - R``. If den = 0 the offset d is 0; otherwise
+  ``d = sign(R - L) * floor(abs(R - L) * 512 / den)``, in 1/1024 px, -512 to 512.
+- Peak elsewhere: d = 1024 x the peak's offset on each axis. No fit is made, so the
+  missing neighbours of an off-centre peak with LANES = 5 never matter.
+- Per axis: ``s_new = clamp(s + ((d - s) >> 2), -512, 511)``.
+
+s_new becomes the shift of the next frame (a SHIFT_X or SHIFT_Y write in the gap takes
+precedence for its axis). A frame that doesn't update leaves s unchanged. Reset sets s to
+(0, 0).
+
+Line timing and latency
+-----------------------
+
+Each pixel takes one slot of the pipeline. After a frame's last pixel, W more slots (the
+flush line) complete the results of its last line, with the row below replicated as the
+window rules say. The line buffers are addressed by a column pointer that restarts at 0 at
+every frame start. An accepted frame start always comes after the previous flush line, so
+frames never share the line buffers.
+
+The result of the pixel presented in cycle t leaves on ``out_data`` with ``out_valid`` = 1
+in cycle t + W + D, with D = 20, for every received pixel of every frame. Output words keep
+the input order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of ``out_data``
+     - Meaning
+   * - [15:0]
+     - temperature, unsigned 12.4 K
+   * - [29:16]
+     - corrected band A, Ac
+   * - [30]
+     - line start (x = 0)
+   * - [31]
+     - frame start (sigma = 0)
+
+``out_data`` holds its last value while ``out_valid`` is 0, and is 0 after reset.
+
+Status word
+-----------
+
+The status word of a frame leaves on ``out_stat_data`` with ``out_stat_valid`` = 1 in
+cycle tl + W + D + 1, one cycle after the frame's last result (tl is its last pixel).
+``out_stat_data`` holds its value otherwise, and is 0 after reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [9:0]
+     - s_x after the frame's update (signed, 1/1024 px)
+   * - [19:10]
+     - s_y after the frame's update
+   * - [23:20]
+     - peak lane, 15 when the frame doesn't update
+   * - [24]
+     - SHORT: fewer than W x H pixels
+   * - [25]
+     - FRAMING: a pixel whose line-start bit differs from (x = 0)
+   * - [26]
+     - GAP: a frame start was refused after the previous frame start
+   * - [27]
+     - DROP: a word was dropped after the previous frame start, up to and including this
+       frame's start cycle
+   * - [31:28]
+     - frame number since reset, modulo 16 (the first frame is 0)
+
+Dropped words are: configuration words with tag 3 or more, data words with no target or
+outside its space, out-of-range WIDTH or HEIGHT values, early Planck words, configuration
+words discarded by the guard, and pixel words outside a frame (among them a refused
+frame start and the pixels after it). The shift fields hold the
+s that the next frame will take if no SHIFT write intervenes.
+
+The first status word leaves W x H + W + 20 cycles after the first pixel of a complete
+frame, 4,180 cycles at 64 x 64.
+
+Reset
+-----
+
+``rst_n`` may fall at any time. Let cycle c be the cycle in which it falls. Results of
+words presented before cycle c still leave in cycles c + 1 and c + 2, unchanged. From
+cycle c + 3 on, ``out_valid`` and ``out_stat_valid`` are 0, the frames in flight are
+abandoned without further results or a status word, and the registers hold their reset
+values. Words presented in cycle c and later are ignored; every configuration word
+presented before cycle c completes its write in full. The map and the Planck table are
+not cleared, so tables survive reset, and no entry is ever left half-written. (If
+``rst_n`` falls within a flip-flop's setup window of an edge, c may move by one cycle.)
+
+``rst_n`` must stay low for at least 2 cycles. Let cycle r be the cycle in which it
+rises. Words presented in cycles r to r + 3 are ignored; the word presented in cycle r + 4
+is the first one accepted. The first frame after reset is accepted, with frame number 0,
+and the Planck window is open.
+
+``test_mode`` = 1 bypasses the reset synchronizer, so that a tester drives the reset of
+every register directly from ``rst_n``.

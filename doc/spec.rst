@@ -1,0 +1,186 @@
+Crepe-TIP block specification
+=============================
+
+Crepe-TIP is the two-colour ratio thermal imaging pipeline of the melt-pool camera. It
+takes a dual-band pixel stream from the sensor receiver on its north edge and gives the
+laser controller on its south edge a temperature per pixel, one line time plus 20 cycles
+after the pixel arrived. It is one flat hard macro, ``crepe_tip``, in IHP SG13G2, clocked
+at 100 MHz. What is seen at the ports (words, arithmetic, cycles, resets) is in the
+interface specification; this note covers how the block is built.
+
+Units and pipeline
+------------------
+
+The pipeline advances one slot per cycle. A slot is a received pixel or one of the W
+flush slots after a frame's last pixel. Cycle numbers below count from the cycle t in
+which the slot's word was at the pins; a register "at t + k" holds the slot's value during
+cycle t + k. Stages after the line buffers belong to the output pixel whose slot was W + 1
+slots earlier, so their cycles are given relative to that pixel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit (instance)
+     - Work
+     - Registers
+     - Cycles of D
+   * - ingress (``u_ingress``)
+     - input register, tag decode, counters, framing check, flush slots, frame record
+     - t + 1
+     - 1
+   * - config (``u_config``)
+     - packet decode, pending and frame registers, table write port, Planck window
+     - off path
+     - 0
+   * - map (``u_map``)
+     - first-word registers, four banks read three slots ahead, capture register at each
+       bank, bank mux
+     - capture at t + 1
+     - 0
+   * - correction (``u_correct_a``, ``u_correct_b``)
+     - clamp(raw - dark), x gain, round
+     - t + 2, t + 3
+     - 2
+   * - line buffer (``u_linebuf``)
+     - ring of two band B lines and one band A line, 3 x 3 window, edge replacement
+     - t + 4, window complete at t + W + 5
+     - 2 (plus W)
+   * - registration (``u_interp``)
+     - bilinear band B at the frame's shift
+     - t + W + 6, t + W + 7
+     - 2
+   * - ratio (``u_ratio``)
+     - restoring division, 16 quotient bits, then x emissivity, saturation
+     - t + W + 8 to t + W + 16
+     - 9
+   * - Planck (``u_planck``)
+     - table read at ratio[15:8], capture, interpolation
+     - t + W + 17 (address), t + W + 18 (read), t + W + 19 (capture)
+     - 3
+   * - egress (``u_egress``)
+     - output register (interpolation sum and clamp in front of it), status records
+     - t + W + 20
+     - 1
+   * - tracker (``u_tracker``)
+     - LANES multiply-accumulate lanes on the window, frame-end update
+     - off path
+     - 0
+
+D = 1 + 2 + 2 + 2 + 9 + 3 + 1 = 20, one cycle below the limit of 21.
+
+Map read-ahead
+~~~~~~~~~~~~~~
+
+A map word must reach the correction in the same cycle as its pixel leaves the input
+register (t + 1). The bank read takes the wrapper's address register, the macro's clock
+edge and the capture register, so the read of pixel sigma is issued while pixel
+sigma - 3 is in the input register. The words of pixels 0, 1 and 2 are held in three
+first-word registers of 56 bits, written together with the bank by every map write to
+those pixels. At an accepted frame start, pixels 0 to 2 take the first-word registers
+while the banks are read for pixel 3 onward, so a frame can start at any cycle after the
+guard, including the first accepted cycle after reset, without priming. The first-word
+registers have no reset, like the tables they mirror.
+
+Configuration pipeline
+~~~~~~~~~~~~~~~~~~~~~~
+
+A configuration word at the pins in cycle v is decoded from the input register during
+v + 1 into the write register (v + 2), which loads the macro wrapper's registers, the
+first-word registers or the pending registers at the end of v + 2. A map macro writes at
+the end of v + 3. A pixel read that is issued at the end of v + 2 (a frame start in
+cycle v + 1) would meet the write on the single port; the guard discards the write.
+
+The Planck window is a down-counter loaded with W + 15 at every accepted pixel. A Planck
+write is made only while it is zero, which gives the rule v >= tl + W + 15 of the
+interface specification; the last table read of the frame is issued at the end of
+tl + W + 16.
+
+Per-frame values
+~~~~~~~~~~~~~~~~
+
+At an accepted frame start the ingress takes W and H, the configuration unit copies
+the emissivity factor and the tracker enable into frame registers, and the tracker
+sets the frame's shift. Each stage that uses a per-frame value copies it from the frame
+register when the frame's first pixel (or first output pixel) reaches it. A frame
+register changes only at the next accepted start, at least W + 24 cycles later, after
+the previous frame's first output pixel has passed every stage.
+
+Line buffers
+~~~~~~~~~~~~
+
+The band B macro (256 x 32) holds, per column position, the corrected samples of the
+two previous rows and one metadata bit (received pixel) of the newer row; the band A
+macro (256 x 16) holds the previous row's corrected band A. The position pointer counts
+slots modulo W and restarts at every accepted frame start. A position is read in the
+slot before it is written, so no port reads and writes one address in the same cycle.
+Three column registers form the 3 x 3 window, and the replacement rules of the interface
+specification are applied on their outputs.
+
+Status records
+~~~~~~~~~~~~~~
+
+The ingress closes a frame's record (SHORT, FRAMING, GAP, DROP, frame number) at its end,
+and the tracker completes it with the update (or the unchanged shift and peak lane 15).
+The egress keeps two records, because a frame can end before the previous frame's
+status word has left (W above 236 and a very short next frame).
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Contents
+   * - ``u_map`` banks 0 to 3
+     - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - 784.48 x 336.46
+     - dark A [11:0], gain A [27:12], dark B [39:28], gain B [55:40]; bank = index[11:10]
+   * - ``u_planck`` table
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 416.64 x 118.78
+     - temperature [15:0], slope [31:16]
+   * - ``u_linebuf`` band B lines
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 702.83 x 136.97
+     - newer row [13:0], older row [27:14], received bit [28]
+   * - ``u_linebuf`` band A delay
+     - RM_IHPSG13_2P_256x16_c2_bm_bist
+     - 419.95 x 136.97
+     - previous row [13:0]
+
+Each macro sits behind a wrapper (``tip_sram_*``) that registers address, data, bit mask
+and enables, ties the BIST pins off and A_DLY/B_DLY to 1. Field writes use the bit mask, so
+no write reads the word first. The address and data registers have no reset; the enables
+are cleared by the synchronous reset.
+
+Clocks, reset and test
+----------------------
+
+There is one clock, ``clk``. Clock gates (``tip_clock_gate``, cell sg13g2_slgcp_1) enable
+the datapath register banks on their valid, the tracker lanes on their window valid and
+the configuration banks on their write enable; their test enable is ``scan_en``. A gate in
+front of registers that have a reset is held open while the reset is asserted, so a gate
+never hides a reset.
+
+``rst_n`` clears the two flip-flops of the synchronizer (``tip_reset_sync``)
+asynchronously. The synchronizer feeds a root register, and each unit registers the root
+once more for its own flip-flops, which are all reset synchronously. Every register is
+therefore cleared at a clock edge, in a timed path, so a reset that arrives during a table
+write either lets the write finish in full or stops it at the write register: no address,
+data or enable can be caught half-cleared. With ``test_mode`` = 1 the synchronizer is
+bypassed. The reset tree's depth (synchronizer 2, root 1, unit 1) sets the interface's
+reset figures: outputs stop from the third cycle after the fall, and the first word is
+accepted four cycles after the cycle of the rise.
+
+Scan: after the floorplan every flip-flop becomes sg13g2_sdfrbp_1, and eight chains of
+about equal length are stitched by placement from ``scan_in`` to ``scan_out`` on the west
+edge. No chain ends on a synchronizer stage. Shift runs at 25 MHz. Since only the
+synchronizer has an asynchronous reset, no shifted value can reset another register.
+
+Registers with high fanout (the unit reset registers, the frame's shift weights, the
+emissivity factor, the stream valid, the tracker's centre sample and the map bank select)
+are cloned after global placement, by location, until no register drives more than 24
+loads counted through buffers and inverters.
