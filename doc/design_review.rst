@@ -1,0 +1,143 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and who saw only
+the requirements and the plan. Each finding below was worked as a concrete case, and the
+specification carries the fix. A second set of cases, found later by reading the plan and the
+requirements, follows in the same form (R-1 to R-4). The test column names the bench run
+(``+test=NAME`` of the top-level bench) or the script that covers the case.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Map words of pixels 0 to 2 were read ahead in idle cycles, so a map write one
+       cycle before a frame start landed after those reads and met pixel reads on the
+       single port: pixel 0 used the old gain and W changed a frame late.
+     - high
+     - Three first-word registers written with the map; reads for pixel 3 onward start
+       at the frame start. Guard of one idle cycle; a configuration word right before a
+       frame start is discarded and the frame flagged DROP. Registers take effect at the
+       frame start.
+     - bench ``config``: map word 0 and WIDTH in the last cycle outside the guard and
+       inside it
+   * - DR-2
+     - A 64 x 48 frame with H = 64 configured never reached its last line, so no flush,
+       no status word and no gap ever came, and the packet setting H = 48 was dropped.
+     - high
+     - A frame ends after W x H pixels, at the first cycle without a pixel word, or at a
+       frame start; an early end is flagged SHORT, flushed and gets its status word.
+     - bench ``frames``: short, long, missing line start, frame start mid-frame, each
+       followed by a normal frame
+   * - DR-3
+     - At W = 256 and the minimum gap the last output leaves after the next frame
+       starts, so a window defined as after the last output was empty and all
+       configuration between wide frames was lost.
+     - medium
+     - Configuration is accepted from the cycle after a frame's last pixel; only Planck
+       writes wait (v >= tl + W + 15), and the specification states the gap a table load
+       needs.
+     - bench ``wide``: 256 x 16 at the minimum gap with emissivity and map updates in
+       every gap and an early Planck write
+   * - DR-4
+     - Loading the new shift when the tracker finished, or at the input frame start,
+       registered part of the last line of a frame with the next frame's shift.
+     - medium
+     - Per-frame values are taken at the accepted frame start and copied by each stage
+       when the frame's first pixel reaches it.
+     - bench ``workload``: consecutive frames with different shifts and emissivities,
+       last and first lines checked bit-exact
+   * - DR-5
+     - With the shift held in 1/64 px, s + (d - s)/4 stalls up to a whole 1/16 step
+       short of d.
+     - medium
+     - The shift is held in 1/1024 px and rounded to the nearest 1/16 step for
+       registration.
+     - bench ``tracker``: known shifts including one step, convergence and decay
+   * - DR-6
+     - An asynchronous reset in the cycle of a table write cleared the SRAM address
+       registers inside the macro's hold window, so another entry could be written.
+     - medium
+     - Every register except the two synchronizer stages is reset synchronously, so a
+       write either completes in full or is stopped before the wrapper; tables survive
+       reset.
+     - bench ``reset``: reset during a map write and during a Planck write, following
+       frames bit-exact without reloading
+   * - DR-7
+     - A saturated quotient scaled by emissivity 0.5 became an ordinary mid-table
+       temperature, and ratio 3.0 x 1.5 wrapped to a cold reading.
+     - medium
+     - The emissivity product saturates at 4.0, a saturated quotient stays saturated,
+       and a saturated ratio gives the reserved code 0xFFFF, which no table entry can
+       produce (interpolation is clamped to 0xFFFE).
+     - bench ``arith``: B' = 0, quotient overflow, product at and above 4.0, emissivity
+       below and above 1.0
+   * - DR-8
+     - The reset (every flip-flop), the tracker's centre sample (about 108 loads) and the
+       bank select (56 to 112) were missing from the high-fanout list; cloning the
+       synchronizer would break it.
+     - medium
+     - Reset through a root register and a register per unit after the synchronizer;
+       all listed registers are cloned by location after global placement; the fanout
+       report counts through buffers and inverters.
+     - register fanout report on the placed and routed layout; bench ``reset`` at the
+       minimum length
+   * - DR-9
+     - The correction result cannot exceed 16,380, so its 14-bit saturation could never
+       act and its test could never pass as a saturation test.
+     - medium
+     - The specification derives the bound; the RTL keeps 14 bits and asserts that the
+       upper bits are zero.
+     - bench ``arith``: largest raw, zero dark, largest gain gives 16,380
+
+Later cases
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R-1
+     - With asynchronously reset decode registers, a reset just before an edge could
+       reach the address flip-flops before the edge and the write strobe after it, so
+       the wrapper wrote another entry.
+     - high
+     - As DR-6: no asynchronous reset outside the synchronizer; the whole write path is
+       cleared at one edge.
+     - bench ``reset``
+   * - R-2
+     - A frame start replacing pixel 1000 found the read-ahead holding words 1000 and
+       later, so the new frame's first pixels used another pixel's map words.
+     - high
+     - First-word registers serve pixels 0 to 2 of every frame, including one in the
+       first accepted cycle after reset; a frame start inside a frame is refused.
+     - bench ``frames`` and ``reset``
+   * - R-3
+     - A mid-line frame restart wrote the line buffers at columns whose old samples
+       were still to be output.
+     - high
+     - Frame starts inside a frame or its flush line, or less than 256 cycles after
+       it, are refused and flagged GAP on the next accepted frame; the line pointer
+       restarts at every accepted start.
+     - bench ``frames``
+   * - R-4
+     - Reset-tree flip-flops in the scan chains would reset other flip-flops
+       asynchronously while shifting.
+     - high
+     - Only the synchronizer has an asynchronous reset; the tree registers and every
+       other register reset through their data input, which scan_en bypasses.
+     - scan shift simulation of the netlist
