@@ -204,8 +204,10 @@ increments the address by one. Targets:
      - every following data word is dropped
 
 After reset no target is selected, so data words are dropped until a select word arrives.
-A data word whose address lies outside the target's space is dropped and the address still
-increments (modulo 2^14). The address persists across frames.
+Every data word increments the address (modulo 2^14), also one that is dropped: outside
+the target's space, an out-of-range register value, or an early Planck word. A select word
+is never dropped, and the Planck window applies only to data words. A configuration word
+that ends a frame is taken like any other in the gap. The address persists across frames.
 
 Registers
 ~~~~~~~~~
@@ -251,8 +253,8 @@ Registers
 
 The registers are pending values, which a frame takes at its start. SHIFT_X and SHIFT_Y
 are commands: a value written replaces, at the next frame start, the shift that the tracker
-would give that axis.
-Registers cannot be read.
+would give that axis. Range checks of WIDTH and HEIGHT look at value [8:0] only, since the
+bits above are ignored. Registers cannot be read.
 
 Map
 ~~~
@@ -279,7 +281,9 @@ Guard
 
 The last configuration word before a frame start must be followed by at least one cycle
 without a configuration or pixel word (the guard, G = 1). A configuration word immediately
-followed by a frame start is discarded, whatever its target, and the frame is flagged DROP.
+followed by a frame start is discarded, whatever its target and even when that frame start
+is refused: it has no effect at all (no write, no select, no address increment), and the
+next accepted frame is flagged DROP.
 With one idle cycle between them the write is seen by that frame: the frame's pixel 0 uses
 a map word written by it, and the frame takes a register written by it.
 
@@ -470,7 +474,8 @@ Reset
 words presented before cycle c still leave in cycles c + 1 and c + 2, unchanged. From
 cycle c + 3 on, ``out_valid`` and ``out_stat_valid`` are 0, the frames in flight are
 abandoned without further results or a status word, and the registers hold their reset
-values. Words presented in cycle c and later are ignored; every configuration word
+values. Words presented in cycle c and later are ignored (they are not counted as
+dropped, and reset clears the GAP and DROP history); every configuration word
 presented before cycle c completes its write in full. The map and the Planck table are
 not cleared, so tables survive reset, and no entry is ever left half-written. (If
 ``rst_n`` falls within a flip-flop's setup window of an edge, c may move by one cycle.)
@@ -478,7 +483,9 @@ not cleared, so tables survive reset, and no entry is ever left half-written. (I
 ``rst_n`` must stay low for at least 2 cycles. Let cycle r be the cycle in which it
 rises. Words presented in cycles r to r + 3 are ignored; the word presented in cycle r + 4
 is the first one accepted. The first frame after reset is accepted, with frame number 0,
-and the Planck window is open.
+and the Planck window is open. A frame that is in progress when rst_n falls ends with the
+last pixel presented before cycle c. At power-up the tables hold unknown values and must
+be loaded before use.
 
 ``test_mode`` = 1 bypasses the reset synchronizer, so that a tester drives the reset of
 every register directly from ``rst_n``.
