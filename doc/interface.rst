@@ -80,8 +80,9 @@ Ports
      - south
      - frame status word
 
-Every input is sampled straight into a register and every output comes straight from one.
-The stream has no back-pressure. ``in_data`` is ignored while ``in_valid`` is 0. In function,
+Every stream input is sampled straight into a register and every output comes straight
+from one; ``test_mode`` and ``scan_en`` are static controls that drive the reset bypass,
+the clock gates' test enables and the scan multiplexers. The stream has no back-pressure. ``in_data`` is ignored while ``in_valid`` is 0. In function,
 ``test_mode`` and ``scan_en`` are held at 0 and ``scan_out`` carries no meaning.
 
 Input word
@@ -136,7 +137,8 @@ A frame ends:
 
 - after its W x H-th pixel (a complete frame);
 - at the first cycle that holds no pixel word (``in_valid`` = 0 or a configuration word);
-- at a pixel word with the frame-start bit, which also begins the next frame.
+- at a pixel word with the frame-start bit, which is then accepted or refused as
+  described below (inside a frame it is always refused).
 
 A frame that ends before W x H pixels is short. The n pixels received (n >= 1) are all
 processed and output; the window rules below say which neighbours they use. Pixels of a
@@ -280,7 +282,7 @@ Guard
 ~~~~~
 
 The last configuration word before a frame start must be followed by at least one cycle
-without a configuration or pixel word (the guard, G = 1). A configuration word immediately
+that holds no frame start (the guard, G = 1). A configuration word immediately
 followed by a frame start is discarded, whatever its target and even when that frame start
 is refused: it has no effect at all (no write, no select, no address increment), and the
 next accepted frame is flagged DROP.
@@ -383,8 +385,7 @@ During a frame, lane (dx, dy) accumulates ``a * b`` over the interior pixels
 Accumulators restart at each frame's first pixel.
 
 A frame updates the shift when it is complete, it is not flagged FRAMING, and its tracker
-enable is 1. Its update is computed after its last pixel and is done before its status
-word leaves:
+enable is 1. Its update is computed after its last pixel:
 
 - The peak is the lane with the largest sum. Ties go to the centre if it is among the
   largest, otherwise to the lowest lane number.
@@ -395,18 +396,25 @@ word leaves:
   missing neighbours of an off-centre peak with LANES = 5 never matter.
 - Per axis: ``s_new = clamp(s + ((d - s) >> 2), -512, 511)``.
 
+The update is done by cycle tl + 34, where tl is the frame's last pixel, well before the
+next frame can start.
+
 s_new becomes the shift of the next frame (a SHIFT_X or SHIFT_Y write in the gap takes
 precedence for its axis). A frame that doesn't update leaves s unchanged. Reset sets s to
-(0, 0).
+(0, 0) and clears a pending SHIFT_X or SHIFT_Y value.
 
 Line timing and latency
 -----------------------
 
-Each pixel takes one slot of the pipeline. After a frame's last pixel, W more slots (the
-flush line) complete the results of its last line, with the row below replicated as the
-window rules say. The line buffers are addressed by a column pointer that restarts at 0 at
-every frame start. An accepted frame start always comes after the previous flush line, so
-frames never share the line buffers.
+Each pixel takes one slot of the pipeline. The result of pixel sigma is completed in
+slot sigma + W + 1, when its lower right neighbour arrives, so after a frame's last pixel
+W + 1 more slots (the flush line) complete the results of its last line, with the row below
+replicated as the window rules say. The line buffers are addressed by a column pointer that
+restarts at 0 at every frame start. An accepted frame start comes at the earliest in the
+last flush slot (W = 256 at the minimum gap). That slot only completes the last pixel's
+window, whose right column and bottom row are replaced, so it reads and writes no line
+buffer and may carry the next frame's first pixel; frames never share a line-buffer
+entry.
 
 The result of the pixel presented in cycle t leaves on ``out_data`` with ``out_valid`` = 1
 in cycle t + W + D, with D = 20, for every received pixel of every frame. Output words keep
@@ -432,8 +440,9 @@ Status word
 -----------
 
 The status word of a frame leaves on ``out_stat_data`` with ``out_stat_valid`` = 1 in
-cycle tl + W + D + 1, one cycle after the frame's last result (tl is its last pixel).
-``out_stat_data`` holds its value otherwise, and is 0 after reset.
+cycle tl + 36, where tl is its last pixel, once the tracker's update is known. For W > 15
+it leaves before the frame's last results. ``out_stat_data`` holds its value otherwise,
+and is 0 after reset.
 
 .. list-table::
    :header-rows: 1
@@ -464,8 +473,8 @@ words discarded by the guard, and pixel words outside a frame (among them a refu
 frame start and the pixels after it). The shift fields hold the
 s that the next frame will take if no SHIFT write intervenes.
 
-The first status word leaves W x H + W + 20 cycles after the first pixel of a complete
-frame, 4,180 cycles at 64 x 64.
+A complete frame's status word leaves W x H + 35 cycles after its first pixel, 4,131
+cycles for every frame of 4,096 pixels, within the frame period of 4,352 cycles.
 
 Reset
 -----
@@ -475,17 +484,21 @@ words presented before cycle c still leave in cycles c + 1 and c + 2, unchanged.
 cycle c + 3 on, ``out_valid`` and ``out_stat_valid`` are 0, the frames in flight are
 abandoned without further results or a status word, and the registers hold their reset
 values. Words presented in cycle c and later are ignored (they are not counted as
-dropped, and reset clears the GAP and DROP history); every configuration word
-presented before cycle c completes its write in full. The map and the Planck table are
+dropped, and reset clears the GAP and DROP history), except that a frame start in cycle c
+still discards a configuration word from cycle c - 1 under the guard rule. Every other
+configuration word presented before cycle c completes its write in full. The map and the Planck table are
 not cleared, so tables survive reset, and no entry is ever left half-written. (If
 ``rst_n`` falls within a flip-flop's setup window of an edge, c may move by one cycle.)
 
 ``rst_n`` must stay low for at least 2 cycles. Let cycle r be the cycle in which it
 rises. Words presented in cycles r to r + 3 are ignored; the word presented in cycle r + 4
-is the first one accepted. The first frame after reset is accepted, with frame number 0,
+is the first one accepted. (If ``rst_n`` rises within the synchronizer's recovery window
+of an edge, r may move by one cycle.) The first frame after reset is accepted, with frame number 0,
 and the Planck window is open. A frame that is in progress when rst_n falls ends with the
 last pixel presented before cycle c. At power-up the tables hold unknown values and must
 be loaded before use.
 
-``test_mode`` = 1 bypasses the reset synchronizer, so that a tester drives the reset of
-every register directly from ``rst_n``.
+``test_mode`` = 1 bypasses the reset synchronizer, so that a tester controls the reset
+from ``rst_n`` without the synchronizer's delay (the root and unit reset registers still
+add two cycles). ``rst_n`` is held at 1 while scan chains shift, because the
+synchronizer's stages are in the chains and are cleared asynchronously by it.

@@ -11,7 +11,7 @@ interface specification; this note covers how the block is built.
 Units and pipeline
 ------------------
 
-The pipeline advances one slot per cycle. A slot is a received pixel or one of the W
+The pipeline advances one slot per cycle. A slot is a received pixel or one of the W + 1
 flush slots after a frame's last pixel. Cycle numbers below count from the cycle t in
 which the slot's word was at the pins; a register "at t + k" holds the slot's value during
 cycle t + k. Stages after the line buffers belong to the output pixel whose slot was W + 1
@@ -58,7 +58,7 @@ slots earlier, so their cycles are given relative to that pixel.
      - t + W + 17 (address), t + W + 18 (read), t + W + 19 (capture)
      - 3
    * - egress (``u_egress``)
-     - output register (interpolation sum and clamp in front of it), status records
+     - output register (interpolation sum and clamp in front of it), status word
      - t + W + 20
      - 1
    * - tracker (``u_tracker``)
@@ -116,13 +116,19 @@ slot before it is written, so no port reads and writes one address in the same c
 Three column registers form the 3 x 3 window, and the replacement rules of the interface
 specification are applied on their outputs.
 
-Status records
-~~~~~~~~~~~~~~
+Status word
+~~~~~~~~~~~
 
 The ingress closes a frame's record (SHORT, FRAMING, GAP, DROP, frame number) at its end,
-and the tracker completes it with the update (or the unchanged shift and peak lane 15).
-The egress keeps two records, because a frame can end before the previous frame's
-status word has left (W above 236 and a very short next frame).
+at tl + 2, and the tracker reports the update (or the unchanged shift and peak lane 15) by
+tl + 34. The egress issues the status word at tl + 36, a fixed time after the last pixel,
+so one record is enough: the next frame cannot end before tl + 258. Because the status no
+longer waits for the last line's results, a frame's status word always leaves within
+W x H + 35 cycles of its first pixel, 4,131 cycles at 4,096 pixels, whatever the width.
+
+The last flush slot of a frame only completes the window of its last pixel, whose right
+column and bottom row are replaced, so it touches no line-buffer entry; at W = 256 and the
+minimum gap it carries the next frame's first pixel.
 
 Memories
 --------
@@ -170,7 +176,10 @@ asynchronously. The synchronizer feeds a root register, and each unit registers 
 once more for its own flip-flops, which are all reset synchronously. Every register is
 therefore cleared at a clock edge, in a timed path, so a reset that arrives during a table
 write either lets the write finish in full or stops it at the write register: no address,
-data or enable can be caught half-cleared. With ``test_mode`` = 1 the synchronizer is
+data or enable can be caught half-cleared. The registers without reset (wrapper address and
+data, first-word registers, datapath) load only when their enable, which is reset, allows
+it; the first-word registers in particular are never written while the unit reset is
+asserted, so they always agree with the bank. With ``test_mode`` = 1 the synchronizer is
 bypassed. The reset tree's depth (synchronizer 2, root 1, unit 1) sets the interface's
 reset figures: outputs stop from the third cycle after the fall, and the first word is
 accepted four cycles after the cycle of the rise.
