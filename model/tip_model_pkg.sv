@@ -104,10 +104,10 @@ package tip_model_pkg;
     local tip_word_t pixel_wait[$];
     local tip_word_t status_wait[$];
 
-    function new(int lanes);
-      if (lanes != 9 && lanes != 5)
-        $fatal(1, "tip_model: lanes must be 9 or 5, got %0d", lanes);
-      this.lanes = lanes;
+    function new(int lane_count);
+      if (lane_count != 9 && lane_count != 5)
+        $fatal(1, "tip_model: lanes must be 9 or 5, got %0d", lane_count);
+      lanes = lane_count;
       cycle_count = 0;
       settled_until = 0;
       reset_registers();
@@ -123,7 +123,7 @@ package tip_model_pkg;
 
       if (!rst_n) begin
         if (!in_reset)
-          reset_fall(now);
+          reset_fall(now, in_valid && in_data[31:26] == 0 && in_data[25]);
         in_reset = 1;
       end else begin
         if (in_reset) begin
@@ -184,9 +184,10 @@ package tip_model_pkg;
       frame_open = 0;
     endfunction
 
-    local function void reset_fall(longint unsigned fall);
-      // Words before the fall complete, so a held write lands in the tables.
-      if (held_set)
+    local function void reset_fall(longint unsigned fall, bit start_now);
+      // Words before the fall complete, so a held write lands in the tables,
+      // unless a frame start in the cycle of the fall discards it by the guard.
+      if (held_set && !start_now)
         apply_config(held_word, held_cycle);
 
       // An open frame ends here, and only its results before fall + 3 leave.
@@ -410,7 +411,7 @@ package tip_model_pkg;
       record.number = frame_number;
       record.first_cycle = frame_first;
       record.last_cycle = last;
-      record.status_cycle = last + longint'(frame_width) + 21;
+      record.status_cycle = last + 36;
       record.width = frame_width;
       record.height = frame_height;
       record.pixels = received;
