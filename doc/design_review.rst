@@ -141,3 +141,65 @@ Later cases
      - Only the synchronizer has an asynchronous reset; the tree registers and every
        other register reset through their data input, which scan_en bypasses.
      - scan shift simulation of the netlist
+
+Review of the specification
+---------------------------
+
+The specification changed the plan (refused early frame starts, synchronous resets, first-word
+registers, a one-cycle guard), so it was reviewed again in the same way, by a reviewer who had
+no part in it. S-6 and S-7 only corrected wording.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S-1
+     - The result of pixel sigma completes in slot sigma + W + 1, but the flush line was
+       W slots, so the last pixel of every frame had no slot for its result.
+     - high
+     - The flush line is W + 1 slots; the last one touches no line-buffer entry and may
+       carry the next frame's first pixel (W = 256 at the minimum gap).
+     - every bench run (last pixel of each frame); ``wide`` at the minimum gap
+   * - S-2
+     - A map write to pixel 0 presented in the cycle of the reset's fall was stopped at
+       the bank but loaded into the first-word register, which has no reset, so bank and
+       register disagreed after reset.
+     - medium
+     - First-word registers load only while the unit reset is released; a frame start
+       in the fall cycle still applies the guard, as the specification now states.
+     - bench ``reset``: reset in the cycle of a map write to pixel 0
+   * - S-3
+     - The tracker's deadline was the status word (tl + W + 21), later than the next
+       frame start at W = 256 and the minimum gap.
+     - medium
+     - The update is done by tl + 34, fixed.
+     - bench ``wide`` and ``workload`` (status cycles checked against the model)
+   * - S-4
+     - First pixel to status word was W x H + W + 20, 4,372 cycles at 256 x 16, over the
+       4,352-cycle frame budget.
+     - medium
+     - The status word leaves at tl + 36, so W x H + 35 = 4,131 at every 4,096-pixel frame.
+     - bench ``workload`` and ``wide`` print ``frame_cycles``
+   * - S-5
+     - Outcomes not stated: guard with a refused start or a stray pixel between, the
+       address after a discarded word, a pending SHIFT across reset, the release edge.
+     - medium
+     - Each outcome is now stated in the interface specification.
+     - bench ``config`` and ``reset``
+   * - S-6
+     - A frame start inside a frame was said to begin the next frame, but it is always
+       refused.
+     - low
+     - Wording corrected.
+     - bench ``frames``
+   * - S-7
+     - ``test_mode`` and ``scan_en`` are not registered, the bypass still passes two
+       reset registers, and rst_n must be 1 while shifting.
+     - low
+     - Wording corrected; rst_n = 1 in shift is stated.
+     - scan shift simulation
