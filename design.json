@@ -15,6 +15,7 @@
     "rtl/tip_linebuf.sv",
     "rtl/tip_interp.sv",
     "rtl/tip_tracker_lane.sv",
+    "rtl/tip_tracker_divider.sv",
     "rtl/tip_tracker.sv",
     "rtl/tip_ratio.sv",
     "rtl/tip_planck.sv",
@@ -22,15 +23,30 @@
     "rtl/crepe_tip.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 10, "target_ns": 10}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 10,
+      "target_ns": 10
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "crepe_tip_tb",
-    "files": ["model/tip_model_pkg.sv", "tb/crepe_tip_tb.sv"],
+    "files": [
+      "model/tip_model_pkg.sv",
+      "tb/crepe_tip_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/tip_model_pkg.sv",
@@ -41,7 +57,16 @@
     "RM_IHPSG13_2P_256x16_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc",
+      "constraints/shift.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
