@@ -14,8 +14,8 @@ module crepe_tip (
   output logic [31:0] out_stat_data
 );
 
-  // Side band behind the line buffer: {last, frame start, line start, Ac}.
-  localparam int SIDE_W = 17;
+  // Side band behind the line buffer: {frame start, line start, Ac}.
+  localparam int SIDE_W = 16;
 
   logic reset_root;
   logic [7:0] unused_scan_in;
@@ -76,7 +76,6 @@ module crepe_tip (
   logic win_valid;
   logic win_first;
   logic win_xfirst;
-  logic win_last;
   logic win_interior;
   logic [8:0][13:0] win_b;
   logic [13:0] win_a;
@@ -242,7 +241,6 @@ module crepe_tip (
     .win_valid    (win_valid),
     .win_first    (win_first),
     .win_xfirst   (win_xfirst),
-    .win_last     (win_last),
     .win_interior (win_interior),
     .win_b        (win_b),
     .win_a        (win_a)
@@ -285,7 +283,7 @@ module crepe_tip (
     .in_window     (win_b),
     .frame_shift_x (shift_x),
     .frame_shift_y (shift_y),
-    .in_side       ({win_last, win_first, win_xfirst, win_a}),
+    .in_side       ({win_first, win_xfirst, win_a}),
     .out_valid     (interp_valid),
     .out_b         (interp_b),
     .out_side      (interp_side)
@@ -338,7 +336,7 @@ module crepe_tip (
     .pix_a           (planck_side[13:0]),
     .pix_line_start  (planck_side[14]),
     .pix_frame_start (planck_side[15]),
-    .pix_last        (planck_side[16]),
+    .frame_end       (frame_end),
     .report_valid    (report_valid),
     .report_peak     (report_peak),
     .report_x        (report_x),

@@ -102,8 +102,10 @@ module tip_config
   end
 
   // ENTRY DECODE
-  // An entry is discarded when the word behind it is a frame start (the guard).
-  assign entry = write_valid_q && !start_word;
+  // An entry is discarded when the word behind it is a frame start (the guard). While the
+  // unit reset is asserted no entry leaves, so no first-word or pending register is
+  // written without its bank.
+  assign entry = write_valid_q && !start_word && !reset;
   assign data_entry = entry && write_data_q && target_valid_q;
   assign value = write_payload_q[15:0];
   assign value_size = value[8:0];

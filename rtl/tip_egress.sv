@@ -10,15 +10,17 @@ module tip_egress (
   input  logic [13:0] pix_a,
   input  logic pix_line_start,
   input  logic pix_frame_start,
-  input  logic pix_last,
 
-  // tracker report
+  // frame end, tl + 2
+  input  logic frame_end,
+
+  // tracker report, by tl + 34
   input  logic report_valid,
   input  logic [3:0] report_peak,
   input  logic [9:0] report_x,
   input  logic [9:0] report_y,
 
-  // ingress frame record
+  // ingress frame record, held from tl + 3
   input  logic rec_short,
   input  logic rec_framing,
   input  logic rec_gap,
@@ -32,17 +34,19 @@ module tip_egress (
   output logic [31:0] out_stat_data
 );
 
+  // The status word leaves at tl + 36: loaded at the end of tl + 2, the count is 1 in tl + 35.
+  localparam logic [5:0] STATUS_DELAY = 6'd33;
+
   logic reset;
   logic data_clk;
   logic status_clk;
-  logic last_q;
-  logic issue;
 
-  logic [31:0] record;
-  logic [1:0] entry_valid_q;
-  logic [1:0] entry_load;
-  logic [1:0] entry_clk;
-  logic [1:0][31:0] entry_q;
+  logic [5:0] status_count_q;
+  logic report_seen_q;
+  logic [3:0] peak_q;
+  logic [9:0] shift_x_q;
+  logic [9:0] shift_y_q;
+  logic issue;
 
   always_ff @(posedge clk) begin
     reset <= reset_root;
@@ -59,10 +63,8 @@ module tip_egress (
   always_ff @(posedge clk) begin
     if (reset) begin
       out_valid <= 1'b0;
-      last_q <= 1'b0;
     end else begin
       out_valid <= pix_valid;
-      last_q <= pix_valid && pix_last;
     end
   end
 
@@ -74,54 +76,41 @@ module tip_egress (
     end
   end
 
-  // STATUS RECORDS
-  // Two entries, because a very short frame can end before the previous status word has left.
-  assign record = {rec_number, rec_drop, rec_gap, rec_framing, rec_short, report_peak,
-                   report_y, report_x};
-  assign issue = last_q && entry_valid_q[0];
+  // STATUS TIMING
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      status_count_q <= '0;
+    end else if (frame_end) begin
+      status_count_q <= STATUS_DELAY;
+    end else if (status_count_q != '0) begin
+      status_count_q <= status_count_q - 6'd1;
+    end
+  end
 
-  always_comb begin
-    entry_load = '0;
-    if (issue) begin
-      entry_load[0] = entry_valid_q[1] || report_valid;
-      entry_load[1] = report_valid && entry_valid_q[1];
+  assign issue = status_count_q == 6'd1;
+
+  // TRACKER REPORT
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      report_seen_q <= 1'b0;
+    end else if (frame_end) begin
+      report_seen_q <= 1'b0;
     end else if (report_valid) begin
-      entry_load[0] = !entry_valid_q[0];
-      entry_load[1] = entry_valid_q[0];
+      report_seen_q <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      entry_valid_q <= '0;
-    end else if (issue) begin
-      entry_valid_q <= {report_valid && entry_valid_q[1], entry_valid_q[1] || report_valid};
-    end else if (report_valid) begin
-      entry_valid_q <= {entry_valid_q[0], 1'b1};
+    if (report_valid) begin
+      peak_q <= report_peak;
+      shift_x_q <= report_x;
+      shift_y_q <= report_y;
     end
-  end
-
-  for (genvar k = 0; k < 2; k++) begin : g_entry
-    tip_clock_gate u_entry_gate (
-      .clk         (clk),
-      .enable      (entry_load[k]),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk[k])
-    );
-  end
-
-  always_ff @(posedge entry_clk[0]) begin
-    entry_q[0] <= (issue && entry_valid_q[1]) ? entry_q[1] : record;
-  end
-
-  always_ff @(posedge entry_clk[1]) begin
-    entry_q[1] <= record;
   end
 
   always_ff @(posedge clk) begin
     if (!reset) begin
-      assert (!(report_valid && entry_valid_q == 2'b11 && !issue));
-      assert (!(last_q && !entry_valid_q[0]));
+      assert (!(issue && !report_seen_q));
     end
   end
 
@@ -145,7 +134,8 @@ module tip_egress (
     if (reset) begin
       out_stat_data <= '0;
     end else begin
-      out_stat_data <= entry_q[0];
+      out_stat_data <= {rec_number, rec_drop, rec_gap, rec_framing, rec_short, peak_q,
+                        shift_y_q, shift_x_q};
     end
   end
 

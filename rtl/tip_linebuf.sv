@@ -20,7 +20,6 @@ module tip_linebuf (
   output logic win_valid,
   output logic win_first,
   output logic win_xfirst,
-  output logic win_last,
   output logic win_interior,
   output logic [8:0][13:0] win_b,
   output logic [13:0] win_a
@@ -73,6 +72,7 @@ module tip_linebuf (
   logic [7:0] last_y_q;
   logic x_last;
   logic y_first;
+  logic last_pixel;                       // sigma + 1 was not received
   logic use_bottom;
   logic [2:0][13:0] left_column;
   logic [2:0][13:0] right_column;
@@ -229,14 +229,16 @@ module tip_linebuf (
   assign win_xfirst = x_q == '0;
   assign x_last = x_q == last_x_q;
   assign y_first = y_q == '0;
-  assign win_last = !right_middle_received_q;
+  assign last_pixel = !right_middle_received_q;
   assign win_interior = !win_xfirst && !x_last && !y_first && y_q != last_y_q;
   assign win_a = centre_a_q;
 
-  // Columns first (rules 1 and 2), then rows (rules 3 and 4).
+  // Columns first (rules 1 and 2), then rows (rules 3 and 4). The right column may
+  // already hold the next frame's pixel 0 (W = 256 at the minimum gap), so the bottom
+  // row of a frame's last pixel is decided by last_pixel rather than by that column.
   assign left_column = win_xfirst ? centre_q : left_q;
-  assign right_column = (x_last || win_last) ? centre_q : right_q;
-  assign use_bottom = x_last ? centre_received_q : right_received_q;
+  assign right_column = (x_last || last_pixel) ? centre_q : right_q;
+  assign use_bottom = x_last ? centre_received_q : (right_received_q && !last_pixel);
   assign columns = {right_column, centre_q, left_column};
 
   always_comb begin
