@@ -52,7 +52,7 @@ module tip_ingress
   logic is_pixel;
   logic line_bit;
   logic start_bit;
-  logic accept_ok;
+  logic accept_ok_q;
   logic continue_pixel;
   logic end_short;
   logic last_pixel;
@@ -112,9 +112,7 @@ module tip_ingress
   assign raw_b = in_data_q[23:12];
 
   // FRAME STARTS AND ENDS
-  // Both counters are zero after reset, so the first start is always accepted.
-  assign accept_ok = gap_count_q == '0 && start_count_q == '0;
-  assign frame_start = start_word && accept_ok;
+  assign frame_start = start_word && accept_ok_q;
   assign continue_pixel = in_frame_q && is_pixel && !start_bit;
   assign pix_go = frame_start || continue_pixel;
   assign pixel_drop = is_pixel && !pix_go;
@@ -189,6 +187,17 @@ module tip_ingress
       start_count_q <= pending_width + 9'd23;
     end else if (start_count_q != '0) begin
       start_count_q <= start_count_q - 9'd1;
+    end
+  end
+
+  // accept_ok_q is set in the cycle in which both counters are zero. It starts set, so the
+  // first start after reset is always accepted. It is a register because it selects the
+  // map word of pixel 0, late in the correction's input cycle.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      accept_ok_q <= 1'b1;
+    end else begin
+      accept_ok_q <= !pix_go && gap_count_q <= 9'd1 && start_count_q <= 9'd1;
     end
   end
 

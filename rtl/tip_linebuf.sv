@@ -70,8 +70,12 @@ module tip_linebuf (
   logic [7:0] y_q;
   logic [7:0] last_x_q;
   logic [7:0] last_y_q;
-  logic x_last;
-  logic y_first;
+  logic [7:0] next_x;
+  logic [7:0] next_y;
+  logic x_first_q;
+  logic x_last_q;
+  logic y_first_q;
+  logic y_last_q;
   logic last_pixel;                       // sigma + 1 was not received
   logic use_bottom;
   logic [2:0][13:0] left_column;
@@ -202,48 +206,71 @@ module tip_linebuf (
   end
 
   // OUTPUT POSITION
+  // The edge flags are registered with the position, so the window muxes select straight
+  // from registers.
+  always_comb begin
+    next_x = x_q;
+    next_y = y_q;
+    if (right_centre_first_q) begin
+      next_x = '0;
+      next_y = '0;
+    end else if (win_valid) begin
+      if (x_last_q) begin
+        next_x = '0;
+        next_y = y_q + 8'd1;
+      end else begin
+        next_x = x_q + 8'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      last_x_q <= '0;
+      last_y_q <= '0;
+    end else if (right_centre_first_q) begin
+      last_x_q <= 8'(frame_width - 9'd1);
+      last_y_q <= 8'(frame_height - 9'd1);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       x_q <= '0;
       y_q <= '0;
-      last_x_q <= '0;
-      last_y_q <= '0;
-    end else if (right_centre_first_q) begin
-      x_q <= '0;
-      y_q <= '0;
-      last_x_q <= 8'(frame_width - 9'd1);
-      last_y_q <= 8'(frame_height - 9'd1);
-    end else if (win_valid) begin
-      if (x_last) begin
-        x_q <= '0;
-        y_q <= y_q + 8'd1;
-      end else begin
-        x_q <= x_q + 8'd1;
-      end
+      x_first_q <= 1'b1;
+      x_last_q <= 1'b0;
+      y_first_q <= 1'b1;
+      y_last_q <= 1'b0;
+    end else begin
+      x_q <= next_x;
+      y_q <= next_y;
+      x_first_q <= next_x == '0;
+      x_last_q <= right_centre_first_q ? 1'b0 : next_x == last_x_q;
+      y_first_q <= next_y == '0;
+      y_last_q <= right_centre_first_q ? 1'b0 : next_y == last_y_q;
     end
   end
 
   // WINDOW
   assign win_valid = centre_middle_received_q;
   assign win_first = centre_first_q;
-  assign win_xfirst = x_q == '0;
-  assign x_last = x_q == last_x_q;
-  assign y_first = y_q == '0;
+  assign win_xfirst = x_first_q;
   assign last_pixel = !right_middle_received_q;
-  assign win_interior = !win_xfirst && !x_last && !y_first && y_q != last_y_q;
+  assign win_interior = !x_first_q && !x_last_q && !y_first_q && !y_last_q;
   assign win_a = centre_a_q;
 
   // Columns first (rules 1 and 2), then rows (rules 3 and 4). The right column may
   // already hold the next frame's pixel 0 (W = 256 at the minimum gap), so the bottom
   // row of a frame's last pixel is decided by last_pixel rather than by that column.
   assign left_column = win_xfirst ? centre_q : left_q;
-  assign right_column = (x_last || last_pixel) ? centre_q : right_q;
-  assign use_bottom = x_last ? centre_received_q : (right_received_q && !last_pixel);
+  assign right_column = (x_last_q || last_pixel) ? centre_q : right_q;
+  assign use_bottom = x_last_q ? centre_received_q : (right_received_q && !last_pixel);
   assign columns = {right_column, centre_q, left_column};
 
   always_comb begin
     for (int i = 0; i < 3; i++) begin
-      win_b[i] = y_first ? columns[i][1] : columns[i][0];
+      win_b[i] = y_first_q ? columns[i][1] : columns[i][0];
       win_b[3 + i] = columns[i][1];
       win_b[6 + i] = use_bottom ? columns[i][2] : columns[i][1];
     end
