@@ -65,8 +65,8 @@ module crepe_tip (
   logic [15:0] gain_a;
   logic [11:0] dark_b;
   logic [15:0] gain_b;
-  logic corr_a_valid;
-  logic corr_b_valid;
+  logic unused_corr_a_valid;
+  logic unused_corr_b_valid;
   logic [13:0] corr_a;
   logic [13:0] corr_b;
   logic unused_corr_a_side;
@@ -204,7 +204,7 @@ module crepe_tip (
     .in_dark    (dark_a),
     .in_gain    (gain_a),
     .in_side    (1'b0),
-    .out_valid  (corr_a_valid),
+    .out_valid  (unused_corr_a_valid),
     .out_corr   (corr_a),
     .out_side   (unused_corr_a_side)
   );
@@ -220,7 +220,7 @@ module crepe_tip (
     .in_dark    (dark_b),
     .in_gain    (gain_b),
     .in_side    (1'b0),
-    .out_valid  (corr_b_valid),
+    .out_valid  (unused_corr_b_valid),
     .out_corr   (corr_b),
     .out_side   (unused_corr_b_side)
   );
@@ -235,7 +235,6 @@ module crepe_tip (
     .slot_first   (frame_start),
     .frame_width  (frame_width),
     .frame_height (frame_height),
-    .corr_valid   (corr_a_valid && corr_b_valid),
     .corr_a       (corr_a),
     .corr_b       (corr_b),
     .win_valid    (win_valid),

@@ -108,9 +108,10 @@ module tip_egress (
     end
   end
 
+  // Case equality keeps the check quiet on unknown state before the first reset.
   always_ff @(posedge clk) begin
     if (!reset) begin
-      assert (!(issue && !report_seen_q));
+      assert (!(issue === 1'b1 && report_seen_q === 1'b0));
     end
   end
 

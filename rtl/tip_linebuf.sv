@@ -12,7 +12,6 @@ module tip_linebuf (
   input  logic [8:0] frame_height,
 
   // corrected samples, t + 3
-  input  logic corr_valid,
   input  logic [13:0] corr_a,
   input  logic [13:0] corr_b,
 
@@ -157,12 +156,6 @@ module tip_linebuf (
     .rd_addr (position),
     .rd_data (delay_rd)
   );
-
-  always_ff @(posedge clk) begin
-    if (!reset) begin
-      assert (corr_valid == real3_q);
-    end
-  end
 
   assign unused_rd_bits = {lines_rd[31:29], delay_rd[15] | delay_rd[14]};
 

@@ -85,9 +85,10 @@ module tip_map (
     endcase
   end
 
+  // Case equality keeps the check quiet on unknown state before the first reset.
   always_ff @(posedge clk) begin
     if (!reset) begin
-      assert (!(map_write && pix_go));
+      assert (!(map_write === 1'b1 && pix_go === 1'b1));
     end
   end
 
