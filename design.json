@@ -39,13 +39,26 @@
     "top": "crepe_tip_tb",
     "files": [
       "model/tip_model_pkg.sv",
+      "tb/tip_stimulus_pkg.sv",
+      "tb/tip_bench_if.sv",
+      "tb/tip_bench_pkg.sv",
       "tb/crepe_tip_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=wide",
+      "+test=tall",
+      "+test=config",
+      "+test=frames",
+      "+test=reset",
+      "+test=arith",
+      "+test=tracker",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/interface.rst",
