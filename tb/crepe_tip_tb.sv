@@ -28,7 +28,8 @@ module crepe_tip_tb;
   end
 
   initial begin
-    tip_bench bench = new(pins);
+    tip_bench bench;
+    bench = new(pins);
     bench.run();
   end
 

@@ -25,7 +25,7 @@ package tip_bench_pkg;
     string test_name = "workload";
     longint unsigned now = 0;             // cycle being driven
     longint unsigned checked = 0;         // next cycle to judge
-    longint unsigned judge_from = 0;
+    longint unsigned judge_from = '1;     // set by the first reset fall
     longint unsigned zero_at[$];          // third cycle after each reset fall
     bit rst_level = 1'b1;
     bit previous_level = 1'b1;
@@ -791,9 +791,16 @@ package tip_bench_pkg;
       send_frame(scene, 32, 8, 1);
       run_to(sent_last + 257);
       send_frame(scene, 32, 8);
+
+      // 21 cut after its first pixel by a refused frame start, 22 normal
+      run_to(sent_last + 257);
+      send_frame(scene, 32, 8, 1);
+      send_frame(scene, 32, 8, 40);
+      run_to(sent_last + 257);
+      send_frame(scene, 32, 8);
       finish_run();
 
-      expect_status_count(21);
+      expect_status_count(23);
       expect_flags(0, 0, 0, 0, 0);
       expect_flags(1, 1, 0, 0, 0);
       expect_flags(2, 0, 0, 0, 0);
@@ -815,8 +822,10 @@ package tip_bench_pkg;
       expect_flags(18, 0, 0, 0, 0);
       expect_flags(19, 1, 0, 0, 0);
       expect_flags(20, 0, 0, 0, 0);
+      expect_flags(21, 1, 0, 0, 0);
+      expect_flags(22, 0, 0, 1, 1);
       foreach (status_log[i])
-        if (i inside {1, 3, 7, 9, 11, 16, 17, 19})
+        if (i inside {1, 3, 7, 9, 11, 16, 17, 19, 21})
           expect_peak(i, 15);
       expect_that(((status_of(0) >> 20) & 15) != 15, "a complete frame updates the shift");
     endtask
