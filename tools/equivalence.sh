@@ -1,0 +1,58 @@
+#!/usr/bin/env bash
+set -euo pipefail
+work=$1 netlist=$2 uncloned=$3 stages=$4
+shift 4
+tools=$(cd "$(dirname "$0")" && pwd)
+platform=$FLOW_HOME/platforms/ihp-sg13g2
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram
+libs=("$platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib")
+for macro in RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist \
+             RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist; do
+  libs+=("$sram/lib/${macro}_slow_1p08V_125C.lib")
+done
+
+# The checker refuses paths through links and inputs in its own folder.
+mkdir -p "$work"
+work=$(realpath "$work")
+rm -rf "$work"/in "$work"/*.json "$work"/*.log "$work"/*.yaml
+mkdir -p "$work/in"
+
+# REFERENCE
+# scan_out is tied low in the RTL and driven by the chains in the netlists, so it is compared in none.
+lib_flags=()
+for lib in "${libs[@]}"; do lib_flags+=(--lib "$lib"); done
+gatesyn ref --top crepe_tip "${lib_flags[@]}" --remove-port scan_out -o "$work/in/ref.v" "$@" \
+  > "$work/ref.log" 2>&1 || { tail -20 "$work/ref.log"; exit 4; }
+
+# NETLISTS
+strip_scan_out() {
+  python3 - "$1" "$2" <<'PY'
+import re, sys
+text = open(sys.argv[1]).read()
+head, sep, body = text.partition(";")
+head = re.sub(r",\s*scan_out\b", "", head)
+head = re.sub(r"\bscan_out\s*,\s*", "", head)
+body = re.sub(r"\boutput\s+(\[[^\]]*\]\s*)?scan_out\s*;", r"wire \1scan_out;", body)
+open(sys.argv[2], "w").write(head + sep + body)
+PY
+}
+strip_scan_out "$netlist" "$work/in/net.v"
+strip_scan_out "$uncloned" "$work/in/uncloned.v"
+cp -r "$stages" "$work/in/stages"
+
+# JOBS
+# The RTL is proved against the stitched netlist before cloning, with the synthesis stages as
+# hints; the flow's netlist, as golden, is then proved to act as that one does whenever the
+# copies power up like their sources.
+liberty=$(printf "'%s', " "${libs[@]}")
+cd "$work"
+status=0
+for job in rtl copies; do
+  sed -e "s|@LIBERTY@|[${liberty%, }]|" -e "s|@THREADS@|${EQCHECK_THREADS:-4}|" \
+    "$tools/equivalence_$job.job" > "$job.yaml"
+  result=0
+  eqcheck --config "$job.yaml" > "$job.run.log" 2>&1 || result=$?
+  echo "$job: $(grep -o 'Verdict: .*' "$job.run.log" | cut -c1-160)"
+  if [ $result -ne 0 ]; then status=$result; fi
+done
+exit $status

@@ -1,0 +1,23 @@
+SYNTH_THREADS ?= 8
+FLOW_THREADS ?= 8
+EQUIV_THREADS ?= 8
+
+# SYNTHESIS
+# $(call synthesize,OUT,SDC,SOURCES)
+synthesize = TMPDIR=/tmp SYNTH_THREADS=$(SYNTH_THREADS) gatesyn tools/synth.tcl $(1) $(2) $(3) > $(1)/synth.log 2>&1
+
+# PLACE AND ROUTE
+# The stock flow runs on the layout tool; it reads OpenROAD's commands and variables.
+PNR_EXE = /usr/local/bin/laypnr
+# $(call pnr_script,LOG,SCRIPT)
+pnr_script = laypnr -no_init -no_splash -threads $(FLOW_THREADS) -exit -log $(1) $(2)
+# Pictures need OpenROAD's own GUI code, which the layout tool lacks.
+picture_exe = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
+
+# SIMULATION
+SIMULATOR = poppy
+
+# EQUIVALENCE
+# $(call equivalence,WORK,NETLIST,UNCLONED_NETLIST,HINTS,SOURCES)
+equivalence = EQCHECK_THREADS=$(EQUIV_THREADS) tools/equivalence.sh $(1) $(2) $(3) $(4) $(5)
+EQUIV_SCRIPTS = tools/equivalence.sh tools/equivalence_rtl.job tools/equivalence_copies.job
