@@ -1,0 +1,126 @@
+include tools/tools.mk
+
+OUT := build/flow
+STAMPS := $(OUT)/stamps
+RTL_FILES ?= rtl/tip_pkg.sv $(filter-out rtl/tip_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SYNTH_DIR := $(OUT)/synth
+NETLIST := $(SYNTH_DIR)/crepe_tip.v
+ORFS_WORK := $(abspath $(OUT)/orfs)
+RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/crepe_tip/base
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+       WORK_HOME=$(ORFS_WORK) NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(PNR_EXE) \
+       SYNTH_NETLIST_FILES=$(abspath $(NETLIST))
+FLOW_SETTINGS := flow/config.mk flow/flow.sdc constraints/func.sdc
+MODE_SDCS := constraints/func.sdc constraints/shift.sdc
+SIGNOFF_CONFIG := signoff/crepe_tip.toml
+
+# Settings of the project's own checks, taken from the flow's configuration.
+flow_setting = $(shell sed -n 's/^export $(1) = //p' flow/config.mk)
+CHECK_ENV = MACRO_HALO=$(call flow_setting,MACRO_HALO) MACRO_PIN_HALO=$(call flow_setting,MACRO_PIN_HALO) \
+            SCAN_CHAINS=$(call flow_setting,SCAN_CHAINS) SYNCHRONIZER_STAGES='$(call flow_setting,SYNCHRONIZER_STAGES)' \
+            MAX_REGISTER_LOADS=$(call flow_setting,MAX_REGISTER_LOADS) UTILISATION_MIN=50 UTILISATION_MAX=65 \
+            FUNC_SDC=constraints/func.sdc
+LAYOUT ?= $(OUT)/placed.def
+
+# $(call stage,NAME,INPUTS,COMMANDS): runs COMMANDS unless the inputs' contents match the last run.
+stage = if scripts/stamp.sh check $(STAMPS)/$(1) $(2); then echo "$(1): up to date"; \
+        else rm -f $(STAMPS)/$(1) && $(3) && scripts/stamp.sh write $(STAMPS)/$(1) $(2); fi
+# $(call export_layout,DB,DEF[,NETLIST])
+export_layout = LAYOUT_DB=$(1) LAYOUT_DEF=$(2) $(if $(3),LAYOUT_NETLIST=$(3)) \
+                $(call pnr_script,$(basename $(2)).export.log,scripts/export.tcl)
+
+.PHONY: synth floorplan place cts route final eqcheck early check-floorplan check-placed picture \
+        fanout stage-slack ci-flow bench clean-flow
+
+# SYNTHESIS
+SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl constraints/func.sdc
+synth:
+	@$(call stage,synth,$(SYNTH_INPUTS),mkdir -p $(SYNTH_DIR) && \
+	  $(call synthesize,$(SYNTH_DIR),constraints/func.sdc,$(RTL_FILES)) && \
+	  python3 scripts/cell_count.py $(SYNTH_DIR)/cell_usage.txt | tee $(SYNTH_DIR)/cell_count.txt)
+
+# FLOORPLAN, SCAN REPLACEMENT AND POWER GRID
+FLOORPLAN_INPUTS = $(NETLIST) $(FLOW_SETTINGS) flow/macros.tcl flow/rows.tcl flow/tracks.tcl \
+                   flow/fastroute.tcl flow/scan_replace.tcl flow/pdn.tcl flow/prune_rows.tcl
+floorplan: synth
+	@$(call stage,floorplan,$(FLOORPLAN_INPUTS),mkdir -p $(RESULTS) && \
+	  cp $(NETLIST) $(RESULTS)/1_2_yosys.v && cp flow/flow.sdc $(RESULTS)/1_2_yosys.sdc && \
+	  $(ORFS) do-1_synth do-floorplan && \
+	  $(call export_layout,$(RESULTS)/2_floorplan.odb,$(OUT)/floorplan.def))
+
+# PLACEMENT, CLONING AND SCAN STITCHING
+PLACE_INPUTS = $(STAMPS)/floorplan $(FLOW_SETTINGS) flow/clone_and_stitch.tcl flow/pins.tcl \
+               scripts/register_loads.tcl
+place: floorplan
+	@$(call stage,place,$(PLACE_INPUTS),$(ORFS) do-place && \
+	  $(call export_layout,$(RESULTS)/3_3_place_gp.odb,$(OUT)/global_placed.def) && \
+	  $(call export_layout,$(RESULTS)/3_place.odb,$(OUT)/placed.def,$(OUT)/placed.v))
+
+# CLOCK TREE
+CTS_INPUTS = $(STAMPS)/place $(FLOW_SETTINGS)
+cts: place
+	@$(call stage,cts,$(CTS_INPUTS),$(ORFS) do-cts && \
+	  $(call export_layout,$(RESULTS)/4_cts.odb,$(OUT)/cts.def,$(OUT)/cts.v))
+
+# ROUTING
+ROUTE_INPUTS = $(STAMPS)/cts $(FLOW_SETTINGS)
+route: cts
+	@$(call stage,route,$(ROUTE_INPUTS),$(ORFS) do-route && \
+	  $(call export_layout,$(RESULTS)/5_route.odb,$(OUT)/routed.def,$(OUT)/routed.v))
+
+# FILL AND GDS
+FINAL_INPUTS = $(STAMPS)/route $(FLOW_SETTINGS)
+final: route
+	@$(call stage,final,$(FINAL_INPUTS),$(ORFS) do-finish && \
+	  $(call export_layout,$(RESULTS)/6_final.odb,$(OUT)/final.def,$(OUT)/final.v))
+
+# EQUIVALENCE
+# The last netlist of the flow against the RTL, with scan held off.
+# Proved in two steps through the stitched netlist before cloning.
+EQUIV_NETLIST ?= $(OUT)/placed.v
+eqcheck: place
+	@$(call stage,equivalence,$(EQUIV_NETLIST) $(RESULTS)/3_1_uncloned.v $(RTL_FILES) $(EQUIV_SCRIPTS),\
+	  $(call equivalence,$(OUT)/equivalence,$(EQUIV_NETLIST),$(RESULTS)/3_1_uncloned.v,$(SYNTH_DIR)/stages,$(RTL_FILES)))
+
+# CHECKS AND REPORTS
+check-placed: place
+	@for sdc in $(MODE_SDCS) flow/flow.sdc; do \
+	  $(CHECK_ENV) LAYOUT_DEF=$(LAYOUT) LAYOUT_SDC=$$sdc \
+	  $(call pnr_script,$(OUT)/check_placed.$$(basename $$sdc .sdc).log,scripts/check_placed.tcl) > /dev/null \
+	  || { grep -E "^FAIL|check_placed" $(OUT)/check_placed.$$(basename $$sdc .sdc).log; exit 1; }; \
+	  grep "^check_placed" $(OUT)/check_placed.$$(basename $$sdc .sdc).log; done
+
+check-floorplan: place
+	@$(CHECK_ENV) LAYOUT_DEF=$(LAYOUT) $(call pnr_script,$(OUT)/check_floorplan.log,scripts/check_floorplan.tcl) > /dev/null; \
+	  status=$$?; grep -E "^(ok|FAIL|  )|chains|check_floorplan" $(OUT)/check_floorplan.log; exit $$status
+
+fanout: place
+	@$(CHECK_ENV) LAYOUT_DEF=$(LAYOUT) REPORT=$(OUT)/fanout.txt \
+	  $(call pnr_script,$(OUT)/fanout.log,scripts/fanout.tcl) > /dev/null; \
+	  status=$$?; grep -E "^fanout|over:" $(OUT)/fanout.log; exit $$status
+
+stage-slack: place
+	@for sdc in $(MODE_SDCS); do mode=$$(basename $$sdc .sdc); \
+	  LAYOUT_DEF=$(LAYOUT) LAYOUT_SDC=$$sdc REPORT=$(OUT)/stage_slack.$$mode.txt \
+	  $(call pnr_script,$(OUT)/stage_slack.$$mode.log,scripts/stage_slack.tcl) > /dev/null \
+	  || { tail -5 $(OUT)/stage_slack.$$mode.log; exit 1; }; \
+	  echo "$$mode: $$(grep '^stage_slack' $(OUT)/stage_slack.$$mode.log)"; done
+
+picture: place
+	@LAYOUT_DEF=$(LAYOUT) PICTURE=$(basename $(LAYOUT)).png PICTURE_WIDTH=1600 \
+	  $(picture_exe) scripts/picture.tcl > $(OUT)/picture.log 2>&1 && echo "picture: $(basename $(LAYOUT)).png"
+
+# Sign-off's constraint and tap rules on the placed layout, in every mode and corner.
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(OUT)/placed.def
+
+# The testbench groups of sign-off; their configuration is kept in signoff/.
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+# CI: synthesis, the flow through placement, its checks, equivalence and the early sign-off.
+ci-flow: place
+	$(MAKE) --no-print-directory check-placed check-floorplan eqcheck early
+
+clean-flow:
+	rm -rf $(OUT)

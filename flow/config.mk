@@ -1,0 +1,59 @@
+export DESIGN_NAME = crepe_tip
+export DESIGN_NICKNAME = crepe_tip
+export PLATFORM = ihp-sg13g2
+
+FLOW_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist \
+        RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
+
+# DESIGN
+# The netlist comes from the project's own synthesis step, and the flow starts from it.
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/flow/synth/crepe_tip.v
+export SDC_FILE = $(FLOW_DIR)/flow.sdc
+export FLOW_SDC = $(FLOW_DIR)/flow.sdc
+export FUNC_SDC = $(PROJECT_DIR)/constraints/func.sdc
+
+# MACROS
+export ADDITIONAL_LEFS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS = $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export CORNERS = slow fast
+
+# FLOORPLAN
+# Outline from the first synthesis at 54 % utilisation, 4:1, as derived in run record place-1.
+export DIE_AREA = 0 0 3552.48 895.86
+export CORE_AREA = 9.60 7.56 3542.88 888.30
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/prune_rows.tcl
+export MACRO_HALO = 10
+# The projects halos are drawn by rows.tcl; the macro placer adds none of its own.
+export MACRO_PLACE_HALO = 0 0
+export MACRO_PIN_HALO = 40
+
+# PLACEMENT
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/clone_and_stitch.tcl
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export IO_PLACER_H = Metal3
+export IO_PLACER_V = Metal2
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export SCAN_CHAINS = 8
+# Neither cloned nor last in a chain.
+export SYNCHRONIZER_STAGES = u_reset_sync.stage*
+export MAX_REGISTER_LOADS = 24
+# Cloning aims below the limit, because repair later copies gates and so adds loads.
+export CLONE_REGISTER_LOADS = 20
+
+# ROUTING
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
