@@ -1,4 +1,3 @@
-// Pins of the design as the testbench drives and reads them.
 interface tip_bench_if (input logic clk);
   logic rst_n = 1'b1;
   logic test_mode = 1'b0;

@@ -1,4 +1,3 @@
-// Scoreboard, driver and the tests of the top-level testbench.
 package tip_bench_pkg;
   import tip_model_pkg::*;
   import tip_stimulus_pkg::*;
@@ -76,7 +75,7 @@ package tip_bench_pkg;
     endfunction
 
     task conclude();
-        if (figures_on && latency_seen) begin
+      if (figures_on && latency_seen) begin
         $display("FIGURE frame_cycles %0d", max_frame_cycles);
         $display("FIGURE latency_excess_cycles %0d", latency_excess);
       end
@@ -90,7 +89,7 @@ package tip_bench_pkg;
     endtask
 
     task mismatch(string text);
-        mismatches++;
+      mismatches++;
       if (mismatches <= MAX_MISMATCHES)
         $display("MISMATCH %s: %s", test_name, text);
       if (mismatches >= MAX_MISMATCHES) begin
@@ -100,7 +99,7 @@ package tip_bench_pkg;
     endtask
 
     task expect_that(bit ok, string text);
-        if (ok) begin
+      if (ok) begin
         checks_passed++;
       end else begin
         check_failures++;
@@ -110,7 +109,7 @@ package tip_bench_pkg;
 
     // SCOREBOARD
     task judge(longint unsigned cycle, observation_t seen);
-        bit expect_valid = 1'b0;
+      bit expect_valid = 1'b0;
       bit expect_stat_valid = 1'b0;
       logic [31:0] expect_data = 32'd0;
       logic [31:0] expect_stat = 32'd0;
@@ -198,7 +197,7 @@ package tip_bench_pkg;
     endtask
 
     task compare();
-        while (checked < model.settled_until && observed.size() > 0) begin
+      while (checked < model.settled_until && observed.size() > 0) begin
         judge(checked, observed.pop_front());
         checked++;
       end
@@ -238,39 +237,39 @@ package tip_bench_pkg;
     endtask
 
     task idle(int cycles);
-        repeat (cycles)
+      repeat (cycles)
         step(1'b0, next_random());
     endtask
 
     task run_to(longint unsigned cycle);
-        if (now > cycle)
+      if (now > cycle)
         expect_that(0, $sformatf("stimulus wanted cycle %0d but is at %0d", cycle, now));
       while (now < cycle)
         idle(1);
     endtask
 
     task run_past(longint unsigned cycle);
-        while (now < cycle)
+      while (now < cycle)
         idle(1);
     endtask
 
     task configure(logic [31:0] word);
-        step(1'b1, word);
+      step(1'b1, word);
     endtask
 
     task write_registers(int first, int values[$]);
-        configure(select_word(TARGET_REGISTERS, first));
+      configure(select_word(TARGET_REGISTERS, first));
       foreach (values[i])
         configure(data_word(values[i]));
     endtask
 
     task set_reset(bit level);
-        rst_level = level;
+      rst_level = level;
     endtask
 
     // TABLES
     task load_map(int first_pixel, int pixels);
-        configure(select_word(TARGET_MAP, first_pixel * 4));
+      configure(select_word(TARGET_MAP, first_pixel * 4));
       for (int p = first_pixel; p < first_pixel + pixels; p++) begin
         configure(data_word(dark_a[p]));
         configure(data_word(gain_a[p]));
@@ -280,7 +279,7 @@ package tip_bench_pkg;
     endtask
 
     task load_planck();
-        configure(select_word(TARGET_PLANCK, 0));
+      configure(select_word(TARGET_PLANCK, 0));
       for (int i = 0; i < 256; i++) begin
         configure(data_word(planck_temp[i]));
         configure(data_word(planck_slope[i]));
@@ -328,7 +327,7 @@ package tip_bench_pkg;
     endfunction
 
     task send_pixels(scene_t scene, int width, int first, int count, int flip_line_start = -1);
-        for (int sigma = first; sigma < first + count; sigma++) begin
+      for (int sigma = first; sigma < first + count; sigma++) begin
         logic [31:0] word = scene_pixel(scene, width, sigma);
         if (sigma == flip_line_start)
           word[24] = ~word[24];
@@ -346,7 +345,7 @@ package tip_bench_pkg;
     endtask
 
     task send_frame(scene_t scene, int width, int height, int count = -1, int flip_line_start = -1);
-        send_pixels(scene, width, 0, count < 0 ? width * height : count, flip_line_start);
+      send_pixels(scene, width, 0, count < 0 ? width * height : count, flip_line_start);
     endtask
 
     // Result of pixel sigma of a frame that started in cycle first, as seen at the pins
@@ -370,27 +369,27 @@ package tip_bench_pkg;
     endfunction
 
     task expect_flags(int frame, bit short_frame, bit framing, bit gap, bit drop);
-        logic [31:0] status = status_of(frame);
+      logic [31:0] status = status_of(frame);
       expect_that(status[27:24] === {drop, gap, framing, short_frame},
                   $sformatf("status word %0d is 0x%08h (%s), expected flags SHORT %b FRAMING %b GAP %b DROP %b",
                             frame, status, status_text(status), short_frame, framing, gap, drop));
     endtask
 
     task expect_peak(int frame, int peak);
-        logic [31:0] status = status_of(frame);
+      logic [31:0] status = status_of(frame);
       expect_that(status[23:20] === peak[3:0],
                   $sformatf("status word %0d is 0x%08h (%s), expected peak lane %0d", frame, status,
                             status_text(status), peak));
     endtask
 
     task expect_status_count(int count);
-        expect_that(status_log.size() == count,
+      expect_that(status_log.size() == count,
                   $sformatf("%0d status words, expected %0d", status_log.size(), count));
     endtask
 
     // RUN FRAME
     task start_run(int unsigned seed);
-        seed_random(seed);
+      seed_random(seed);
       model = new(LANES);
       step(1'b0, 32'd0);
       set_reset(1'b0);
@@ -401,7 +400,7 @@ package tip_bench_pkg;
     endtask
 
     task finish_run();
-        idle(TAIL_CYCLES);
+      idle(TAIL_CYCLES);
       model.finish();
       compare();
       if (model.pixel_out.size() > 0)
@@ -413,7 +412,7 @@ package tip_bench_pkg;
     // TEST WORKLOAD
     // 64 x 64 frames at the 4,352-cycle period with a new emissivity in every gap and two shift commands
     task test_workload();
-        int emissivity[8] = '{16'h8000, 16'h7333, 16'h6666, 16'h7AE1, 16'h8000, 16'h5C29, 16'h7000, 16'h7800};
+      int emissivity[8] = '{16'h8000, 16'h7333, 16'h6666, 16'h7AE1, 16'h8000, 16'h5C29, 16'h7000, 16'h7800};
       scene_t scene;
 
       start_run(1);
@@ -454,7 +453,7 @@ package tip_bench_pkg;
     // TEST WIDE
     // 256 x 16 at the minimum gap, with the emissivity and map words changed in every gap
     task test_wide();
-        int emissivity[4] = '{16'h8000, 16'h6CCC, 16'h9000, 16'h7400};
+      int emissivity[4] = '{16'h8000, 16'h6CCC, 16'h9000, 16'h7400};
       scene_t scene;
 
       start_run(2);
@@ -492,7 +491,6 @@ package tip_bench_pkg;
           configure(data_word(16'h1000));
         end
       end
-      figures_on = 1'b0;
       finish_run();
 
       expect_status_count(4);
@@ -504,7 +502,7 @@ package tip_bench_pkg;
 
     // TEST TALL
     task test_tall();
-        int emissivity[3] = '{16'h8000, 16'h7800, 16'h8800};
+      int emissivity[3] = '{16'h8000, 16'h7800, 16'h8800};
       scene_t scene;
 
       start_run(3);
@@ -531,7 +529,6 @@ package tip_bench_pkg;
         if (f == 0)
           write_registers(4, '{-100 & 1023});
       end
-      figures_on = 1'b0;
       finish_run();
 
       expect_status_count(3);
@@ -619,7 +616,9 @@ package tip_bench_pkg;
       send_frame(scene, 32, 4);
       first[4] = sent_first;
 
-      // Frame 5: WIDTH inside the guard
+      // Frame 5: the discarded word left the address at gain A of pixel 0; then WIDTH inside the guard
+      configure(data_word(16'h4800));
+      gain_a[0] = 16'h4800;
       configure(select_word(TARGET_REGISTERS, 0));
       run_to(sent_last + 257 - 1);
       configure(data_word(16));
@@ -690,6 +689,8 @@ package tip_bench_pkg;
       expected = correct(LEVEL_A, 100, 16'h5000);
       expect_that(band_a_of(first[2], 16, 0) === expected[13:0], "frame 2 pixel 0 uses gain A written before the guard");
       expect_that(band_a_of(first[4], 32, 0) === expected[13:0], "frame 4 pixel 0 keeps gain A written inside the guard out");
+      expected = correct(LEVEL_A, 100, 16'h4800);
+      expect_that(band_a_of(first[5], 32, 0) === expected[13:0], "frame 5 pixel 0 uses gain A written at the address a discarded word left");
       expect_that(band_a_of(first[10], 16, 0) === expected[13:0], "frame 10 pixel 0 keeps gain A discarded by a refused start");
       word = result_of(first[3], 32, 32);
       expect_that(word[30] === 1'b1, "frame 3 takes WIDTH 32 written before the guard");
@@ -708,7 +709,7 @@ package tip_bench_pkg;
 
     // TEST FRAMES
     task test_frames();
-        scene_t scene = smooth_scene(16.0, 4.0, 0.3, 0.1);
+      scene_t scene = smooth_scene(16.0, 4.0, 0.3, 0.1);
       int frame = 0;
       longint unsigned start;
 
@@ -832,7 +833,7 @@ package tip_bench_pkg;
 
     // TEST RESET
     task test_reset();
-        scene_t scene = smooth_scene(16.0, 16.0, 0.25, -0.15);
+      scene_t scene = smooth_scene(16.0, 16.0, 0.25, -0.15);
       longint unsigned first;
       int expected;
 
@@ -879,6 +880,14 @@ package tip_bench_pkg;
       step(1'b0, 32'd0);
       set_reset(1'b1);
       idle(4);
+      // A map word for pixel 0 in the cycle of the fall is ignored, also by the first-word registers
+      configure(select_word(TARGET_MAP, 0));
+      set_reset(1'b0);
+      configure(data_word(900));
+      step(1'b0, 32'd0);
+      set_reset(1'b1);
+      idle(4);
+
       // A frame start in the cycle of the fall still discards the word before it
       configure(select_word(TARGET_MAP, 2 * 4));
       configure(data_word(500));
@@ -954,6 +963,8 @@ package tip_bench_pkg;
       expect_flags(5, 1, 0, 0, 0);
       expect_flags(6, 0, 0, 0, 0);
       expect_flags(7, 0, 0, 0, 0);
+      expected = correct(scene_a(scene, 0, 0), dark_a[0], gain_a[0]);
+      expect_that(band_a_of(first, 32, 0) === expected[13:0], "pixel 0 keeps dark A presented in the cycle of the fall");
       expected = correct(scene_a(scene, 2, 0), dark_a[2], gain_a[2]);
       expect_that(band_a_of(first, 32, 2) === expected[13:0], "pixel 2 keeps dark A discarded by a frame start in the reset cycle");
       expected = correct(scene_a(scene, 1, 0), 200, gain_a[1]);
@@ -964,7 +975,7 @@ package tip_bench_pkg;
 
     // TEST ARITH
     task test_arith();
-        int emissivity[8] = '{16'h8000, 16'h4000, 16'hC000, 16'hAAAB, 16'hAAAA, 16'hFFFF, 16'h0000, 16'h0001};
+      int emissivity[8] = '{16'h8000, 16'h4000, 16'hC000, 16'hAAAB, 16'hAAAA, 16'hFFFF, 16'h0000, 16'h0001};
       scene_t scene = uniform_scene(0, 0);
       longint unsigned first[8];
       logic [15:0] temperature;
@@ -1099,14 +1110,14 @@ package tip_bench_pkg;
     endfunction
 
     task tracker_frames(scene_t scene, int frames);
-        repeat (frames) begin
+      repeat (frames) begin
         run_to(sent_last + 257);
         send_frame(scene, 32, 24);
       end
     endtask
 
     task test_tracker();
-        scene_t scene;
+      scene_t scene;
       int count = 0;
       int phase_end[8];
       logic [31:0] status;
@@ -1181,7 +1192,7 @@ package tip_bench_pkg;
     // TEST RANDOM
     // Random legal and illegal streams; the model judges every word.
     task random_registers();
-        int first = random_range(0, 7);
+      int first = random_range(0, 7);
       int values[$];
       repeat (random_range(1, 4)) begin
         int address = first + values.size();
@@ -1197,7 +1208,7 @@ package tip_bench_pkg;
     endtask
 
     task random_configuration();
-        case (random_range(0, 9))
+      case (random_range(0, 9))
         0, 1, 2, 3: random_registers();
         4, 5: begin
           configure(select_word(TARGET_MAP, random_range(0, 1023 * 4)));
@@ -1218,7 +1229,7 @@ package tip_bench_pkg;
     endtask
 
     task test_random(int unsigned seed);
-        scene_t scene;
+      scene_t scene;
       int width = 64;
       int height = 64;
       int count;

@@ -1,4 +1,3 @@
-// Input words, scenes and a seeded generator for the top-level testbench.
 package tip_stimulus_pkg;
 
   // RANDOM NUMBERS
