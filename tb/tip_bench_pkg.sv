@@ -187,6 +187,8 @@ package tip_bench_pkg;
         end
       end
       if (seen.stat_valid) begin
+        $display("status word %0d in cycle %0d: 0x%08h (%s)", status_log.size(), cycle, seen.stat_data,
+                 status_text(seen.stat_data));
         status_log.push_back(seen.stat_data);
         if (figures_on && figure_start_cycle.size() > 0) begin
           longint unsigned frame_cycles = cycle - figure_start_cycle.pop_front();
