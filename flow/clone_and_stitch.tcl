@@ -12,9 +12,11 @@ proc location {pin} {
   [$pin getInst] getLocation
 }
 
-# Recursive halving across the longer side until each group has at most limit pins.
-proc split_by_place {leaves limit} {
-  if {[llength $leaves] <= $limit} { return [list $leaves] }
+# Groups of at most limit pins, as few as that allows, by recursive cuts across the longer side
+# at the share of pins that each side's groups will hold.
+proc split_by_place {leaves limit {groups 0}} {
+  if {$groups == 0} { set groups [expr {([llength $leaves] + $limit - 1) / $limit}] }
+  if {$groups <= 1} { return [list $leaves] }
   set placed {}
   foreach leaf $leaves {
     set xy [location [lindex $leaf 0]]
@@ -25,9 +27,10 @@ proc split_by_place {leaves limit} {
   set ys [lmap item $placed { lindex $item 1 }]
   set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   set sorted [lsort -integer -index [expr {$wide ? 0 : 1}] $placed]
-  set half [expr {[llength $sorted] / 2}]
-  concat [split_by_place [lmap item [lrange $sorted 0 [expr {$half - 1}]] { lindex $item 2 }] $limit] \
-         [split_by_place [lmap item [lrange $sorted $half end] { lindex $item 2 }] $limit]
+  set first [expr {$groups / 2}]
+  set cut [expr {round([llength $sorted] * double($first) / $groups)}]
+  concat [split_by_place [lmap item [lrange $sorted 0 [expr {$cut - 1}]] { lindex $item 2 }] $limit $first] \
+         [split_by_place [lmap item [lrange $sorted $cut end] { lindex $item 2 }] $limit [expr {$groups - $first}]]
 }
 
 proc output_net {inst pin} {
