@@ -3,7 +3,7 @@ place-1: first placement of the full RTL
 
 The first full RTL (LANES = 9) was synthesized, and the flow was run through detailed placement
 with scan flops, chains, register copies and the power grid in place. Placement meets the goal
-of this phase (slow-corner func WNS of -0.5 ns or better) with 1.25 ns to spare, at ideal clocks.
+of this phase (slow-corner func WNS of -0.5 ns or better) with 1.245 ns to spare, at ideal clocks.
 
 Synthesis
 ---------
@@ -160,16 +160,20 @@ Scan and copies
 All 3,476 flops became sg13g2_sdfrbp_1 after the floorplan. After the first global placement the
 chains were stitched by place in eight bands, each running east and back west, and then every
 register with more than 20 loads (counted through buffers and inverters) got copies by place.
-Cloning aims below the limit of 24 because the placer's repair copies gates: with the limit at
-24, six registers of u_ratio.quotient_7 ended the flow with 25 loads.
+Cloning aims below the limit of 24 because the placer's repair copies gates and so adds loads.
 
-- 45 registers were copied, 96 copies in all (the tracker's product clear 325 loads, the tracker's
-  centre sample 117, the unit reset registers, the line buffer's centre flag, the divider's
-  quotient and first flags, the configuration address), and 220 idle buffers and inverters of the
-  old trees were removed.
-- Each copy joins the chain of its band behind the nearest flop. The chains hold 435 to 457 flops,
+- 44 registers were copied, 74 copies in all, in as few groups as the limit allows (the tracker's
+  product clear, 326 loads in 18 registers, the tracker's centre sample, the unit reset registers
+  and the reset root, the line buffer's first-column and first-row flags, the divider's quotient
+  and first flag, the correction gains, the configuration address), and 220 idle buffers and
+  inverters of the old trees were removed. The loads counted here include each register's scan
+  load.
+- The frame's shift weights, the emissivity factor, the stream valid and the map bank select
+  needed no copies in this RTL: none drove more than 20 loads.
+- Each copy joins the chain of its band behind the nearest flop. The chains hold 438 to 451 flops,
   and none ends on a synchronizer stage.
-- After placement the largest register load is 20 (``make fanout``).
+- After placement the largest register load is 20 (``make fanout``). With the limit at 24 in the
+  cloning step, six quotient registers ended the flow at 25.
 
 Timing at placement
 -------------------
@@ -184,42 +188,42 @@ from placement (``make stage-slack``):
      - worst slack (ns)
      - worst stage
    * - u_map
-     - 1.254
-     - g_bank[1].capture (SRAM read to capture register)
+     - 1.245
+     - g_bank[2].capture (SRAM read to capture register)
    * - u_ratio
-     - 1.387
+     - 1.399
      - remainder_2
    * - u_interp
-     - 1.424
+     - 1.489
      - product_10
    * - u_tracker
-     - 1.477
+     - 1.491
      - g_lane[1].u_lane.sum
    * - u_correct_b
-     - 1.669
-     - 
+     - 1.693
+     - out_corr
    * - u_egress
-     - 1.920
-     - 
+     - 1.929
+     - out_data
    * - u_correct_a
-     - 2.015
-     - 
+     - 1.937
+     - out_corr
    * - u_linebuf
-     - 2.394
-     - 
+     - 2.159
+     - centre_q
    * - u_planck
-     - 3.329
-     - 
+     - 2.728
+     - temperature
    * - u_config
-     - 3.555
+     - 4.020
      - 
    * - u_ingress
-     - 4.245
+     - 4.172
      - 
 
-The worst path is a map bank read: the SRAM's clock-to-output and the wire to the capture
-register arrive at 8.11 ns against 9.37 ns required. TNS is 0. Shift mode has 7.57 ns of slack
-at worst (the reset bound).
+The four worst stages are the map banks' capture registers: the SRAM's clock-to-output and the
+wire to the capture register arrive at about 8.1 ns against 9.4 ns required. TNS is 0. Shift
+mode has 6.95 ns of slack at worst (the reset bound).
 
 Checks
 ------
@@ -230,8 +234,8 @@ Checks
   check_setup clean, macros fixed, legal placement, every supply pin connected, grid connected).
   It found 96 unconnected supply pins on the copies in an earlier run, fixed by a global connect
   in the cloning step.
-- check-floorplan: pass (utilisation 55.0 %, halos, pin sides and layers, macro orientation and
-  grids, supplies on TopMetal1 and nothing on TopMetal2, eight chains holding all 3,572 flops).
+- check-floorplan: pass (utilisation 54.9 %, halos, pin sides and layers, macro orientation and
+  grids, supplies on TopMetal1 and nothing on TopMetal2, eight chains holding all 3,550 flops).
   Seen to fail on a copy of the placed DEF with bank 1 turned to FN and in_valid on the west
   edge: both were named and the check exited 1.
 - equivalence: the RTL against the stitched netlist before cloning, and the placed netlist
