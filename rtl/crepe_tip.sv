@@ -117,7 +117,6 @@ module crepe_tip (
   tip_ingress u_ingress (
     .clk                  (clk),
     .reset_root           (reset_root),
-    .scan_en              (scan_en),
     .in_valid             (in_valid),
     .in_data              (in_data),
     .pending_width        (pending_width),

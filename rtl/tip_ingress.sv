@@ -4,7 +4,6 @@ module tip_ingress
 (
   input  logic clk,
   input  logic reset_root,
-  input  logic scan_en,
 
   // pins
   input  logic in_valid,
@@ -47,7 +46,6 @@ module tip_ingress
   logic reset;
   logic in_valid_q;
   logic [31:0] in_data_q;
-  logic data_clk;
 
   logic is_pixel;
   logic line_bit;
@@ -87,14 +85,8 @@ module tip_ingress
     end
   end
 
-  tip_clock_gate u_data_gate (
-    .clk         (clk),
-    .enable      (in_valid),
-    .test_enable (scan_en),
-    .gated_clk   (data_clk)
-  );
-
-  always_ff @(posedge data_clk) begin
+  // The data register runs on the free clock, so that in_valid reaches nothing but its register.
+  always_ff @(posedge clk) begin
     in_data_q <= in_data;
   end
 
