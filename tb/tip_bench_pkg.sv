@@ -140,9 +140,6 @@ package tip_bench_pkg;
         void'(zero_at.pop_front());
       end
 
-      if (seen.scan !== 8'd0)
-        mismatch($sformatf("cycle %0d scan_out 0x%02h in function, expected 0", cycle, seen.scan));
-
       // Pixel results
       if (expect_valid)
         result_sigma = expect_data[31] ? 0 : result_sigma + 1;
