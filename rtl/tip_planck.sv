@@ -64,7 +64,7 @@ module tip_planck #(
   // The configuration unit writes the table only while no pixel can reach it.
   always_ff @(posedge clk) begin
     if (!reset) begin
-      assert (!(tab_write && in_valid));
+      assert (!(tab_write === 1'b1 && in_valid === 1'b1));
     end
   end
 
