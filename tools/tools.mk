@@ -21,3 +21,7 @@ SIMULATOR = poppy
 # $(call equivalence,WORK,NETLIST,UNCLONED_NETLIST,HINTS,SOURCES)
 equivalence = EQCHECK_THREADS=$(EQUIV_THREADS) tools/equivalence.sh $(1) $(2) $(3) $(4) $(5)
 EQUIV_SCRIPTS = tools/equivalence.sh tools/equivalence_rtl.job tools/equivalence_copies.job
+
+# FOUR-STATE SIMULATION
+# $(call sim_four_state,LOG,TOP,FILES): compiles and runs at once; exit 1 on $error or a failed assertion.
+sim_four_state = poppy sim -DFUNCTIONAL --top $(2) $(3) > $(1) 2>&1
