@@ -1,4 +1,5 @@
 include tools/tools.mk
+include tb/checks.mk
 
 OUT := build/flow
 STAMPS := $(OUT)/stamps
@@ -29,7 +30,7 @@ stage = if scripts/stamp.sh check $(STAMPS)/$(1) $(2); then echo "$(1): up to da
 export_layout = LAYOUT_DB=$(1) LAYOUT_DEF=$(2) $(if $(3),LAYOUT_NETLIST=$(3)) \
                 $(call pnr_script,$(basename $(2)).export.log,scripts/export.tcl)
 
-.PHONY: synth floorplan place cts route final eqcheck early check-floorplan check-placed picture \
+.PHONY: ci synth floorplan place cts route final eqcheck early check-floorplan check-placed picture \
         fanout stage-slack ci-flow bench clean-flow
 
 # SYNTHESIS
@@ -115,12 +116,16 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(OUT)/placed.def
 
 # The testbench groups of sign-off; their configuration is kept in signoff/.
+BENCH_CHECKS ?= lock,design,bench,mutants
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out build/signoff/bench
 
 # CI: synthesis, the flow through placement, its checks, equivalence and the early sign-off.
 ci-flow: place
 	$(MAKE) --no-print-directory check-placed check-floorplan eqcheck early
+
+# The test command of the project: everything that CI runs.
+ci: bench ci-flow xcheck
 
 clean-flow:
 	rm -rf $(OUT)
