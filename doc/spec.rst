@@ -50,7 +50,8 @@ slots earlier, so their cycles are given relative to that pixel.
      - t + W + 6, t + W + 7
      - 2
    * - ratio (``u_ratio``)
-     - restoring division, 16 quotient bits, then x emissivity, saturation
+     - restoring division in seven stages (3, 3, 2, 2, 2, 2, 2 quotient bits), emissivity
+       product in two (partial products, then sum and saturation)
      - t + W + 8 to t + W + 16
      - 9
    * - Planck (``u_planck``)
@@ -67,6 +68,26 @@ slots earlier, so their cycles are given relative to that pixel.
      - 0
 
 D = 1 + 2 + 2 + 2 + 9 + 3 + 1 = 20, one cycle below the limit of 21.
+
+The tracker's lanes take three stages (samples at t + W + 6, product at t + W + 7, sum at
+t + W + 8), so a complete frame's sums are final from tl + 7. One restoring divider serves
+both axes in turn, and the update is reported at tl + 31.
+
+The sums are plain products without mean removal, as the requirements define them. On a scene
+with a strong intensity gradient across the region (a hot spot on a sloped background, as in
+the bench's workload) the largest sum then lies at an edge lane, in the direction in which the
+image grows brighter, and the shift walks to its clamp instead of to the true offset. The model
+and the RTL agree on this; it is a limit of the method, noted for the laser-loop integration,
+and the tracker converges as intended on scenes without such a gradient (bench run
+``tracker``).
+
+Size and lane count
+~~~~~~~~~~~~~~~~~~~
+
+The first synthesis with LANES = 9 gave 22,303 cells (21,984 without buffers, 3,522
+flip-flops, run synth-1 in runs/); the tracker alone is about 9,900 cells with nine lanes and
+6,500 with five. Both counts lie below the planned 31,000, and nine lanes come nearer to it, so
+LANES stays 9. Nothing was added to reach the planned size.
 
 Map read-ahead
 ~~~~~~~~~~~~~~
@@ -193,3 +214,44 @@ Registers with high fanout (the unit reset registers, the frame's shift weights,
 emissivity factor, the stream valid, the tracker's centre sample and the map bank select)
 are cloned after global placement, by location, until no register drives more than 24
 loads counted through buffers and inverters.
+
+Floorplan
+---------
+
+The block is a 4:1 strip with data flowing west to east, the input on the north edge and the
+output on the south edge. Figures are from the first placement (run place-1 in runs/).
+
+- Core: standard cells with scan (421,380 um2 at synth-1) plus macros (1,259,060 um2) over the
+  starting utilisation of 54 % give 3,111,926 um2; at 4:1 and on the row and site grids this is
+  233 rows of 3.78 um by 7,361 sites of 0.48 um, 3,533.28 x 880.74 um. The die adds 9.60 um east
+  and west and 7.56 um north and south: 3,552.48 x 895.86 um.
+- West, map: banks 0 and 1 on the north edge (R0, pins facing south), banks 2 and 3 under them on
+  the south edge (MX, pins facing north). Every SRAM has its signal pins on its bottom edge in
+  Metal2. The channel between the rows of banks is 204.1 um, of which 124.1 um is open to cells
+  between the pin-side keep-outs. Ingress, configuration, the capture registers, the bank mux and
+  both corrections sit in it. The input pins sit in the 59.84 um gap between banks 0 and 1.
+- Middle, alignment: the band B line buffer on the north edge (R0) and the band A delay on the
+  south edge (MX), pins facing each other, with registration and the tracker between and east
+  of them.
+- East, ratio and output: divider and emissivity product, the Planck table on the south edge
+  (MX), and the output pins on the south edge east of it beside the egress.
+- West edge: clk, rst_n, test_mode, scan_en, scan_in and scan_out.
+- Keep-outs: 10 um on a macro's sides without pins (two rows plus the wide-metal spacing of
+  Metal2 and Metal3, rounded up) and 40 um on its pin side, where about eight wires of each
+  18.24 um register column turn from Metal2 onto Metal3 or Metal5; the 40 um depth is the
+  kit's measured figure for facing pin edges, to be confirmed at global routing.
+- Signals route on Metal2 to Metal5. The SRAMs block Metal1 to Metal4, so only Metal5 crosses
+  them.
+
+Power grid
+~~~~~~~~~~
+
+The block's supply pins are full-height TopMetal1 straps, 6 um wide at 120 um pitch per net.
+Each SRAM has Metal5 straps, 1.8 um wide at 40 um pitch, that join its Metal4 supply pins to
+TopMetal1; they take 9 % of the Metal5 over the SRAMs. Metal1 rails follow the rows and reach
+TopMetal1 through via stacks. Nothing is drawn on TopMetal2. With an estimated 60 mW (41.8 mW at
+the typical corner with an input activity of 0.1, plus an allowance for the clock tree) the
+estimated static drop is below 0.2 mV per rail, against the specification's 3 % (36 mV), so the
+strap sizes are set by current density and by the Metal5 left for signals. The plan's Metal5
+straps across the cell rows are not drawn: the grid generator dropped the rails' via stacks under
+them and could not repair them (PDN-0179). This is listed as an open item.
