@@ -197,10 +197,10 @@ asynchronously. The synchronizer feeds a root register, and each unit registers 
 once more for its own flip-flops, which are all reset synchronously. Every register is
 therefore cleared at a clock edge, in a timed path, so a reset that arrives during a table
 write either lets the write finish in full or stops it at the write register: no address,
-data or enable can be caught half-cleared. The registers without reset (wrapper address and
-data, first-word registers, datapath) load only when their enable, which is reset, allows
-it; the first-word registers in particular are never written while the unit reset is
-asserted, so they always agree with the bank. With ``test_mode`` = 1 the synchronizer is
+data or enable can be caught half-cleared. The wrapper address and data registers have no reset
+and load every cycle; the macro ignores them while its enable register, which reset clears,
+is 0. The first-word registers have no reset either, but take a write only while the unit
+reset is released, so they always agree with the bank. With ``test_mode`` = 1 the synchronizer is
 bypassed. The reset tree's depth (synchronizer 2, root 1, unit 1) sets the interface's
 reset figures: outputs stop from the third cycle after the fall, and the first word is
 accepted four cycles after the cycle of the rise.
