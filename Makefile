@@ -116,7 +116,7 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(OUT)/placed.def
 
 # The testbench groups of sign-off; their configuration is kept in signoff/.
-BENCH_CHECKS ?= lock,design,bench,mutants
+BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out build/signoff/bench
 
