@@ -253,3 +253,6 @@ Open and unchecked
 - The sign-off configuration names ``build/synth/crepe_tip.v`` and
   ``build/flow/results/final/crepe_tip.def``; the flow writes ``build/flow/synth/crepe_tip.v``
   and ``build/flow/placed.def`` (``final.def`` after the last stage).
+
+The picture ``runs/place-1.png`` is ``make picture`` of this layout, reduced to 800 pixels wide
+with ImageMagick (``convert build/flow/placed.png -resize 800x -colors 64``).
