@@ -30,7 +30,7 @@ stage = if scripts/stamp.sh check $(STAMPS)/$(1) $(2); then echo "$(1): up to da
 export_layout = LAYOUT_DB=$(1) LAYOUT_DEF=$(2) $(if $(3),LAYOUT_NETLIST=$(3)) \
                 $(call pnr_script,$(basename $(2)).export.log,scripts/export.tcl)
 
-.PHONY: ci synth floorplan place cts route final eqcheck early check-floorplan check-placed picture \
+.PHONY: ci synth floorplan place cts grt route eco final eqcheck early check-floorplan check-placed picture \
         fanout stage-slack ci-flow bench clean-flow
 
 # SYNTHESIS
@@ -58,22 +58,37 @@ place: floorplan
 	  $(call export_layout,$(RESULTS)/3_place.odb,$(OUT)/placed.def,$(OUT)/placed.v))
 
 # CLOCK TREE
-CTS_INPUTS = $(STAMPS)/place $(FLOW_SETTINGS)
+CTS_INPUTS = $(STAMPS)/place $(FLOW_SETTINGS) flow/cts_repair.tcl
 cts: place
 	@$(call stage,cts,$(CTS_INPUTS),$(ORFS) do-cts && \
 	  $(call export_layout,$(RESULTS)/4_cts.odb,$(OUT)/cts.def,$(OUT)/cts.v))
 
-# ROUTING
-ROUTE_INPUTS = $(STAMPS)/cts $(FLOW_SETTINGS)
-route: cts
-	@$(call stage,route,$(ROUTE_INPUTS),$(ORFS) do-route && \
-	  $(call export_layout,$(RESULTS)/5_route.odb,$(OUT)/routed.def,$(OUT)/routed.v))
+# GLOBAL ROUTE
+GRT_INPUTS = $(STAMPS)/cts $(FLOW_SETTINGS) flow/fastroute.tcl flow/antenna_cells.tcl
+grt: cts
+	@$(call stage,grt,$(GRT_INPUTS),$(ORFS) do-5_1_grt && \
+	  $(call export_layout,$(RESULTS)/5_1_grt.odb,$(OUT)/global_routed.def))
 
-# FILL AND GDS
-FINAL_INPUTS = $(STAMPS)/route $(FLOW_SETTINGS)
-final: route
-	@$(call stage,final,$(FINAL_INPUTS),$(ORFS) do-finish && \
-	  $(call export_layout,$(RESULTS)/6_final.odb,$(OUT)/final.def,$(OUT)/final.v))
+# DETAILED ROUTE
+ROUTE_INPUTS = $(STAMPS)/grt $(FLOW_SETTINGS)
+route: grt
+	@$(call stage,route,$(ROUTE_INPUTS),$(ORFS) do-5_2_route && \
+	  $(call export_layout,$(RESULTS)/5_2_route.odb,$(OUT)/routed.def,$(OUT)/routed.v))
+
+# ECO AND FILL
+# The ECO reads the routed database, mends what is left and places the fill cells.
+ECO_INPUTS = $(STAMPS)/route $(FLOW_SETTINGS) flow/eco.tcl
+eco: route
+	@$(call stage,eco,$(ECO_INPUTS),$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_3_eco && \
+	  test -f $(RESULTS)/5_3_fillcell.odb && \
+	  $(call export_layout,$(RESULTS)/5_3_fillcell.odb,$(OUT)/eco.def,$(OUT)/eco.v))
+
+# FINAL REPORT AND GDS
+FINAL_INPUTS = $(STAMPS)/eco $(FLOW_SETTINGS)
+final: eco
+	@$(call stage,final,$(FINAL_INPUTS),$(ORFS) do-5_route do-5_route.sdc do-finish do-gds && \
+	  $(call export_layout,$(RESULTS)/6_final.odb,$(OUT)/final.def,$(OUT)/final.v) && \
+	  cp $(RESULTS)/6_final.gds $(OUT)/final.gds)
 
 # EQUIVALENCE
 # The last netlist of the flow against the RTL, with scan held off.
@@ -124,8 +139,13 @@ bench:
 ci-flow: place
 	$(MAKE) --no-print-directory check-placed check-floorplan eqcheck early
 
-# The test command of the project: everything that CI runs.
-ci: bench ci-flow xcheck
+# The test command of the project: everything that CI runs, each part even if another failed.
+CI_PARTS = bench ci-flow xcheck
+ci:
+	@passed=0; failed=0; for part in $(CI_PARTS); do \
+	  if $(MAKE) --no-print-directory $$part; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "ci: $$part failed"; fi; done; \
+	  echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 clean-flow:
 	rm -rf $(OUT)
