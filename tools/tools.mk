@@ -25,3 +25,14 @@ EQUIV_SCRIPTS = tools/equivalence.sh tools/equivalence_rtl.job tools/equivalence
 # FOUR-STATE SIMULATION
 # $(call sim_four_state,LOG,TOP,FILES): compiles and runs at once; exit 1 on $error or a failed assertion.
 sim_four_state = poppy sim -DFUNCTIONAL --top $(2) $(3) > $(1) 2>&1
+
+# NETLIST SIMULATION
+# $(call cell_models,LIBERTY,OUT): Verilog models of the Liberty's cells. Cells without a
+# function (the clock gates) are left out and need a model of their own.
+cell_models = TMPDIR=/tmp yosys -q -p "read_liberty -ignore_miss_func $(1); write_verilog -noattr $(2)"
+# $(call sim_netlist,LOG,TOP,FILES,PLUSARGS): compiles and runs at once, in four states.
+# Paths and timing checks are off, because the cells carry no delays and the SRAM models'
+# hold checks would fire at every clock edge.
+SIM_THREADS ?= 4
+sim_netlist = poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --timescale 1ns/1ps -nospecify \
+              --top $(2) $(3) $(4) > $(1) 2>&1
