@@ -140,7 +140,7 @@ ci-flow: place
 	$(MAKE) --no-print-directory check-placed check-floorplan eqcheck early
 
 # The test command of the project: everything that CI runs, each part even if another failed.
-CI_PARTS = bench ci-flow xcheck
+CI_PARTS = bench ci-flow xcheck scan-sim xcheck-netlist
 ci:
 	@passed=0; failed=0; for part in $(CI_PARTS); do \
 	  if $(MAKE) --no-print-directory $$part; then passed=$$((passed + 1)); \
