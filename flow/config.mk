@@ -54,6 +54,21 @@ export MAX_REGISTER_LOADS = 24
 # Cloning aims below the limit, because repair later copies gates and so adds loads.
 export CLONE_REGISTER_LOADS = 20
 
+# CLOCK TREE
+# The cells' fanout limit of 8 binds the tree too. Root buffers are spaced along the 3.55 mm strip;
+# at 160 um the tree was 30 levels deep with 2.2 ns of latency. Without a skew bound the tree
+# builder spends skew on setup (833 ps). CTS_ARGS replaces the other settings, so they are repeated.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 400
+export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) -max_skew 0.15
+# Timing is repaired after the tree in cts_repair.tcl, once the port budgets follow the tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+# The SRAMs' hold times need margin at the fast corner.
+export HOLD_SLACK_MARGIN = 0.1
+
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antenna_cells.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -9,13 +9,20 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # TopMetal1 straps run the full height and are the block's supply pins; TopMetal2 is left to the
-# chip. The rails join TopMetal1 by via stacks. Metal5 straps over the rows stopped the grid's rail
-# repair (PDN-0179), because each rail stack under a strap of its own net was dropped, so the cell
-# rows have none. Widths and pitches are derived in run record place-1.
+# chip. The rails join TopMetal1 by via stacks. Widths and pitches are derived in run record place-1.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 6.00 -pitch 120.00 -offset 30.00 -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# CORE METAL5 STRAPS
+# The horizontal Metal5 straps form a grid of their own. In the rail grid the generator took each
+# rail for a channel that no strap crosses, since Metal5 runs along the rails, and failed to repair
+# them (PDN-0179). Each strap lies on a rail of its own net (pitch 20 rows, VDD 5 rows above VSS),
+# so the rails' via stacks to TopMetal1 pass through metal of their own net.
+define_pdn_grid -name straps -voltage_domains CORE
+add_pdn_stripe -grid straps -layer Metal5 -width 1.80 -pitch 75.60 -spacing 17.10 -offset 0.00 -starts_with GROUND
+add_pdn_connect -grid straps -layers {Metal5 TopMetal1}
 
 # SRAM GRID
 # The SRAMs' supplies are upright Metal4 pins (VDD!, VDDARRAY!, VSS!), reached by Metal5 straps

@@ -1,0 +1,15 @@
+# CONSTRAINTS BEHIND THE TREE
+# The port budgets count from the mean clock arrival at the registers, which exists only now, so
+# the constraints are read again before repair.
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+estimate_parasitics -placement
+
+# REPAIR
+# Setup and hold at both corners, hold with the margin of HOLD_SLACK_MARGIN.
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
