@@ -6,7 +6,7 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -verbose 1]
 
 # Setup and hold slack over both corners, limit violations and antenna violations, on extracted wires.
 proc violations {extract_args} {
-  extract_parasitics {*}$extract_args
+  extract_parasitics -for_timing {*}$extract_args
   dict create \
     setup_ns [format %.3f [worst_slack -max]] \
     hold_ns [format %.3f [worst_slack -min]] \

@@ -16,12 +16,12 @@ add_pdn_stripe -grid core -layer TopMetal1 -width 6.00 -pitch 120.00 -offset 30.
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # CORE METAL5 STRAPS
-# The horizontal Metal5 straps form a grid of their own. In the rail grid the generator took each
-# rail for a channel that no strap crosses, since Metal5 runs along the rails, and failed to repair
-# them (PDN-0179). Each strap lies on a rail of its own net (pitch 20 rows, VDD 5 rows above VSS),
-# so the rails' via stacks to TopMetal1 pass through metal of their own net.
+# The horizontal Metal5 straps form a grid of their own: in the rail grid the generator failed to
+# repair the rails beneath them (PDN-0179). Each strap lies midway between two rails. On a rail its
+# via to TopMetal1 doubled the rail stack's, and where a strap was cut short the two sets of cuts
+# shorted. VSS and VDD straps are 5 rows apart, at a pitch of 20 rows.
 define_pdn_grid -name straps -voltage_domains CORE
-add_pdn_stripe -grid straps -layer Metal5 -width 1.80 -pitch 75.60 -spacing 17.10 -offset 0.00 -starts_with GROUND
+add_pdn_stripe -grid straps -layer Metal5 -width 1.80 -pitch 75.60 -spacing 17.10 -offset 1.89 -starts_with GROUND
 add_pdn_connect -grid straps -layers {Metal5 TopMetal1}
 
 # SRAM GRID
