@@ -22,6 +22,8 @@ CHECK_ENV = MACRO_HALO=$(call flow_setting,MACRO_HALO) MACRO_PIN_HALO=$(call flo
             MAX_REGISTER_LOADS=$(call flow_setting,MAX_REGISTER_LOADS) UTILISATION_MIN=50 UTILISATION_MAX=65 \
             FUNC_SDC=constraints/func.sdc
 LAYOUT ?= $(OUT)/placed.def
+# 1 for a routed layout: extracted wires and the clock tree
+LAYOUT_EXTRACT ?= 0
 
 # $(call stage,NAME,INPUTS,COMMANDS): runs COMMANDS unless the inputs' contents match the last run.
 stage = if scripts/stamp.sh check $(STAMPS)/$(1) $(2); then echo "$(1): up to date"; \
@@ -31,7 +33,8 @@ export_layout = LAYOUT_DB=$(1) LAYOUT_DEF=$(2) $(if $(3),LAYOUT_NETLIST=$(3)) \
                 $(call pnr_script,$(basename $(2)).export.log,scripts/export.tcl)
 
 .PHONY: ci synth floorplan place cts grt route eco final eqcheck early check-floorplan check-placed picture \
-        fanout stage-slack ci-flow bench clean-flow
+        fanout stage-slack ci-flow bench clean-flow gds-layers clock-tree final-slack final-fanout \
+        final-picture signoff
 
 # SYNTHESIS
 SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl constraints/func.sdc
@@ -117,7 +120,7 @@ fanout: place
 
 stage-slack: place
 	@for sdc in $(MODE_SDCS); do mode=$$(basename $$sdc .sdc); \
-	  LAYOUT_DEF=$(LAYOUT) LAYOUT_SDC=$$sdc REPORT=$(OUT)/stage_slack.$$mode.txt \
+	  LAYOUT_DEF=$(LAYOUT) LAYOUT_SDC=$$sdc LAYOUT_EXTRACT=$(LAYOUT_EXTRACT) REPORT=$(OUT)/stage_slack.$$mode.txt \
 	  $(call pnr_script,$(OUT)/stage_slack.$$mode.log,scripts/stage_slack.tcl) > /dev/null \
 	  || { tail -5 $(OUT)/stage_slack.$$mode.log; exit 1; }; \
 	  echo "$$mode: $$(grep '^stage_slack' $(OUT)/stage_slack.$$mode.log)"; done
@@ -125,6 +128,31 @@ stage-slack: place
 picture: place
 	@LAYOUT_DEF=$(LAYOUT) PICTURE=$(basename $(LAYOUT)).png PICTURE_WIDTH=1600 \
 	  $(picture_exe) scripts/picture.tcl > $(OUT)/picture.log 2>&1 && echo "picture: $(basename $(LAYOUT)).png"
+
+# REPORTS ON THE FINAL LAYOUT
+FINAL_DEF := $(OUT)/final.def
+FINAL_GDS := $(OUT)/final.gds
+SIGNOFF_CORNERS := slow typ fast
+
+gds-layers: final
+	@$${PYTHON_EXE:-python3} scripts/gds_layers.py $(FINAL_GDS)
+
+# Latency, skew and clock-path slew in every mode at every corner.
+clock-tree: final
+	@status=0; for corner in $(SIGNOFF_CORNERS); do for sdc in $(MODE_SDCS); do \
+	  mode=$$(basename $$sdc .sdc); log=$(OUT)/clock_tree.$$mode.$$corner.log; \
+	  LAYOUT_DEF=$(FINAL_DEF) LAYOUT_SDC=$$sdc LAYOUT_CORNER=$$corner LAYOUT_EXTRACT=1 \
+	  REPORT=$(OUT)/clock_tree.$$mode.$$corner.txt $(call pnr_script,$$log,scripts/clock_tree.tcl) > /dev/null || status=1; \
+	  grep "^clock_tree" $$log || { tail -5 $$log; status=1; }; done; done; exit $$status
+
+final-slack: final
+	@$(MAKE) --no-print-directory stage-slack LAYOUT=$(FINAL_DEF) LAYOUT_EXTRACT=1
+
+final-fanout: final
+	@$(MAKE) --no-print-directory fanout LAYOUT=$(FINAL_DEF)
+
+final-picture: final
+	@$(MAKE) --no-print-directory picture LAYOUT=$(FINAL_DEF)
 
 # Sign-off's constraint and tap rules on the placed layout, in every mode and corner.
 early: place
@@ -134,6 +162,21 @@ early: place
 BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out build/signoff/bench
+
+# SIGN-OFF
+# Every step from the RTL to the GDS, the sign-off run and the project's own checks on the final
+# layout. A check of the project's that fails is open, not failed, where signoff/pending lists it
+# as crepe_tip:TARGET. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_PARTS = gds-layers clock-tree final-slack final-fanout xcheck scan-sim
+SIGNOFF_FLAGS ?=
+signoff: final
+	@failed=0; \
+	  signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
+	  for part in $(SIGNOFF_PARTS); do \
+	    if $(MAKE) --no-print-directory $$part; then continue; fi; \
+	    if grep -q "^crepe_tip:$$part[: ]" signoff/pending 2>/dev/null; then echo "signoff: $$part open, as listed"; \
+	    else failed=$$((failed + 1)); echo "signoff: $$part failed"; fi; done; \
+	  echo "signoff: $$failed failed"; test $$failed -eq 0
 
 # CI: synthesis, the flow through placement, its checks, equivalence and the early sign-off.
 ci-flow: place

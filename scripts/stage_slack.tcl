@@ -1,7 +1,19 @@
 source [file join [file dirname [file normalize [info script]]] read_layout.tcl]
+
+# PARASITICS
+# A routed layout is timed on extracted wires, with its tree propagated and the port budgets read
+# as behind the tree; a placed one on estimates, at ideal clocks.
+set routed [expr {[info exists ::env(LAYOUT_EXTRACT)] && $::env(LAYOUT_EXTRACT)}]
+if {$routed} { set ::clock_tree_built 1 }
 read_sdc $::env(LAYOUT_SDC)
-source $platform/setRC.tcl
-estimate_parasitics -placement
+if {$routed} {
+  set_propagated_clock [all_clocks]
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+} else {
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+}
 set report [open $::env(REPORT) w]
 
 # A register bit's stage is its name without the bit, the cell kind and the copy number.

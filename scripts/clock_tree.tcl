@@ -1,0 +1,135 @@
+source [file join [file dirname [file normalize [info script]]] read_layout.tcl]
+set ::clock_tree_built 1
+read_sdc $::env(LAYOUT_SDC)
+set_propagated_clock [all_clocks]
+if {[info exists ::env(LAYOUT_EXTRACT)] && $::env(LAYOUT_EXTRACT)} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+} else {
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+}
+set mode [file rootname [file tail $::env(LAYOUT_SDC)]]
+set report [open $::env(REPORT) w]
+set failures 0
+
+proc middle {pin} {
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  if {$early eq "" || $late eq "" || abs($late) > 1e20} { return "" }
+  expr {($early + $late) / 2.0}
+}
+
+proc spread {values} {
+  set low [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  list $low [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] $high [expr {$high - $low}]
+}
+
+# LATENCY AND SKEW
+# Latency is the rising clock's arrival at each clock pin, midway between early and late.
+set groups {registers {} srams {} gates {}}
+foreach pin [all_registers -clock_pins -edge_triggered] {
+  set cell [get_cells -of_objects $pin]
+  set master [get_property [get_lib_cells -of_objects $cell] name]
+  set latency [middle $pin]
+  if {$latency eq ""} continue
+  if {[string match RM_* $master]} {
+    dict lappend groups srams $latency
+  } else {
+    dict lappend groups registers $latency
+  }
+}
+foreach pin [get_pins -hierarchical -filter "direction == input" */CLK] {
+  set master [get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] name]
+  if {![string match *lgcp* $master]} continue
+  set latency [middle $pin]
+  if {$latency ne ""} { dict lappend groups gates $latency }
+}
+if {![llength [dict get $groups registers]]} {
+  puts "clock_tree: no register clock pin has an arrival in $mode at $corner"
+  exit 1
+}
+puts $report "Clock latency at $corner corner, $mode mode (ns), from $::env(LAYOUT_DEF)"
+puts $report [format "%-12s %6s %8s %8s %8s %8s" pins count min mean max spread]
+dict for {group values} $groups {
+  if {![llength $values]} continue
+  puts $report [format "%-12s %6d %8.3f %8.3f %8.3f %8.3f" $group [llength $values] {*}[spread $values]]
+}
+lassign [spread [dict get $groups registers]] low mean high skew
+if {[llength [dict get $groups srams]]} {
+  lassign [spread [concat [dict get $groups registers] [dict get $groups srams]]] - - - skew_with_srams
+} else {
+  set skew_with_srams $skew
+}
+
+# CLOCK-PATH SLEW
+# The limit is the SDC's set_max_transition -clock_path; without one the slews are only reported.
+set limit ""
+set text [read [open $::env(LAYOUT_SDC)]]
+if {[regexp {set_max_transition\s+(?:-clock_path\s+)?([0-9.]+)[^\n]*-clock_path} $text -> limit] \
+    || [regexp {set_max_transition\s+-clock_path\s+([0-9.]+)} $text -> limit]} {
+  puts $report "\nClock-path slew limit from the SDC: $limit ns"
+} else {
+  puts $report "\nNo clock-path slew limit in $::env(LAYOUT_SDC) (set_max_transition -clock_path)"
+}
+# The clock network is traced from each clock's source through buffers, inverters and clock gates.
+proc clock_network {} {
+  set pins {}
+  set nets [get_nets -of_objects [get_ports [get_property [all_clocks] sources]]]
+  set seen {}
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      set name [get_full_name $net]
+      if {[dict exists $seen $name]} continue
+      dict set seen $name 1
+      foreach pin [get_pins -of_objects $net] {
+        lappend pins $pin
+        if {[get_property $pin direction] ne "input"} continue
+        set cell [get_cells -of_objects $pin]
+        set master [get_property [get_lib_cells -of_objects $cell] name]
+        if {![regexp {^sg13g2_(buf|inv|clkbuf|clkinv|dlygate|s?lgcp)} $master]} continue
+        if {[string match *lgcp* $master] && [get_property $pin name] ne "CLK"} continue
+        foreach out [get_pins -of_objects $cell -filter "direction == output"] {
+          lappend pins $out
+          lappend next [get_nets -of_objects $out]
+        }
+      }
+    }
+    set nets $next
+  }
+  return $pins
+}
+
+set worst 0.0
+set worst_pin ""
+set over 0
+set count 0
+set measured {}
+foreach pin [clock_network] {
+  set name [get_full_name $pin]
+  if {[dict exists $measured $name]} continue
+  dict set measured $name 1
+  set slew [get_property $pin slew_max]
+  if {$slew eq ""} continue
+  incr count
+  if {$slew > $worst} {
+    set worst $slew
+    set worst_pin $name
+  }
+  if {$limit ne "" && $slew > $limit} {
+    if {$over < 20} { puts $report [format "over: %-64s %8.3f" $name $slew] }
+    incr over
+  }
+}
+if {!$count} {
+  puts "clock_tree: no clock pin has a slew in $mode at $corner"
+  exit 1
+}
+puts $report [format "Worst clock-path slew over %d pins: %.3f ns at %s" $count $worst $worst_pin]
+close $report
+
+puts [format "clock_tree: %s %s latency %.3f to %.3f (mean %.3f), skew %.3f, with SRAMs %.3f, worst clock slew %.3f ns%s" \
+  $mode $corner $low $high $mean $skew $skew_with_srams $worst [expr {$limit eq "" ? ", no SDC limit" : ", limit $limit ns, $over over"}]]
+if {$over} { exit 1 }
