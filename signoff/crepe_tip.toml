@@ -2,9 +2,9 @@ include = "signoff/crepe_tip.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/synth/crepe_tip.v"
-def = "build/flow/results/final/crepe_tip.def"
-gds = "build/flow/results/final/crepe_tip.gds"
+synth = "build/flow/synth/crepe_tip.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
 
 # MODES
 [[mode]]
