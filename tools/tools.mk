@@ -9,6 +9,9 @@ synthesize = TMPDIR=/tmp SYNTH_THREADS=$(SYNTH_THREADS) gatesyn tools/synth.tcl 
 # PLACE AND ROUTE
 # The stock flow runs on the layout tool; it reads OpenROAD's commands and variables.
 PNR_EXE = /usr/local/bin/laypnr
+# The layout tool's tree builder spends skew on setup unless -max_skew bounds it; the flow's
+# CTS_ARGS take these flags.
+export PNR_CTS_ARGS = -max_skew 0.15
 # $(call pnr_script,LOG,SCRIPT)
 pnr_script = laypnr -no_init -no_splash -threads $(FLOW_THREADS) -exit -log $(1) $(2)
 # Pictures need OpenROAD's own GUI code, which the layout tool lacks.
