@@ -24,6 +24,7 @@ CHECK_ENV = MACRO_HALO=$(call flow_setting,MACRO_HALO) MACRO_PIN_HALO=$(call flo
 LAYOUT ?= $(OUT)/placed.def
 # 1 for a routed layout: extracted wires and the clock tree
 LAYOUT_EXTRACT ?= 0
+PICTURE_WIDTH ?= 1200
 
 # $(call stage,NAME,INPUTS,COMMANDS): runs COMMANDS unless the inputs' contents match the last run.
 stage = if scripts/stamp.sh check $(STAMPS)/$(1) $(2); then echo "$(1): up to date"; \
@@ -61,7 +62,7 @@ place: floorplan
 	  $(call export_layout,$(RESULTS)/3_place.odb,$(OUT)/placed.def,$(OUT)/placed.v))
 
 # CLOCK TREE
-CTS_INPUTS = $(STAMPS)/place $(FLOW_SETTINGS) flow/cts_repair.tcl
+CTS_INPUTS = $(STAMPS)/place $(FLOW_SETTINGS) flow/cts_repair.tcl tools/tools.mk
 cts: place
 	@$(call stage,cts,$(CTS_INPUTS),$(ORFS) do-cts && \
 	  $(call export_layout,$(RESULTS)/4_cts.odb,$(OUT)/cts.def,$(OUT)/cts.v))
@@ -126,7 +127,7 @@ stage-slack: place
 	  echo "$$mode: $$(grep '^stage_slack' $(OUT)/stage_slack.$$mode.log)"; done
 
 picture: place
-	@LAYOUT_DEF=$(LAYOUT) PICTURE=$(basename $(LAYOUT)).png PICTURE_WIDTH=1600 \
+	@LAYOUT_DEF=$(LAYOUT) PICTURE=$(basename $(LAYOUT)).png PICTURE_WIDTH=$(PICTURE_WIDTH) \
 	  $(picture_exe) scripts/picture.tcl > $(OUT)/picture.log 2>&1 && echo "picture: $(basename $(LAYOUT)).png"
 
 # REPORTS ON THE FINAL LAYOUT

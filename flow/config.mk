@@ -56,11 +56,12 @@ export CLONE_REGISTER_LOADS = 20
 
 # CLOCK TREE
 # The cells' fanout limit of 8 binds the tree too. Root buffers are spaced along the 3.55 mm strip;
-# at 160 um the tree was 30 levels deep with 2.2 ns of latency. Without a skew bound the tree
-# builder spends skew on setup (833 ps). CTS_ARGS replaces the other settings, so they are repeated.
+# at 160 um the tree was 30 levels deep with 2.2 ns of latency. The router's own skew bound comes
+# in PNR_CTS_ARGS (833 ps of skew without it). CTS_ARGS replaces the other settings, so they are
+# repeated.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 400
-export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) -max_skew 0.15
+export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) $(PNR_CTS_ARGS)
 # Timing is repaired after the tree in cts_repair.tcl, once the port budgets follow the tree.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl

@@ -1,12 +1,21 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
-set extract_args [list -ext_model_file $::env(RCX_RULES)]
+set block [ord::get_db_block]
+set ::spef $::env(RESULTS_DIR)/5_3_eco.spef
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -verbose 1]
+# ECO_HOLD_MARGIN asks for more hold slack than the routed design has, to try the repair.
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.0}]
+
+proc extract {} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::spef
+  read_spef $::spef
+}
 
 # Setup and hold slack over both corners, limit violations and antenna violations, on extracted wires.
-proc violations {extract_args} {
-  extract_parasitics -for_timing {*}$extract_args
+proc violations {} {
+  extract
   dict create \
     setup_ns [format %.3f [worst_slack -max]] \
     hold_ns [format %.3f [worst_slack -min]] \
@@ -16,27 +25,66 @@ proc violations {extract_args} {
     antennas [check_antennas]
 }
 
-proc open_items {found} {
-  expr {[dict get $found setup_ns] < 0 || [dict get $found hold_ns] < 0 || [dict get $found slew] \
+proc open_items {found hold_margin} {
+  expr {[dict get $found setup_ns] < 0 || [dict get $found hold_ns] < $hold_margin || [dict get $found slew] \
         || [dict get $found capacitance] || [dict get $found fanout] || [dict get $found antennas]}
 }
 
+proc cell_states {} {
+  set states {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $states
+}
+
+proc net_sizes {} {
+  set sizes {}
+  foreach net [[ord::get_db_block] getNets] { dict set sizes [$net getName] [llength [$net getITerms]] }
+  return $sizes
+}
+
 # ROUTED DESIGN AS IT STANDS
-set before [violations $extract_args]
+set before [violations]
 puts "eco: before $before"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # REPAIR
-# Timing and limits are repaired on extracted wires, rerouting only what changed; antennas left
-# by the new wires are repaired by the same rounds.
-if {[open_items $before]} {
-  repair_routed_timing -extract_args $extract_args -route_args $route_args \
-    -hold_margin 0.0 -setup_margin 0.0
+# Limits, setup and hold are repaired on extracted wires. The wires of every net whose cells are
+# new, resized or moved, or whose pins changed, are taken out and routed again.
+if {[open_items $before $hold_margin]} {
+  set cells [cell_states]
+  set sizes [net_sizes]
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin 0.0
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set state [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {[dict exists $cells $name] && [dict get $cells $name] eq $state} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set touched [$net getName] $net }
+    }
+  }
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![dict exists $sizes $name] || [dict get $sizes $name] != [llength [$net getITerms]]} { dict set touched $name $net }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  puts "eco: [dict size $touched] nets routed again"
+  global_route -end_incremental
+  detailed_route {*}$route_args
   if {[check_antennas]} {
     repair_antennas
     detailed_route {*}$route_args
   }
-  set after [violations $extract_args]
+  set after [violations]
 } else {
   set after $before
   puts "eco: nothing to repair"

@@ -4,7 +4,10 @@ read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
 if {[info exists ::env(LAYOUT_EXTRACT)] && $::env(LAYOUT_EXTRACT)} {
   define_process_corner -ext_model_index 0 X
-  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  set spef [file rootname $::env(REPORT)].spef
+  write_spef $spef
+  read_spef $spef
 } else {
   source $platform/setRC.tcl
   estimate_parasitics -placement

@@ -1,12 +1,12 @@
 source [file join [file dirname [file normalize [info script]]] read_layout.tcl]
 
 # PICTURE
-# Placed cells, macros, pins and the supply straps; routing is left out to keep the picture legible.
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/TopMetal1" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Nets/Power" visible true
-gui::set_display_controls "Nets/Ground" visible true
-gui::set_display_controls "Misc/Instances/*" visible true
-save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE)
+# Cells, macros and keep-outs. Wires, supply straps and fill cells are left out to keep the picture
+# legible; display controls work only through save_image in a session without a window.
+save_image -width $::env(PICTURE_WIDTH) \
+  -display_option {Nets/Signal false} \
+  -display_option {Nets/Clock false} \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  -display_option {{Instances/Physical/Fill cell} false} \
+  $::env(PICTURE)
