@@ -255,3 +255,30 @@ estimated static drop is below 0.2 mV per rail, against the specification's 3 % 
 strap sizes are set by current density and by the Metal5 left for signals. The plan's Metal5
 straps across the cell rows are not drawn: the grid generator dropped the rails' via stacks under
 them and could not repair them (PDN-0179). This is listed as an open item.
+
+RTL freeze
+----------
+
+The RTL is frozen from the commit that adds this section. The first whole sign-off run on the
+routed layout (run route-1) called for no RTL change, so the freeze takes the RTL as it was
+routed. The outline is fixed with it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - width (um)
+     - height (um)
+     - area (um2)
+   * - die
+     - 3,552.48
+     - 895.86
+     - 3,182,525 (die_area_um2)
+   * - core
+     - 3,533.28
+     - 880.74
+     - 3,111,901
+
+The core is the 54 % starting utilisation of the first synthesis at 4:1 (section Floorplan);
+the die adds 9.60 um east and west and 7.56 um north and south. From here on an RTL change
+needs a reason from a report, a review or a failing test, recorded in runs/.
