@@ -33,7 +33,7 @@ stage = if scripts/stamp.sh check $(STAMPS)/$(1) $(2); then echo "$(1): up to da
 export_layout = LAYOUT_DB=$(1) LAYOUT_DEF=$(2) $(if $(3),LAYOUT_NETLIST=$(3)) \
                 $(call pnr_script,$(basename $(2)).export.log,scripts/export.tcl)
 
-.PHONY: ci synth floorplan place cts grt route eco final eqcheck early check-floorplan check-placed picture \
+.PHONY: views ci synth floorplan place cts grt route eco final eqcheck early check-floorplan check-placed picture \
         fanout stage-slack ci-flow bench clean-flow gds-layers clock-tree final-slack final-fanout \
         final-picture signoff
 
@@ -155,6 +155,21 @@ final-fanout: final
 final-picture: final
 	@$(MAKE) --no-print-directory picture LAYOUT=$(FINAL_DEF)
 
+# HAND-OFF VIEWS
+# GDS, LEF, netlist, SDC by mode, and SPEF and Liberty for each corner, each corner written in a
+# session of its own so that no corner's delays leak into another's model.
+VIEWS := build/views
+VIEW_CORNERS := slow typ fast
+views: final
+	@mkdir -p $(VIEWS) && cp $(FINAL_GDS) $(VIEWS)/crepe_tip.gds && cp $(MODE_SDCS) $(VIEWS)/
+	@for corner in $(VIEW_CORNERS); do \
+	  LAYOUT_DEF=$(FINAL_DEF) LAYOUT_SDC=constraints/func.sdc LAYOUT_CORNER=$$corner VIEWS_DIR=$(VIEWS) \
+	  $(call pnr_script,$(VIEWS)/views.$$corner.log,scripts/views.tcl) > /dev/null \
+	  || { tail -5 $(VIEWS)/views.$$corner.log; exit 1; }; grep "^views:" $(VIEWS)/views.$$corner.log; done
+	@for view in crepe_tip.gds crepe_tip.lef crepe_tip.v func.sdc shift.sdc \
+	  $(foreach c,$(VIEW_CORNERS),crepe_tip_$(c).lib crepe_tip_$(c).spef); do \
+	  test -s $(VIEWS)/$$view || { echo "views: $$view missing"; exit 1; }; done; echo "views: all in $(VIEWS)"
+
 # Sign-off's constraint and tap rules on the placed layout, in every mode and corner.
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(OUT)/placed.def
@@ -167,15 +182,15 @@ bench:
 # SIGN-OFF
 # Every step from the RTL to the GDS, the sign-off run and the project's own checks on the final
 # layout. A check of the project's that fails is open, not failed, where signoff/pending lists it
-# as crepe_tip:TARGET. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-SIGNOFF_PARTS = gds-layers clock-tree final-slack final-fanout xcheck scan-sim
+# under its target's name, a key without a colon. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_PARTS = gds-layers clock-tree final-slack final-fanout xcheck scan-sim xcheck-netlist views
 SIGNOFF_FLAGS ?=
 signoff: final
 	@failed=0; \
 	  signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
 	  for part in $(SIGNOFF_PARTS); do \
 	    if $(MAKE) --no-print-directory $$part; then continue; fi; \
-	    if grep -q "^crepe_tip:$$part[: ]" signoff/pending 2>/dev/null; then echo "signoff: $$part open, as listed"; \
+	    if grep -q "^$$part " signoff/pending 2>/dev/null; then echo "signoff: $$part open, as listed"; \
 	    else failed=$$((failed + 1)); echo "signoff: $$part failed"; fi; done; \
 	  echo "signoff: $$failed failed"; test $$failed -eq 0
 
