@@ -2,3 +2,7 @@ run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilisation_pct,
 synth-1,2026-12-25,synthesis,-1.994,,,,,363867,,first full RTL; 22303 cells (21984 without buffers); 3522 flops; slack by ideal clocks before repair; the estimate meets 10 ns by 0.02 ns; outline derived from it
 synth-2,2026-12-25,synthesis,-1.931,-285.47,,,,364626,,RTL of place-1; 22609 cells (22172 without buffers); 3476 flops; slack by ideal clocks before repair; the estimate meets 10 ns by 0.04 ns
 place-1,2026-12-25,placement,1.245,0.000,,,,450291,54.9,slow func at ideal clocks with 5 % OCV and 0.3 ns uncertainty; scan flops and clock gates in; 74 register copies; eight chains of 438 to 451 flops
+cts-1,2026-12-25,clock tree,1.42,0.000,0.10,,,462222,55.3,993 clock buffers; latency 2.06 to 2.21 ns and 152 ps skew at placement estimates; 8 sinks a leaf; buffers 400 um apart; 150 ps skew bound; repair at both corners with 0.1 ns hold margin
+grt-1,2026-12-25,global route,1.450,0.000,0.10,0,,490053,56.2,no overflow after 5 extra rounds (4639 tracks over at first); tightest area 95 %; 1026 SRAM diodes before and 20 repair diodes after; 138 buffers and 68 hold buffers
+route-1,2026-12-25,detailed route and ECO,1.436,0.000,0.044,0,0,490064,56.2,extracted wires at both corners; no router violation and no antenna; ECO found nothing to repair; fill cells without decap; Metal2 to Metal5 only
+signoff-1,2026-12-25,sign-off,1.428,0.000,0.027,0,0,490064,56.2,make signoff: SIGNOFF PASS with 29 checks passed and the kit's extra DRC rules left out as at a release; worst hold is the line buffer's SRAM write address at the fast corner; 31.7 mW; project checks all pass

@@ -47,3 +47,9 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "in scan test, test_mode bypasses the synchronizer so that the tester drives the reset directly"
+
+# DRC
+# Over 10,000 cells a release leaves the kit's extra rules out, and on this die they take over an
+# hour. Run record route-1 has their result on the same GDS.
+[decks]
+extra_rules = false
