@@ -6,30 +6,40 @@ the sensor receiver on its north edge, corrects both bands for dark level and ga
 band B to band A by bilinear interpolation at a shift that a correlation tracker updates every
 frame, divides A by B, scales by emissivity and inverts the Planck relation through a table. A
 temperature for each pixel leaves on the south edge, towards the laser controller, one line
-time plus 20 cycles after its pixel arrived. The block has seven SRAMs and about 22,600 cells.
+time plus 20 cycles after its pixel arrived. The block has seven SRAMs and 22,296 synthesized
+cells (29,084 placed, with the clock tree, repair buffers and antenna diodes).
 
-![Placed layout](runs/place-1.png)
+![Routed layout, cells and macros](runs/route-1.png)
 
-**Status: not signed off.** The design is synthesized and placed on its floorplan; the clock
-tree, routing and the whole sign-off run are in progress. Open items stand in
-`signoff/pending`.
+**Status: signed off.** `make signoff` on a clean build gave `SIGNOFF PASS` (29 checks, run
+route-1 with `--record`, figures in `runs/signoff.csv`) and every check of the project's passed.
+The kit's extra DRC rules are left out of that run, as sign-off does at a release of this size;
+in a first whole run with them, four of their six parts finished clean and the well and
+latch-up parts had not finished after two hours. The RTL is frozen (block specification, RTL
+freeze). `signoff/pending` keeps one row: the locked cell count, which misstates the
+specification's planned size.
 
 ## Targets
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| 100 MHz at slow 1.08 V, 125 C, 5 % OCV, setup uncertainty 300 ps | placed WNS +1.245 ns, TNS 0 (ideal clocks) | place-1 |
-| Hold closed at fast, uncertainty 50 ps | not measured yet (no clock tree) | |
-| Scan shift 25 MHz | placed WNS +6.95 ns in shift (ideal clocks) | place-1 |
-| Input delay 4.0 ns, output delay 4.5 ns | in both SDCs, from the mean clock arrival | place-1 |
-| Starting utilisation 54 % | 54.0 % at the floorplan, 54.9 % placed | place-1 |
-| Outline 4:1, fixed at RTL freeze | die 3,552.48 x 895.86 um, core 3,533.28 x 880.74 um | place-1 |
-| Static IR drop 3 % per rail | under 0.2 mV estimated (no workload power yet) | place-1 |
-| Latency one line time plus at most 21 cycles | W + 20 for every pixel | bench-1 |
-| Frame at most 4,352 cycles | 4,131 (first pixel to status word) | bench-1 |
-| No register over 24 loads | 20 after placement | place-1 |
-| Output bit-exact against the reference model | all 10 bench runs | bench-1 |
-| About 31,000 cells, LANES 9 or 5 | 22,303 cells at LANES = 9 | synth-1 |
+| 100 MHz at slow 1.08 V, 125 C, 5 % OCV, setup uncertainty 300 ps | setup slack +1.428 ns (func, slow, extracted) | route-1 |
+| Hold closed at slow and fast, uncertainty 50 ps | hold slack +0.027 ns fast, +0.185 ns slow | route-1 |
+| Scan shift at 25 MHz | setup slack +5.62 ns slow, hold as func | route-1 |
+| Input delay 4.0 ns, output delay 4.5 ns | met in both modes; port registers within 84 ps of the mean clock arrival | route-1 |
+| Starting utilisation 54 % | 54.0 % at the floorplan, 56.2 % after tree and repair | place-1, route-1 |
+| Outline 4:1, fixed at RTL freeze | die 3,552.48 x 895.86 um (3,182,525 um2), core 3,533.28 x 880.74 um | place-1 |
+| Static IR drop 3 % per rail | 0.03 % (0.39 mV) at 31.7 mW on the workload | route-1 |
+| Latency one line time plus at most 21 cycles | W + 20 for every pixel | bench-1, route-1 |
+| Frame at most 4,352 cycles | 4,131 (first pixel to status word) | bench-1, route-1 |
+| No register over 24 loads | 20 on the routed layout | route-1 |
+| Output bit-exact against the reference model | 10 bench runs on RTL and, in gate simulation, on both netlists | route-1 |
+| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, no TopMetal2 | wires on Metal2 to Metal5, no TopMetal2 shape in the GDS | route-1 |
+| About 31,000 cells, LANES 9 or 5 | 22,296 synthesized cells at LANES = 9 | route-1 |
+
+The clock tree has 2.12 to 2.32 ns of latency and 208 ps of skew at the slow corner. Neither SDC
+limits clock-path slew, so no slew limit of ours applies; sign-off's clock-pin slew at typical
+is 53 ps against 150.
 
 ## Running it
 
@@ -65,10 +75,20 @@ simulation and equivalence tools that `tools/README.rst` names with their versio
 
 ## What was run and what was not
 
-- Run: the bench (10 runs), coverage and mutants; synthesis; the flow through detailed
-  placement with scan chains and register copies; the constraint, floorplan and fanout checks;
-  equivalence of the placed netlist to the RTL; sign-off's early checks; the four-state reset
-  check of the RTL.
-- Not run yet: clock tree, routing, GDS, parasitic timing at any corner, power, IR drop from a
-  workload, DRC and LVS, gate simulation, the scan shift simulation.
-- The design has one level, so flat timing across a hierarchy does not apply.
+- Run (route-1): the whole sign-off on the routed GDS, both modes at the slow, typical and fast
+  corners (timing, electrical, placement, routing, antennas, grid, power, IR drop, DRC without
+  the extra rules, LVS, equivalence to the synthesized netlist and to the RTL, gate simulation,
+  coverage, mutants, crossings); the project's scan shift simulation through all eight chains,
+  the four-state reset check of the RTL and the final netlist, the clock-tree, per-stage slack
+  and register fanout reports, the check that the GDS has no TopMetal2; the hand-off views
+  (`make views`: GDS, LEF, netlist, SDC by mode, SPEF and Liberty at slow, typical and fast).
+- Not finished: the kit's extra DRC rules for wells and latch-up (over two hours on one core).
+- Not checked: metal density (the block has no metal fill), the bench with LANES = 5, reset edges
+  inside a flip-flop's setup or recovery window. The views' SPEF and Liberty use the flow's
+  nominal extraction rules at every corner.
+- The TopMetal2 spacing rule (TM2.bR) has nothing to judge: the block draws no TopMetal2.
+- The design has one level, so flat timing across a hierarchy does not apply, and the block's
+  0.03 % drop leaves nearly all of the 3 % to the chip's grid above it.
+- The tracker uses plain correlation sums, as the requirements define them; on scenes with a
+  strong brightness gradient its shift runs to the clamp (block specification, Units and
+  pipeline). The model and the RTL agree on this.
