@@ -33,7 +33,7 @@ stage = if scripts/stamp.sh check $(STAMPS)/$(1) $(2); then echo "$(1): up to da
 export_layout = LAYOUT_DB=$(1) LAYOUT_DEF=$(2) $(if $(3),LAYOUT_NETLIST=$(3)) \
                 $(call pnr_script,$(basename $(2)).export.log,scripts/export.tcl)
 
-.PHONY: views ci synth floorplan place cts grt route eco final eqcheck early check-floorplan check-placed picture \
+.PHONY: views ci synth floorplan place cts grt route eco final equivalence early check-floorplan check-placed picture \
         fanout stage-slack ci-flow bench clean-flow gds-layers clock-tree final-slack final-fanout \
         final-picture signoff
 
@@ -98,7 +98,7 @@ final: eco
 # The last netlist of the flow against the RTL, with scan held off.
 # Proved in two steps through the stitched netlist before cloning.
 EQUIV_NETLIST ?= $(OUT)/placed.v
-eqcheck: place
+equivalence: place
 	@$(call stage,equivalence,$(EQUIV_NETLIST) $(RESULTS)/3_1_uncloned.v $(RTL_FILES) $(EQUIV_SCRIPTS),\
 	  $(call equivalence,$(OUT)/equivalence,$(EQUIV_NETLIST),$(RESULTS)/3_1_uncloned.v,$(SYNTH_DIR)/stages,$(RTL_FILES)))
 
@@ -196,7 +196,7 @@ signoff: final
 
 # CI: synthesis, the flow through placement, its checks, equivalence and the early sign-off.
 ci-flow: place
-	$(MAKE) --no-print-directory check-placed check-floorplan eqcheck early
+	$(MAKE) --no-print-directory check-placed check-floorplan equivalence early
 
 # The test command of the project: everything that CI runs, each part even if another failed.
 CI_PARTS = bench ci-flow xcheck scan-sim xcheck-netlist
