@@ -212,9 +212,9 @@ fast corner: the flow's 0.1 ns margin came out as 27 ps in sign-off's extraction
 with the supplies fed over the TopMetal1 pins. Nothing failed, so signoff/pending holds no row of
 this layout.
 
-In the first run all checks but drc had passed by 1,025 s, and the kit's main DRC rules and four
-of the six parts of the extra rules had finished clean. The two longest parts (the well rules,
-and the latch-up rules LU.c and LU.c1) were still running after two hours.
+In the first run all checks but drc had passed by 1,025 s. The kit's main DRC rules and five of
+the six parts of the extra rules finished clean, the well rules last after 2 h 5 min. The part
+that holds the latch-up rules LU.c and LU.c1 was still running after 2 h 30 min.
 
 The stricter antenna deck of the kit's notes, which counts a diode only where a low metal joins
 it, found no marker in the final GDS (21 minutes on one core).
@@ -222,7 +222,7 @@ it, found no marker in the final GDS (21 minutes on one core).
 Open and unchecked
 ------------------
 
-- The extra DRC rules' well and latch-up parts had not finished when this record was written.
+- The extra DRC rules' latch-up part (LU.c, LU.c1) had not finished when this record was written.
 - Sign-off did not check metal density ([decks] density is off), and the block has no metal fill.
 - Our clock-tree report uses the nominal extraction rules at every corner; sign-off's timing
   scales them to maximum and minimum RC.
