@@ -14,8 +14,9 @@ cells (29,084 placed, with the clock tree, repair buffers and antenna diodes).
 **Status: signed off.** `make signoff` on a clean build gave `SIGNOFF PASS` (29 checks, run
 route-1 with `--record`, figures in `runs/signoff.csv`) and every check of the project's passed.
 The kit's extra DRC rules are left out of that run, as sign-off does at a release of this size;
-in a first whole run with them, four of their six parts finished clean and the well and
-latch-up parts had not finished after two hours. The RTL is frozen (block specification, RTL
+in a first whole run with them, five of their six parts finished clean (the well rules after
+2 h 5 min) and the part with the latch-up rules LU.c and LU.c1 was stopped unfinished after
+2 h 30 min. The RTL is frozen (block specification, RTL
 freeze). `signoff/pending` keeps one row: the locked cell count, which misstates the
 specification's planned size.
 
@@ -82,7 +83,8 @@ simulation and equivalence tools that `tools/README.rst` names with their versio
   the four-state reset check of the RTL and the final netlist, the clock-tree, per-stage slack
   and register fanout reports, the check that the GDS has no TopMetal2; the hand-off views
   (`make views`: GDS, LEF, netlist, SDC by mode, SPEF and Liberty at slow, typical and fast).
-- Not finished: the kit's extra DRC rules for wells and latch-up (over two hours on one core).
+- Not finished: the part of the kit's extra DRC rules with the latch-up rules LU.c and LU.c1
+  (stopped after 2 h 30 min on one core); its result is unknown.
 - Not checked: metal density (the block has no metal fill), the bench with LANES = 5, reset edges
   inside a flip-flop's setup or recovery window. The views' SPEF and Liberty use the flow's
   nominal extraction rules at every corner.
