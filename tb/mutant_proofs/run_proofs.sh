@@ -22,7 +22,7 @@ checks=(
   "tracker_window_timing bad FAIL"
   "linebuf_column_window proof PASS"
   "linebuf_column_window bad FAIL"
-  "ingress_slot_valid_always proof PASS"
+  "ingress_slot_valid_always base PASS"
   "ingress_slot_valid_always bad FAIL"
   "ingress_slot_valid_always bad_window FAIL"
 )
@@ -48,6 +48,29 @@ for check in "${checks[@]}"; do
     $((SECONDS - start)) "$result"
   grep -E "successful proof|failed assertion|reached cover" "$work.log" | head -2 | sed 's/^SBY *[0-9:]* \[[^]]*\] /    /'
 done
+
+# The gap slots lemma's induction step runs in groups (run_split.sh), and once with a false
+# assertion in group 12, which must fail there.
+start=$SECONDS
+if "$here/run_split.sh" "$out/ingress_slot_valid_always_split" "${SPLIT_JOBS:-8}" > "$out/ingress_slot_valid_always_split.log" 2>&1; then
+  passed=$((passed + 1)); result=ok; verdict=PASS
+else
+  failed=$((failed + 1)); result=WRONG; verdict=FAIL
+fi
+printf '%-34s %-6s %-5s expected %-5s %4d s  %s\n' ingress_slot_valid_always split "$verdict" PASS \
+  $((SECONDS - start)) "$result"
+tail -1 "$out/ingress_slot_valid_always_split.log" | sed 's/^/    /'
+start=$SECONDS
+if BAD_SPLIT=1 "$here/run_split.sh" "$out/ingress_slot_valid_always_split_bad" 1 12 > "$out/ingress_slot_valid_always_split_bad.log" 2>&1; then
+  failed=$((failed + 1)); result=WRONG; verdict=PASS
+elif grep -q "^group 12  *FAIL " "$out/ingress_slot_valid_always_split_bad/results.txt"; then
+  passed=$((passed + 1)); result=ok; verdict=FAIL
+else
+  failed=$((failed + 1)); result=WRONG; verdict=NONE
+fi
+printf '%-34s %-6s %-5s expected %-5s %4d s  %s\n' ingress_slot_valid_always split_bad "$verdict" FAIL \
+  $((SECONDS - start)) "$result"
+grep -h "Assert failed" "$out"/ingress_slot_valid_always_split_bad/g12.log | head -1 | sed 's/^ *##[ 0-9:]*/    /'
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
