@@ -102,8 +102,8 @@ Two survivors of the new draws have no test:
   pointer restarts at every accepted frame start and the gap slots write the received bit as 0, as
   the flush slots already did, so by reading no window of a later frame uses their data. The
   proof found a difference at the line memories' pins (``B_REN``), which is real at the macro but
-  says nothing of the block's outputs, because memories are compared at their pins. This is
-  argued and not proved (section Proofs of the survivors).
+  says nothing of the block's outputs, because memories are compared at their pins. A lemma
+  proves it (section Proofs of the survivors).
 
 .. list-table::
    :header-rows: 1
@@ -216,8 +216,8 @@ Open
 
 - The five-lane bench runs in CI (``make bench-lanes5``, and sign-off's bench groups on the
   five-lane design in ``make bench``).
-- The gap slots survivor (seed 4) is not proved: its lemma was undecided when stopped. The other
-  three are proved equal to the design by lemmas (see Proofs of the survivors).
+- All four survivors without a test are proved equal to the design by lemmas (see Proofs of the
+  survivors), the gap slots survivor (seed 4) with an induction step split in groups.
 - The random run gives a different stream in the simulator than in Verilator at the same seed
   (seed 3 at LANES = 5: 40 status words against 37). Both pass against the model. The likely
   cause is calls of the generator in one argument list, whose order the language leaves open.
@@ -276,7 +276,7 @@ runs every lemma and every bad variant and fails on any other verdict.
    * - centre lane bit 23 cleared in the scan (default draw)
      - proved equivalent
    * - ``slot_valid`` stuck at 1 (seed 4)
-     - not proved, the lemma was undecided when stopped
+     - proved equivalent
 
 Frame tracker enable
 ~~~~~~~~~~~~~~~~~~~~
@@ -398,9 +398,7 @@ outputs ``win_b`` and ``win_a`` equal the model's in every step, once the model 
 same register contents. Its memories hold their contents, so that both banks see one read value.
 The gap slots lemma lets each model bank start with any contents, so it covers that start.
 
-The induction uses helper invariants. They are part of the lemma, so they are not proved
-either. They held in a bounded run of the lemma from reset (see below), which reaches only the
-first cycles after a reset and the first row of a frame:
+The induction uses helper invariants. They are assertions of the lemma and are proved with it:
 
 - The reset registers agree, the geometry is in range, both slot pointers lie below the frame
   width and neither row register is 3. The ingress helpers of the window timing lemma hold, and
@@ -432,60 +430,62 @@ first cycles after a reset and the first row of a frame:
   column and row registers are equal in both. While the centre column comes from row 1, the
   window row is 0 and the window column does not pass the slot column, so ``y_first_q`` masks
   the older row that differs.
+- The lemma records, for each of the last five cycles, both slot pointers, the original's slot,
+  the accepted start, the line buffer's reset and the frame width, and counts the cycles since
+  its start up to 7. Each recorded cycle follows from the one before it by the pointer update of
+  the line buffer and the geometry register of the ingress, and the recorded slots give the
+  original's slot history bits. A start right after a slot follows the last flush slot of a frame
+  of width 256.
+- From that history the slot pipelines, memory requests, write addresses and column flags of
+  both designs follow stage by stage, in frames and in gaps, and the received flags are 0 behind
+  a slot in row 0. A gap slot of the mutant reads the received bit 0 in row 1 or below, and its
+  two received flags behind it stay 0.
+- The window row and column are tied to the recorded slot also while the last slots of a flush
+  leave and the next frame takes its first slots. The last column register is loaded 3 cycles
+  after the slot in row 1 at column 0, so for the first two columns of a frame whose flush ends
+  right before the next start it holds the next frame's width minus 1. No window reads it there.
+- Once the original's pointer has passed row 2 of a frame, every entry below the frame width
+  agrees in all its rows.
 
 A second attempt ran the induction at depths 2 and 3, where the solver returns an induction
 counterexample within about two minutes, and added a helper for each unreachable start state
-that such a counterexample showed. The first counterexamples came from the memories' request
-and write data registers and the slot pipeline, which the earlier helpers left free. Later ones
-came from the slot history around a frame start, from a frame start soon after a flush (at a
-frame width of 255 or 256 the gap holds one slot or none), and from the model banks' older row,
-which only the window row masks. One counterexample showed a false helper of our own (the
-current frame's slot history was claimed to have no holes after the frame had ended), which we
-then restricted to the cycles of a frame. The last run, at depth 2, still ends with an induction
-counterexample:
+that such a counterexample showed. It ended with a counterexample at depth 2 on the window data:
+the start state held the last windows of a frame of width 256 while the next frame took its
+first slots, with the old frame's recorded slots free.
 
-.. code-block:: text
+A third attempt added the recorded history above. We ran the induction at depth 1, where a
+counterexample came back within one to three minutes, and added a helper for each one. Two of
+them showed our own mistakes: a bound that wrapped at the slot count's limit of 1,023 in 10-bit
+arithmetic, so that a helper held trivially, and a last column helper that is false in the corner
+described above, which we restricted. Once no counterexample came back quickly, one solver call
+on the whole step ran for over an hour at depth 1 without a verdict (and over two hours at
+depths 2 and 3 with an earlier set). With the frame width held at 16, 17 and 100 in every cycle,
+the same step passed in about 1.5, 1.5 and 14 minutes, so the cost grows with the number of
+memory entries in play.
 
-   engine_0.induction: ##   0:01:48  Temporal induction failed!
-   summary: Elapsed clock time [H:MM:SS (secs)]: 0:02:11 (131)
-   summary:   failed assertion ingress_slot_valid_always_lemma._witness_.check_844 at lemma_p.sv:243.9-243.57
+The induction step was then proved in parts, by ``tb/mutant_proofs/run_split.sh``. The lemma
+gives every assertion a group: the compared window outputs (group 1), the helpers in blocks
+(groups 2 and 7 to 13) and the line memory entries, 8 to a group (groups 16 to 47). A few
+assertions outside these blocks, such as the cycle count's tie to the start, belong to every
+group. Compiled with ``SPLIT``, the lemma checks the group that its input ``check_group`` names,
+or all of them at 0. Each part is a two-step bounded run without initial values
+(``--noinit``): a constraints file sets ``check_group`` to 0 in step 0, whose assertions are
+assumed (``--assume-skipped 0``), and to the group in step 1, whose assertions are checked
+(``-t 1:2``). So each part shows that from any state that satisfies every assertion, one step
+leads to a state that satisfies its group. Every assertion is in some group, so together the
+parts show the whole induction step at depth 1. The base task runs the lemma from reset with
+every assertion over 4 steps, and the induction at depth 1 needs only its first. Every
+reachable state from reset therefore satisfies every assertion, the window comparison included.
 
-The run used a copy of the lemma file, and its line 243 is the window data comparison. The start
-state holds the last windows of a frame of width 256 while the next frame takes its first slots.
-There the recorded rows and columns of the old frame's last slots are free, because the helper
-that chains each slot to the one before it holds only while the original takes slots. Chaining
-them whenever both slots belong to a frame, and the first slot after a hole is a frame start,
-are the next helpers to try. The lemma is still not proved.
-
-.. list-table::
-   :header-rows: 1
-
-   * - run
-     - helpers
-     - verdict
-   * - induction, depth 2
-     - the earlier set
-     - fails in 30 s, received bit of an entry the mutant wrote in a gap
-   * - induction, depth 2
-     - every helper above
-     - fails in 131 s, window data
-   * - induction, depth 3
-     - every helper above
-     - stopped after 3 minutes in its last step, no verdict
-   * - bounded from reset, 10 steps
-     - every helper above
-     - stopped in step 7, no failure in steps 0 to 6
-   * - ``bad``, bounded, 64 steps
-     - none
-     - FAIL, step 22 (``win_valid`` differs)
-   * - ``bad_window``, bounded, 40 steps
-     - none
-     - FAIL, step 22 (older centre row differs)
-
-The bounded run reaches only the first row of the first frame after a reset, so a helper that
-fails later in a frame or in a gap is not excluded by it. The base cases of the induction runs
-passed at depths 2 and 3. The proof task is now set to depth 3, which we stopped here without a
-verdict, and ``run_proofs.sh`` stops it after 900 s.
+On the files of commit 15d3004 all 41 groups passed (``41 of 41 groups passed``). The slowest
+group, 8 memory entries (group 19), took 664 s, and the whole split step 1,710 s with 10 runs
+side by side, 15,417 s of solver time in all. Each part first checks that its assumptions,
+every assertion in step 0 included, can hold together (``Checking assumptions in step 1..``), so
+no part passed on contradictory assumptions. The base task passed in 39 s. With ``BAD_SPLIT``
+the lemma gets one false assertion in group 12 (that the lemma never runs for 7 cycles). The
+split run of that group failed after 23 s, with its counterexample in step 1
+(``Assert failed ... ingress_slot_valid_always.sv:803``, the false assertion), so a failing group
+is seen and reported.
 
 Two joints are argued from the RTL and not machine-checked. The patch changes only the line
 buffer's ``slot_valid`` input, and the top wires the ingress to the line buffer as the lemma
@@ -525,20 +525,20 @@ Results
    * - ``tracker_window_timing``
      - k-induction, depth 14
      - PASS
-     - 541 s
+     - 578 s
    * - ``linebuf_column_window``
      - k-induction, depth 4, multi-clock
      - PASS
-     - 1 s
+     - 2 s
    * - ``ingress_slot_valid_always``
-     - k-induction, depths 6 and 8
-     - undecided, stopped in the induction step
-     - 2,400 s
+     - base case bounded over 4 steps; induction step at depth 1 in 41 groups
+     - PASS
+     - 39 s and 1,710 s
 
-Each proof reported ``summary: successful proof by k-induction.`` and ``DONE (PASS, rc=0)``. The
-times of the first six rows are from one run of ``run_proofs.sh``, which then held 15 checks and
-ended with ``15 passed, 0 failed``. The gap slots rows are from single runs of their tasks after
-it, and the script, which now holds 17 checks, has not been run in full since. The
+Each k-induction proof reported ``summary: successful proof by k-induction.`` and
+``DONE (PASS, rc=0)``, the gap slots base task ``DONE (PASS, rc=0)``, and each group of the split
+step ``Status: PASSED``. The times are from one run of ``run_proofs.sh`` on the files of commit
+15d3004, which held 20 checks and ended with ``20 passed, 0 failed`` after 2,557 s. The
 window timing lemma had ended undecided in PDR after 900 s, twice, in multi-clock mode with the line
 memory mapped to registers and no helpers. A first k-induction run with the helpers, still in
 multi-clock mode, failed its induction step, because there the clock may stand still for any
@@ -551,12 +551,13 @@ received bit. We added the helper that ties the count to the pointer before the 
 the one that the window position has been loaded once the original's pointer is in row 1 at
 column 4 or beyond. Runs at depths 6 and 8 with these helpers passed their base cases and were
 still in the induction step, without a verdict, when their time limit stopped them after 40
-minutes. The lemma is therefore not proved.
+minutes. That version was not proved; the attempts above followed.
 
 Every setup was seen to fail once on a bad input, a mutant or a lemma that must not hold, with the
 same constraints otherwise. Each failure below is a counterexample from the start state, not an
-induction failure. The bad variants of ``tracker_window_timing`` and ``ingress_slot_valid_always`` are
-bounded runs from reset without the helpers, which only the induction needs.
+induction failure, except the split one, which is a failing group of the split step. The bad
+variants of ``tracker_window_timing`` and ``ingress_slot_valid_always`` are bounded runs from
+reset without the helpers, which only the induction needs.
 
 .. list-table::
    :header-rows: 1
@@ -590,6 +591,9 @@ bounded runs from reset without the helpers, which only the induction needs.
      - the older row of the centre column compared in every window
      - the first window of a frame, where the older rows differ and ``y_first_q`` masks them,
        step 22
+   * - ``ingress_slot_valid_always``, split step
+     - a false assertion in group 12: the lemma never runs for 7 cycles
+     - group 12 fails in step 1, from a start state at least 7 cycles after the lemma's start
    * - ``linebuf_column_window``
      - the model bank loaded in every cycle
      - the model loads at the first edge while the gate is off, step 1
@@ -597,12 +601,11 @@ bounded runs from reset without the helpers, which only the induction needs.
 Open
 ~~~~
 
-- The gap slots survivor (seed 4) is not proved. With the helpers added in the second attempt
-  its induction at depth 2 still fails, on the window data at a frame start soon after a flush.
-  The helpers are checked from reset over 7 cycles only.
-- ``run_proofs.sh`` has not been run in full with the two gap slots lemmas in it. It now gives
-  the gap slots proof the default 900 s and counts any other verdict than PASS as a failure, so
-  it will report that check as wrong until the lemma is proved.
+- The gap slots lemma's induction step is proved in groups. That the groups together make the
+  whole step is argued above from the lemma's text (every assertion has a group), not
+  machine-checked. The one solver call on the whole step was stopped without a verdict.
+- The split step takes 1,710 s on 10 cores, so ``run_proofs.sh`` is not part of CI. It is
+  run by hand, as here.
 - The lemmas start from the reset state. A difference that exists only before the reset has
   reached every unit is not covered.
-- The window timing lemma takes 9 minutes, most of it in one induction step.
+- The window timing lemma takes about 10 minutes, most of it in one induction step.

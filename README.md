@@ -47,16 +47,19 @@ Closed: every check of sign-off, with `--release`, and every project check. The 
 DRC deck, extra rules included, passed on the final GDS in a run of its own (`make drc-full`,
 3 h 40 min, the latch-up rules LU.c and LU.c1 alone 3 h 27 min; run route-2). The flow extracts
 the routed layout as sign-off does, with maximum RC at slow and minimum at fast, and its slack
-agrees with sign-off's. The chip's metal fill was timed over the block and costs no margin. The
+agrees with sign-off's. The chip's metal fill was timed over the block and costs no margin. Every
+mutant survivor that no test kills is proved equal to the design at every output by
+machine-checked lemmas, joined by a written argument (run bench-2). The
 five-lane tracker passes the bench. The Liberty views agree with flat timing of the layout within
 4.5 ps.
 
 Open:
 
-- Mutant survivors: of the four survivors of three draws that no test kills, three are proved
-  equal to the design at every output by machine-checked lemmas and a written composition
-  (run bench-2). The fourth, the ingress slot-valid register stuck at 1 (seed 4), has only a
-  50-cycle bounded check and is argued, not proved.
+- Mutant survivors: the proof of the fourth survivor, the ingress slot-valid input of the line
+  buffer stuck at 1 (seed 4), splits its induction step into 41 groups, and each passed. That
+  the groups together make the step is argued, not machine-checked. All the survivor proofs
+  took 43 minutes with 10 solver runs side by side, so `tb/mutant_proofs/run_proofs.sh` runs by
+  hand and not in CI (run bench-2).
 - Metal density is not checked on the block, which is delivered without fill. The kit's density
   rules are global and windowed rules of the chip, and TM2.c (at least 25 % TopMetal2) can't hold
   inside a block that leaves TopMetal2 to the chip, so `[decks] density` stays off. The chip's
@@ -88,6 +91,8 @@ go to `build/`.
 The project needs the installed `signoff` command (the sign-off), OpenROAD-flow-scripts, the IHP
 SG13G2 kit, OpenROAD, Verilator, Yosys, KLayout, and the synthesis, place-and-route, simulation
 and equivalence tools that `tools/README.rst` names with their versions and the steps they run.
+The survivor proofs (`tb/mutant_proofs/run_proofs.sh`, run by hand) need SymbiYosys with Yosys's
+read_slang and Yices 2; they were run with SBY 0.68, Yosys 0.69 and Yices 2.7.0.
 
 ## Layout of the repository
 
