@@ -35,7 +35,7 @@ export_layout = LAYOUT_DB=$(1) LAYOUT_DEF=$(2) $(if $(3),LAYOUT_NETLIST=$(3)) \
 
 .PHONY: views ci synth floorplan place cts grt route eco final equivalence early check-floorplan check-placed picture \
         fanout stage-slack ci-flow bench clean-flow gds-layers clock-tree final-slack final-fanout \
-        final-picture signoff drc-full hold-buffers signoff-lanes5
+        final-picture signoff drc-full hold-buffers signoff-lanes5 sram-paths
 
 # SYNTHESIS
 SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl constraints/func.sdc
@@ -155,6 +155,14 @@ final-slack: final
 	  REPORT=$(OUT)/final_slack.$$mode.$$corner.txt $(call timing_script,$$log,scripts/stage_slack.tcl) > /dev/null || status=1; \
 	  grep -q '^stage_slack' $$log || { tail -5 $$log; status=1; }; echo "$$mode: $$(grep '^stage_slack' $$log)"; \
 	  done; done; exit $$status
+
+# Setup and hold into each SRAM port and out of its read data, in every mode at slow and fast.
+sram-paths: final
+	@status=0; for corner in slow fast; do for sdc in $(MODE_SDCS); do \
+	  mode=$$(basename $$sdc .sdc); log=$(OUT)/sram_paths.$$mode.$$corner.log; \
+	  LAYOUT_DEF=$(FINAL_DEF) LAYOUT_SDC=$$sdc LAYOUT_CORNER=$$corner \
+	  REPORT=$(OUT)/sram_paths.$$mode.$$corner.txt $(call timing_script,$$log,scripts/sram_paths.tcl) > /dev/null || status=1; \
+	  grep "^sram_paths" $$log || { tail -5 $$log; status=1; }; done; done; exit $$status
 
 # Hold buffers of the final layout, counted by the group of endpoints that they delay.
 hold-buffers: final
@@ -293,7 +301,7 @@ signoff-lanes5:
 # sign-off run, as a release by default: every check, nothing open. A check of the project's that
 # fails is open, not failed, where signoff/pending lists it under its target's name, a key
 # without a colon. SIGNOFF_FLAGS=--record renews runs/signoff.csv, in a run of its own.
-SIGNOFF_PARTS = gds-layers clock-tree final-slack final-fanout hold-buffers power-corners fill-timing xcheck scan-sim \
+SIGNOFF_PARTS = gds-layers clock-tree final-slack sram-paths final-fanout hold-buffers power-corners fill-timing xcheck scan-sim \
                 xcheck-netlist views signoff-lanes5 bench-lanes5
 SIGNOFF_FLAGS ?= --release
 signoff: final

@@ -32,15 +32,17 @@ proc spread {values} {
 }
 
 # LATENCY AND SKEW
-# Latency is the rising clock's arrival at each clock pin, midway between early and late.
-set groups {registers {} srams {} gates {}}
+# Latency is the rising clock's arrival at each clock pin, midway between early and late. The
+# registers form one group, each SRAM one of its own, and the clock gates one.
+set groups {registers {} gates {}}
+set srams {}
 foreach pin [all_registers -clock_pins -edge_triggered] {
   set cell [get_cells -of_objects $pin]
   set master [get_property [get_lib_cells -of_objects $cell] name]
   set latency [middle $pin]
   if {$latency eq ""} continue
   if {[string match RM_* $master]} {
-    dict lappend groups srams $latency
+    dict lappend srams [get_full_name $cell] $latency
   } else {
     dict lappend groups registers $latency
   }
@@ -55,17 +57,63 @@ if {![llength [dict get $groups registers]]} {
   puts "clock_tree: no register clock pin has an arrival in $mode at $corner"
   exit 1
 }
+lassign [spread [dict get $groups registers]] low mean high skew
 puts $report "Clock latency at $corner corner, $mode mode (ns), from $::env(LAYOUT_DEF)"
-puts $report [format "%-12s %6s %8s %8s %8s %8s" pins count min mean max spread]
+puts $report [format "%-32s %6s %8s %8s %8s %8s %8s" pins count min mean max spread lead]
 dict for {group values} $groups {
   if {![llength $values]} continue
-  puts $report [format "%-12s %6d %8.3f %8.3f %8.3f %8.3f" $group [llength $values] {*}[spread $values]]
+  puts $report [format "%-32s %6d %8.3f %8.3f %8.3f %8.3f" $group [llength $values] {*}[spread $values]]
 }
-lassign [spread [dict get $groups registers]] low mean high skew
-if {[llength [dict get $groups srams]]} {
-  lassign [spread [concat [dict get $groups registers] [dict get $groups srams]]] - - - skew_with_srams
+set all_srams {}
+set leads {}
+dict for {name values} $srams {
+  lassign [spread $values] - sram_mean sram_high -
+  lappend all_srams {*}$values
+  dict set leads $name [expr {$mean - $sram_mean}]
+  puts $report [format "%-32s %6d %8.3f %8.3f %8.3f %8.3f %8.3f" [regsub {\.u_macro$} $name {}] [llength $values] \
+    {*}[spread $values] [expr {$mean - $sram_mean}]]
+}
+if {[llength $all_srams]} {
+  lassign [spread [concat [dict get $groups registers] $all_srams]] - - - skew_with_srams
 } else {
   set skew_with_srams $skew
+}
+
+# SCHEDULE
+# The SRAMs are meant to be clocked ahead of the registers (lead: register mean less the SRAM's
+# latency). Skew that the schedule does not intend is flagged: registers spread over
+# CLOCK_SKEW_LIMIT, or an SRAM clock pin no earlier than the earliest register.
+set skew_limit [expr {[info exists ::env(CLOCK_SKEW_LIMIT)] ? $::env(CLOCK_SKEW_LIMIT) : 0.25}]
+set flags {}
+if {$skew > $skew_limit} { lappend flags [format "registers spread %.3f ns, over %.3f" $skew $skew_limit] }
+dict for {name values} $srams {
+  lassign [spread $values] - - sram_high -
+  if {$sram_high >= $low} { lappend flags [format "%s at %.3f ns, not ahead of the earliest register (%.3f)" $name $sram_high $low] }
+}
+puts $report "\nUnintended skew (registers over $skew_limit ns, SRAMs not ahead of the registers): [expr {[llength $flags] ? [llength $flags] : "none"}]"
+foreach flag $flags { puts $report "flag: $flag" }
+
+# PARTS OF THE TREE
+source [file join [file dirname [file normalize [info script]]] clock_parts.tcl]
+set counts {}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+dict for {name item} [clock_parts] {
+  lassign $item part master
+  set cell [[ord::get_db] findMaster $master]
+  set area [expr {[$cell getWidth] * [$cell getHeight] / double($dbu * $dbu)}]
+  if {![dict exists $counts $part]} { dict set counts $part {0 0.0} }
+  lassign [dict get $counts $part] n sum
+  dict set counts $part [list [incr n] [expr {$sum + $area}]]
+}
+puts $report "\nClock network by part"
+puts $report [format "%-8s %6s %10s" part cells area_um2]
+set clock_cells 0
+foreach part {trunk branch single leaf gate sram} {
+  if {![dict exists $counts $part]} continue
+  lassign [dict get $counts $part] n area
+  if {$part ne "gate"} { incr clock_cells $n }
+  puts $report [format "%-8s %6d %10.1f" $part $n $area]
 }
 
 # CLOCK-PATH SLEW
@@ -136,6 +184,9 @@ if {!$count} {
 puts $report [format "Worst clock-path slew over %d pins: %.3f ns at %s" $count $worst $worst_pin]
 close $report
 
-puts [format "clock_tree: %s %s latency %.3f to %.3f (mean %.3f), skew %.3f, with SRAMs %.3f, worst clock slew %.3f ns%s" \
-  $mode $corner $low $high $mean $skew $skew_with_srams $worst [expr {$limit eq "" ? ", no SDC limit" : ", limit $limit ns, $over over"}]]
-if {$over} { exit 1 }
+set lead_values [dict values $leads]
+puts [format "clock_tree: %s %s latency %.3f to %.3f (mean %.3f), skew %.3f, SRAMs lead by %s, %d clock buffers, worst clock slew %.3f ns%s, %d flagged" \
+  $mode $corner $low $high $mean $skew \
+  [expr {[llength $lead_values] ? [format "%.3f to %.3f" [tcl::mathfunc::min {*}$lead_values] [tcl::mathfunc::max {*}$lead_values]] : "-"}] \
+  $clock_cells $worst [expr {$limit eq "" ? ", no SDC limit" : ", limit $limit ns, $over over"}] [llength $flags]]
+if {$over || [llength $flags]} { exit 1 }

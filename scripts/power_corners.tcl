@@ -71,6 +71,30 @@ foreach {group key} {Total total Sequential sequential Combinational combination
 }
 if {[dict get $figures total_mw] <= 0} { error "power_corners: no power" }
 
+# CLOCK NETWORK BY PART
+# Each cell of the clock network with its own power, output net included, by its part of the
+# tree (clock_parts.tcl). The parts add up to the report's Clock group.
+source [file join [file dirname [file normalize [info script]]] clock_parts.tcl]
+set scene [sta::cmd_scene]
+set parts_power {}
+dict for {name item} [clock_parts] {
+  set part [lindex $item 0]
+  set instance [sta::find_instance $name]
+  if {$instance eq "NULL"} { error "power_corners: no clock cell $name in the timer" }
+  lassign [sta::instance_power $instance $scene] internal switching leakage total
+  if {![dict exists $parts_power $part]} { dict set parts_power $part {0 0.0 0.0 0.0} }
+  lassign [dict get $parts_power $part] n sum_internal sum_switching sum_total
+  dict set parts_power $part [list [incr n] [expr {$sum_internal + $internal}] [expr {$sum_switching + $switching}] \
+    [expr {$sum_total + $total}]]
+}
+dict for {part values} $parts_power {
+  lassign $values n internal switching total
+  dict set figures clock_${part}_cells $n
+  dict set figures clock_${part}_mw [expr {$total * 1e3}]
+  dict set figures clock_${part}_internal_mw [expr {$internal * 1e3}]
+  dict set figures clock_${part}_switching_mw [expr {$switching * 1e3}]
+}
+
 # STATIC IR DROP
 # Both supplies are fed over the whole of their block pins (the TopMetal1 straps) at the corner's
 # supply, with the resistances of the technology LEF and the instance currents of this power.

@@ -17,6 +17,7 @@ COLUMNS = [
     ("worst_drop_pct", "worst drop", "%", "{:.3f}"),
     ("annotated_pct", "annotated", "% pins", "{:.1f}"),
 ]
+CLOCK_PARTS = ["trunk", "branch", "single", "leaf", "gate", "sram"]
 
 
 def read_figures(path):
@@ -43,6 +44,9 @@ def read_figures(path):
         raise ValueError(f"{path}: no pins counted")
     figures["annotated_pct"] = 100 * figures["annotated_pins"] / figures["pins"]
     figures["worst_drop_pct"] = max(figures["vdd_drop_pct"], figures["vss_drop_pct"])
+    parts_total = sum(figures.get(f"clock_{part}_mw", 0.0) for part in CLOCK_PARTS)
+    if abs(parts_total - figures.get("clock_mw", 0.0)) > 0.01:
+        raise ValueError(f"{path}: the clock parts add up to {parts_total:.3f} mW, not the clock group's {figures.get('clock_mw')}")
     missing = [key for key, *_ in COLUMNS if key not in figures]
     if missing:
         raise ValueError(f"{path}: no {', '.join(missing)}")
@@ -84,6 +88,19 @@ def main():
         figures = rows[corner]
         cells = [form.format(figures[key]) for key, _, _, form in COLUMNS]
         lines.append("  ".join([f"{corner:<6}"] + [f"{cell:>{width}}" for cell, width in zip(cells, widths)]))
+    lines += ["", "Clock network by part (cells, mW: internal + switching = total)", ""]
+    lines.append("  ".join([f"{'part':<7}", f"{'cells':>6}"] + [f"{corner:>22}" for corner in corners]))
+    for part in CLOCK_PARTS:
+        if not any(f"clock_{part}_cells" in rows[corner] for corner in corners):
+            continue
+        count = int(rows[corners[0]].get(f"clock_{part}_cells", 0))
+        cells = []
+        for corner in corners:
+            figures = rows[corner]
+            cells.append("{:.3f} + {:.3f} = {:.3f}".format(figures.get(f"clock_{part}_internal_mw", 0.0),
+                                                         figures.get(f"clock_{part}_switching_mw", 0.0),
+                                                         figures.get(f"clock_{part}_mw", 0.0)))
+        lines.append("  ".join([f"{part:<7}", f"{count:>6}"] + [f"{cell:>22}" for cell in cells]))
     with open(args.out, "w") as table:
         table.write("\n".join(lines) + "\n")
     print(f"power_table: {args.out}")
