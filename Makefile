@@ -62,7 +62,7 @@ place: floorplan
 	  $(call export_layout,$(RESULTS)/3_place.odb,$(OUT)/placed.def,$(OUT)/placed.v))
 
 # CLOCK TREE
-CTS_INPUTS = $(STAMPS)/place $(FLOW_SETTINGS) flow/cts_repair.tcl tools/tools.mk
+CTS_INPUTS = $(STAMPS)/place $(FLOW_SETTINGS) flow/clock_trunk.tcl flow/sram_clocks.tcl flow/cts_repair.tcl tools/tools.mk
 cts: place
 	@$(call stage,cts,$(CTS_INPUTS),$(ORFS) do-cts && \
 	  $(call export_layout,$(RESULTS)/4_cts.odb,$(OUT)/cts.def,$(OUT)/cts.v))
@@ -81,7 +81,7 @@ route: grt
 
 # ECO AND FILL
 # The ECO reads the routed database, mends what is left and places the fill cells.
-ECO_INPUTS = $(STAMPS)/route $(FLOW_SETTINGS) flow/eco.tcl scripts/extract.tcl scripts/rc_corners.tcl scripts/read_layout.tcl
+ECO_INPUTS = $(STAMPS)/route $(FLOW_SETTINGS) flow/eco.tcl tools/tools.mk scripts/extract.tcl scripts/rc_corners.tcl scripts/read_layout.tcl
 eco: route
 	@$(call stage,eco,$(ECO_INPUTS),$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_3_eco && \
 	  test -f $(RESULTS)/5_3_fillcell.odb && \

@@ -55,17 +55,29 @@ export MAX_REGISTER_LOADS = 24
 export CLONE_REGISTER_LOADS = 20
 
 # CLOCK TREE
-# The cells' fanout limit of 8 binds the tree too. Root buffers are spaced along the 3.55 mm strip;
-# at 160 um the tree was 30 levels deep with 2.2 ns of latency. The router's own skew bound comes
-# in PNR_CTS_ARGS (833 ps of skew without it). CTS_ARGS replaces the other settings, so they are
-# repeated.
+# The cells' fanout limit of 8 binds the tree too. The register tree hangs at the end of a trunk
+# of large repeaters that runs from the west port along the map's channel (clock_trunk.tcl), and
+# the SRAMs are clocked ahead of the registers from a spine of their own (sram_clocks.tcl). The
+# router's own skew bound comes in PNR_CTS_ARGS (833 ps of skew without it). CTS_ARGS replaces the
+# other settings, so they are repeated.
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_trunk.tcl
+export CLOCK_TRUNK_CELL = sg13g2_buf_16
+export CLOCK_TRUNK_PITCH = 300
+export SRAM_SPINE_CELL = sg13g2_buf_16
+export SRAM_SPINE_PITCH = 500
+export SRAM_TAP_CELL = sg13g2_buf_8
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 400
-export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) $(PNR_CTS_ARGS)
+# Without the largest buffers the tree took 0.4 mW less at typical, its leaves mostly (run record
+# route-3).
+export CTS_BUF_LIST = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8
+export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) \
+                  -buf_list {$(CTS_BUF_LIST)} $(PNR_CTS_ARGS)
 # Timing is repaired after the tree in cts_repair.tcl, once the port budgets follow the tree.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
-# The SRAMs' hold times need margin at the fast corner.
+# Hold is repaired after the tree on placement estimates, with margin for the wires to come; the
+# ECO repairs what routing leaves.
 export HOLD_SLACK_MARGIN = 0.1
 
 # ROUTING

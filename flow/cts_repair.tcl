@@ -1,3 +1,8 @@
+# SRAM CLOCKS
+source [file join [file dirname [file normalize [info script]]] sram_clocks.tcl]
+build_sram_spine $::sram_clock_pins $::env(SRAM_SPINE_PITCH) $::env(SRAM_SPINE_CELL) $::env(SRAM_TAP_CELL)
+detailed_placement
+
 # CONSTRAINTS BEHIND THE TREE
 # The port budgets count from the mean clock arrival at the registers, which exists only now, so
 # the constraints are read again before repair.
@@ -7,7 +12,7 @@ estimate_parasitics -placement
 
 # REPAIR
 # Setup and hold at both corners, hold with the margin of HOLD_SLACK_MARGIN.
-repair_timing_helper
+repair_timing_helper {*}[expr {[info exists ::env(PNR_HOLD_ARGS)] ? $::env(PNR_HOLD_ARGS) : ""}]
 detailed_placement
 check_placement -verbose
 report_clock_skew

@@ -6,9 +6,12 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -verbose 1]
 set ::project_dir [file normalize [file join [file dirname [file normalize [info script]]] ..]]
 # HOLD MARGIN
 # The ECO's extraction equals sign-off's, and its timer read the worst hold within 1 ps of
-# sign-off's on route-1 (run record route-2). The margin is left for what the block's own timing
-# cannot see: the chip's metal fill over the block and the chip's flat timing across its edge.
-set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.05}]
+# sign-off's on route-1 (run record route-2). The margin of 50 ps is left for what the block's own
+# timing cannot see: the chip's metal fill over the block and the chip's flat timing across its
+# edge. The repair aims 10 ps above it, because the database's constraints count the port budgets
+# from the register that was nearest the mean clock arrival after the tree on placement
+# estimates: on route-3 a scan input's hold read 6 ps better here than in the final report.
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.06}]
 
 # Parasitics at the sign-off RC corners (scripts/rc_corners.tcl): maximum RC at slow, minimum at
 # fast, each read into its own corner. The extraction runs on a DEF of the session's design in
@@ -70,7 +73,7 @@ if {[open_items $before $hold_margin]} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin 0.0
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $hold_margin {*}[expr {[info exists ::env(PNR_HOLD_ARGS)] ? $::env(PNR_HOLD_ARGS) : ""}]
   detailed_placement
   set touched {}
   foreach inst [$block getInsts] {
