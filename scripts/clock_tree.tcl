@@ -82,8 +82,10 @@ if {[llength $all_srams]} {
 # SCHEDULE
 # The SRAMs are meant to be clocked ahead of the registers (lead: register mean less the SRAM's
 # latency). Skew that the schedule does not intend is flagged: registers spread over
-# CLOCK_SKEW_LIMIT, or an SRAM clock pin no earlier than the earliest register.
-set skew_limit [expr {[info exists ::env(CLOCK_SKEW_LIMIT)] ? $::env(CLOCK_SKEW_LIMIT) : 0.25}]
+# CLOCK_SKEW_LIMIT, or an SRAM clock pin no earlier than the earliest register. The limit of
+# 0.3 ns keeps every register within the 300 ps of the mean clock arrival that sign-off allows
+# the registers on port paths of a block with macros.
+set skew_limit [expr {[info exists ::env(CLOCK_SKEW_LIMIT)] ? $::env(CLOCK_SKEW_LIMIT) : 0.30}]
 set flags {}
 if {$skew > $skew_limit} { lappend flags [format "registers spread %.3f ns, over %.3f" $skew $skew_limit] }
 dict for {name values} $srams {
