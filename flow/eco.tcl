@@ -28,11 +28,35 @@ proc extract {} {
   }
 }
 
+# RESET INPUT
+# rst_n's bound of 10 ns runs from the west pin to the synchronizer, 1.7 mm east, through the
+# repeaters that repair placed for slew, and it is the worst path of shift mode. Its repeaters
+# under sg13g2_buf_8 are sized up to it, so that shift keeps its slack (run record route-3).
+proc reset_repeaters {} {
+  set found {}
+  foreach path [find_timing_paths -from [get_ports rst_n] -path_delay max -group_path_count 20 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port]} continue
+      set cell [get_cells -of_objects $pin]
+      if {[regexp {^sg13g2_buf_[124]$} [get_property [get_lib_cells -of_objects $cell] name]]} {
+        dict set found [get_full_name $cell] $cell
+      }
+    }
+  }
+  return $found
+}
+
+proc reset_slack {} {
+  get_property [lindex [find_timing_paths -from [get_ports rst_n] -path_delay max] 0] slack
+}
+
 # Setup and hold slack over both corners, limit violations and antenna violations, on extracted wires.
 proc violations {} {
   extract
   dict create \
     setup_ns [format %.3f [worst_slack -max]] \
+    reset_ns [format %.3f [reset_slack]] \
     hold_ns [format %.3f [worst_slack -min]] \
     slew [sta::max_slew_violation_count] \
     capacitance [sta::max_capacitance_violation_count] \
@@ -67,10 +91,13 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # REPAIR
 # Limits, setup and hold are repaired on extracted wires. The wires of every net whose cells are
 # new, resized or moved, or whose pins changed, are taken out and routed again.
-if {[open_items $before $hold_margin]} {
+set repeaters [reset_repeaters]
+if {[open_items $before $hold_margin] || [dict size $repeaters]} {
   set cells [cell_states]
   set sizes [net_sizes]
   global_route -start_incremental
+  dict for {name cell} $repeaters { replace_cell $cell sg13g2_buf_8 }
+  puts "eco: [dict size $repeaters] repeaters on the reset input sized up"
   repair_design
   repair_timing -setup -setup_margin 0.0
   repair_timing -hold -hold_margin $hold_margin {*}[expr {[info exists ::env(PNR_HOLD_ARGS)] ? $::env(PNR_HOLD_ARGS) : ""}]
