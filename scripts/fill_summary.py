@@ -2,7 +2,7 @@ import sys
 from pathlib import Path
 
 FIELDS = ("setup_bare", "setup_fill", "hold_bare", "hold_fill", "setup_drop", "hold_drop",
-          "hold_drop_slack", "cap_bare_pf", "cap_fill_pf")
+          "hold_drop_slack", "near_hold_drop", "near_endpoints", "cap_bare_pf", "cap_fill_pf")
 
 
 def parse(log):
@@ -36,14 +36,14 @@ def main():
 
     lines = ["Slack without and with the chip's fill (ns), fill modelled as grounded wires", ""]
     lines.append(f"{'mode':6} {'corner':6} {'setup':>8} {'fill':>8} {'change':>8}   {'hold':>8} {'fill':>8} "
-                 f"{'change':>8}   {'worst hold drop':>15}  at")
+                 f"{'change':>8}   {'worst hold drop':>15}  at (its slack with fill)")
     failures = []
     for row in rows:
         setup_change = row["setup_fill"] - row["setup_bare"]
         hold_change = row["hold_fill"] - row["hold_bare"]
         lines.append(f"{row['mode']:6} {row['corner']:6} {row['setup_bare']:8.4f} {row['setup_fill']:8.4f} "
                      f"{setup_change:+8.4f}   {row['hold_bare']:8.4f} {row['hold_fill']:8.4f} {hold_change:+8.4f}   "
-                     f"{row['hold_drop']:15.4f}  {row['hold_drop_at']}")
+                     f"{row['hold_drop']:15.4f}  {row['hold_drop_at']} ({row['hold_drop_slack']:.4f})")
         name = f"{row['mode']} {row['corner']}"
         if row["setup_fill"] < 0:
             failures.append(f"{name}: setup slack {row['setup_fill']:.4f} ns with fill")
@@ -53,6 +53,10 @@ def main():
             failures.append(f"{name}: fill takes {row['hold_drop']:.4f} ns of hold at {row['hold_drop_at']}, "
                             f"more than the ECO's margin of {margin:.3f} ns")
 
+    lines += ["", "Largest hold drop at the endpoints with under 0.25 ns of hold without fill (ns)"]
+    for row in rows:
+        lines.append(f"{row['mode']:6} {row['corner']:6} {row['near_hold_drop']:8.4f}  of {int(row['near_endpoints'])} endpoints, "
+                     f"at {row['near_hold_drop_at']}")
     lines += ["", "Total net capacitance (pF)", f"{'corner':6} {'bare':>9} {'fill':>9} {'gain':>7}"]
     for corner in dict.fromkeys(row["corner"] for row in rows):
         row = next(row for row in rows if row["corner"] == corner)

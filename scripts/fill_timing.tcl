@@ -247,11 +247,12 @@ foreach gain [lrange $gains 0 14] {
   lassign $gain net before after change
   puts $report [format "%-60s %9.2f %9.2f %9.2f" $net [expr {1000 * $before}] [expr {1000 * $after}] [expr {1000 * $change}]]
 }
-# Clock nets go by the tree builder's names (clknet_*) and the root net clk.
+# Clock nets go by the tree builder's names (clknet_*), the SRAM spine's (sram_clknet_*) and the
+# root net clk.
 puts $report ""
 puts $report "Clock nets that gained most capacitance (fF)"
 puts $report [format "%-60s %9s %9s %9s" net bare fill gain]
-set clock_gains [lsearch -all -inline -regexp $gains {^(clknet_\S+|clk) }]
+set clock_gains [lsearch -all -inline -regexp $gains {^(clknet_\S+|sram_clknet_\S+|clk) }]
 foreach gain [lrange $clock_gains 0 9] {
   lassign $gain net before after change
   puts $report [format "%-60s %9.2f %9.2f %9.2f" $net [expr {1000 * $before}] [expr {1000 * $after}] [expr {1000 * $change}]]
@@ -263,13 +264,16 @@ puts $report [format "%-60s %9.2f %9.2f %9.2f" "all [llength $clock_gains] clock
 close $report
 
 # SUMMARY LINE
-# Read by fill_summary.py as keys and values.
+# Read by fill_summary.py as keys and values. Beside the largest hold drop anywhere, the largest
+# at the endpoints with under 0.25 ns of hold without fill, where the margin is what covers it.
 set hold_move [dict get $largest hold]
 set setup_move [dict get $largest setup]
+set near [lsort -real -index 3 [lmap row [dict get $moves hold] { expr {[lindex $row 1] < 0.25 ? $row : [continue]} }]]
+set near_move [expr {[llength $near] ? [lindex $near 0] : [list - 0 0 0]}]
 puts [format "fill_timing: mode %s corner %s setup_bare %.4f setup_fill %.4f hold_bare %.4f hold_fill %.4f\
- setup_drop %.4f setup_drop_at %s hold_drop %.4f hold_drop_at %s hold_drop_slack %.4f cap_bare_pf %.3f cap_fill_pf %.3f\
- density %s" \
+ setup_drop %.4f setup_drop_at %s hold_drop %.4f hold_drop_at %s hold_drop_slack %.4f near_hold_drop %.4f\
+ near_hold_drop_at %s near_endpoints %d cap_bare_pf %.3f cap_fill_pf %.3f density %s" \
   $mode $corner [dict get $bare setup] [dict get $filled setup] [dict get $bare hold] [dict get $filled hold] \
   [expr {-[lindex $setup_move 3]}] [lindex $setup_move 0] [expr {-[lindex $hold_move 3]}] [lindex $hold_move 0] \
-  [lindex $hold_move 2] $bare_total $fill_total \
+  [lindex $hold_move 2] [expr {-[lindex $near_move 3]}] [lindex $near_move 0] [llength $near] $bare_total $fill_total \
   [join [lmap {layer row} $density { format %s=%.2f/%.1f $layer [lindex $row 1] [lindex $row 2] }] ,]]
