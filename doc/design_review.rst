@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it and who saw only
 the requirements and the plan. Each finding below was worked as a concrete case, and the
 specification carries the fix. A second set of cases, found later by reading the plan and the
-requirements, follows in the same form (R-1 to R-4). The test column names the bench run
+requirements, follows in the same form (R-1 to R-4), and a third for the clock schedule of release
+1.1 (C-1 to C-3). The test column names the bench run
 (``+test=NAME`` of the top-level bench) or the script that covers the case.
 
 Plan review
@@ -203,3 +204,44 @@ no part in it. S-6 and S-7 only corrected wording.
      - low
      - Wording corrected; rst_n = 1 in shift is stated.
      - scan shift simulation
+
+Clock schedule review
+---------------------
+
+The change that clocks the SRAMs ahead of the registers (block specification, Clocks, reset and
+test) was reviewed in the same way, from the requirements and the specification alone, before
+release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C-1
+     - The stated lead budget counted the full hold time and not the data path's own delay, and
+       gave one figure for every SRAM. Worked at fast, a map bank's 0.41 ns hold time plus
+       margins came to 0.51 ns against the smallest stated lead of 0.40 ns, and the fast corner,
+       not slow, binds.
+     - medium
+     - The specification now gives each SRAM's deficit at both corners (hold time less the data
+       path's delay, from the placed design), the lead needed and the lead built. Every SRAM
+       input meets hold at fast with 90 ps or more; 54 delay cells remain at SRAM pins.
+     - ``make sram-paths``, ``make final-slack``, sign-off's slack check
+   * - C-2
+     - "Over 3.7 ns of hold" after fill was stated for every path between an SRAM and a
+       register, but holds only for the read paths.
+     - low
+     - Wording corrected: read paths lose hold to fill, paths into the SRAMs gain it.
+     - ``make fill-timing``
+   * - C-3
+     - Fill was said to move only the paths between an SRAM and a register; it moves the
+       registers' mean clock arrival, and with it the port paths, too.
+     - low
+     - Wording corrected. The fill timing times every path, ports included, against the
+       budgets as they move.
+     - ``make fill-timing``
+

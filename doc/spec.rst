@@ -208,6 +208,52 @@ bypassed. The reset tree's depth (synchronizer 2, root 1, unit 1) sets the inter
 reset figures: outputs stop from the third cycle after the fall, and the first word is
 accepted four cycles after the cycle of the rise.
 
+Clock distribution: ``clk`` enters on the west edge. A trunk of six sg13g2_buf_16, 300 um
+apart along the map's channel, carries it to the centroid of the clock sinks (x = 1,587 um),
+where the register tree starts; the tree balances every register and clock gate. The SRAMs are
+not in that tree. A spine of six sg13g2_buf_16, 500 um apart, runs from the clock pin along the
+channel, and a sg13g2_buf_8 between the spine and each SRAM drives its clock pins (both ports
+of a two-port SRAM). The SRAMs therefore lead the registers on purpose, the map banks (west)
+most and the Planck table (east) least. Every SRAM input comes from a register clocked on the
+same edge, and with balanced clocks each input's hold time, less the data path's own delay and
+with the 50 ps hold uncertainty, leaves the deficit below (worst pin of each SRAM, placed design,
+ideal clocks). The lead must cover that deficit, the ECO's 50 ps margin and the 5 % derates on
+both clock paths (5 % of the two latencies added):
+
+.. list-table:: Lead needed and lead built, ns (lead from run route-3)
+   :header-rows: 1
+
+   * - SRAM
+     - deficit, fast / slow
+     - needed, fast / slow
+     - lead, fast / slow
+   * - map banks 0 to 3
+     - 0.28 / 0.67
+     - 0.38 / 0.85
+     - 0.60 to 0.74 / 1.42 to 1.73
+   * - line buffer (band B lines)
+     - 0.24 / 0.59
+     - 0.36 / 0.80
+     - 0.44 / 1.08
+   * - band A delay
+     - 0.17 / 0.36
+     - 0.29 / 0.57
+     - 0.45 / 1.09
+   * - Planck table
+     - 0.22 / 0.50
+     - 0.34 / 0.72
+     - 0.39 / 0.98
+
+The fast corner binds: the lead shrinks more from slow to fast than the hold times do. The
+repair after the tree still adds delay cells where its placement estimates read less than
+100 ps of hold; 54 of them remain at SRAM pins (run route-3). The lead costs only setup into the
+SRAM inputs, which keep over 5 ns, and the read paths gain it. No port path starts or ends at an
+SRAM, so the lead does not reach the port budgets, which count from the registers' mean clock
+arrival. The chip's metal fill slows every path a little; it slows the register tree more than
+the spine (up to 64 ps apart at slow), so the paths between an SRAM and a register move most.
+Read paths lose that much hold and keep over 3.7 ns at slow; paths into the SRAMs gain hold and
+lose setup (run route-3, section Fill).
+
 Scan: after the floorplan every flip-flop becomes sg13g2_sdfrbp_1, and eight chains of
 about equal length are stitched by placement from ``scan_in`` to ``scan_out`` on the west
 edge. No chain ends on a synchronizer stage. Shift runs at 25 MHz. Since only the
