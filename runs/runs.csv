@@ -9,3 +9,5 @@ signoff-1,2026-12-25,sign-off,1.428,0.000,0.027,0,0,490064,56.2,make signoff: SI
 route-2,2026-12-26,ECO at sign-off RC,1.428,0.000,0.091,0,0,491695,56.3,ECO and final reports extract as sign-off does (maximum RC at slow and minimum at fast) and equal its slack at every corner and mode; 50 ps hold margin added 219 delay cells at SRAM inputs; 1694 hold buffers in all; chip fill costs 16 ps setup and at most 30 ps hold at one endpoint
 signoff-2,2026-12-26,sign-off,1.428,0.000,0.091,0,0,491695,56.3,make signoff SIGNOFF_FLAGS=--record on a clean clone of 4b09776: SIGNOFF PASS with 30 checks passed and the extra DRC rules left out as at a release; project checks all pass; 29303 placed cells; 31.8 mW; drop 0.035 %
 release-1,2026-12-26,release,1.428,0.000,0.091,0,0,491695,56.3,release 1.0 (commit 51f0c37): make signoff with --release on a clean clone; SIGNOFF PASS with 31 checks; every project check and the views check pass; 53 min
+route-3,2026-12-26,clock schedule and ECO,1.392,0.000,0.090,0,0,465444,55.4,SRAMs clocked from a spine of their own and leading the registers by 0.98 to 1.73 ns at slow; register tree rooted at a trunk along the map's channel; tree without buffers above size 8; 838 clock buffers (993 before); 151 hold buffers (1694 before); ECO sizes the reset input's repeaters; clock network 4.83 mW at typical (5.59 before); fill takes 64 ps of hold at slow from SRAM read paths (check open)
+signoff-3,2026-12-26,sign-off,1.392,0.000,0.090,0,0,465444,55.4,make signoff SIGNOFF_FLAGS=--record on a clean clone of e757c5a: SIGNOFF PASS with 30 checks passed and the extra DRC rules left out as at a release; project checks pass but fill-timing; 27676 placed cells; 30.70 mW; drop 0.041 %; 67 min
