@@ -5,7 +5,8 @@ Crepe-TIP is delivered as one hard macro, ``crepe_tip``, for a single instance b
 sensor receiver (north) and the laser controller interface (south). The block is a 4:1 strip of
 3,552.48 x 895.86 um with seven SRAMs, one clock, one supply pair on TopMetal1, and nothing on
 TopMetal2. These notes give what the chip level must provide and what it can rely on. Figures
-name the run that gave them (runs/ holds the records); release-1 is the release build.
+name the run that gave them (runs/ holds the records); release-2, release 1.1, is the release
+build.
 
 Pins
 ----
@@ -103,7 +104,7 @@ each of that net's straps it crosses. TopMetal1 between the straps is an obstruc
 abstract; TopMetal2 is free over the whole block. The SRAMs' own supplies join the straps
 through Metal5 inside the block, and the chip needs no connection to them.
 
-.. list-table:: Power on the workload and static drop, route-2 (``make power-corners``)
+.. list-table:: Power on the workload and static drop, route-3 (``make power-corners``)
    :header-rows: 1
 
    * - corner
@@ -114,22 +115,22 @@ through Metal5 inside the block, and the chip needs no connection to them.
      - worst drop (% of supply)
    * - slow, 125 C
      - 1.08
-     - 25.2
-     - 4.49 / 6.56 / 0.050
-     - 0.351 / 0.372
-     - 0.034
+     - 24.3
+     - 3.90 / 6.56 / 0.047
+     - 0.384 / 0.448
+     - 0.041
    * - typical, 25 C
      - 1.20
-     - 31.2
-     - 5.59 / 8.10 / 0.010
-     - 0.384 / 0.415
-     - 0.035
+     - 30.1
+     - 4.83 / 8.10 / 0.009
+     - 0.421 / 0.486
+     - 0.041
    * - fast, -40 C
      - 1.32
-     - 39.4
-     - 6.89 / 11.23 / 0.023
-     - 0.429 / 0.461
-     - 0.035
+     - 38.0
+     - 5.93 / 11.23 / 0.021
+     - 0.459 / 0.526
+     - 0.040
 
 The workload is the bench's workload run (51,797 cycles at 100 MHz) on the final netlist, with
 every pin's activity from that run. The drop is the block's own, from its TopMetal1 pins to the
@@ -146,28 +147,69 @@ delay. Port budgets count from the mean clock arrival at the block's registers (
 ``at_mean_arrival`` reference of the mode's SDC), so the chip's clock at the pin plus the mean
 insertion delay below is the block's reference edge.
 
-.. list-table:: Insertion delay and skew at the block's registers, route-2 (``make clock-tree``)
+Inside the block a trunk of large repeaters carries the clock from the pin along the map's
+channel to the registers' centroid, where the register tree starts. The seven SRAMs are clocked
+from a spine of their own and lead the registers on purpose, so that their hold times are met by
+clock timing and not by delay cells. Their lead is internal: no port path starts or ends at an
+SRAM, and the chip sees only the registers' insertion delay.
+
+.. list-table:: Insertion delay and skew by sink group, route-3 (``make clock-tree``)
    :header-rows: 1
 
    * - corner
-     - insertion delay, min to max (mean), ns
-     - skew, registers (with SRAMs), ps
+     - registers: min to max (mean), ns
+     - register skew, ps
+     - clock gates, ns
+     - SRAMs: latency, ns (lead on the register mean)
      - worst clock slew, ps
    * - slow
-     - 2.186 to 2.394 (2.298)
-     - 208 (235)
-     - 166
+     - 2.008 to 2.274 (2.124)
+     - 266
+     - 1.435 to 1.780
+     - 0.391 to 1.149 (0.975 to 1.733)
+     - 172
    * - typical
-     - 1.361 to 1.494 (1.435)
-     - 133 (150)
-     - 104
+     - 1.267 to 1.429 (1.341)
+     - 162
+     - 0.911 to 1.126
+     - 0.246 to 0.740 (0.601 to 1.095)
+     - 119
    * - fast
-     - 0.901 to 0.989 (0.951)
-     - 89 (95)
-     - 68
+     - 0.852 to 0.958 (0.904)
+     - 106
+     - 0.619 to 0.764
+     - 0.163 to 0.511 (0.393 to 0.741)
+     - 89
 
-Function and shift modes have the same tree and the same figures. The Liberty models give each
-port's timing from the clock pin, so the chip can balance against them directly.
+.. list-table:: SRAM clock latency by instance (ns), route-3
+   :header-rows: 1
+
+   * - SRAM
+     - slow
+     - typical
+     - fast
+   * - ``u_map.u_bank0``, ``u_map.u_bank2``
+     - 0.395, 0.391
+     - 0.250, 0.246
+     - 0.165, 0.163
+   * - ``u_map.u_bank1``, ``u_map.u_bank3``
+     - 0.699, 0.698
+     - 0.444, 0.444
+     - 0.300, 0.300
+   * - ``u_linebuf.u_lines_b`` (both ports), ``u_linebuf.u_delay_a`` (both ports)
+     - 1.040, 1.034
+     - 0.669, 0.665
+     - 0.460, 0.456
+   * - ``u_planck.u_table``
+     - 1.149
+     - 0.740
+     - 0.511
+
+Function and shift modes have the same tree and the same figures. Against release 1.0 the mean
+insertion delay is 0.17 ns shorter at slow (2.298 ns there) and 0.05 ns shorter at fast, and the
+register skew 58 ps wider at slow. What the chip's clock must meet is unchanged: it brings the
+clock to the pin and balances against the mean insertion delay above, which the Liberty models
+carry, since they give each port's timing from the clock pin.
 
 Reset, scan and test
 --------------------
@@ -246,12 +288,17 @@ inside a block that leaves TopMetal2 to the chip. The chip's fill runs over the 
 
 We timed the block with fill drawn by the flow's density fill on Metal1 to TopMetal1, modelled as
 grounded metal (the most capacitance that fill can add), in both modes at the slow, typical and
-fast corners, and again with the fill at the kit's minimum spacing to signal metal (run fill-1).
-Net capacitance rises by 5.4 % (8.4 % at minimum spacing). The worst setup slack in function
-mode falls from 1.428 to 1.412 ns (1.406 ns at minimum spacing), hold improves at the worst
-endpoints, and fill takes at most 30 ps of hold from any one endpoint (39 ps at minimum
-spacing), which the block's 50 ps hold margin covers. The chip's flat timing should still use
-its own extraction of the filled GDS.
+fast corners (``make fill-timing``, run route-3). Net capacitance rises by 5.4 %. The worst setup
+slack in function mode falls from 1.392 to 1.360 ns at slow, and the worst hold improves at
+every corner. Fill takes up to 64 ps of hold at slow (39 ps at typical, 23 ps at fast) from the
+SRAMs' read paths, which keep 3.86 ns or more of hold at slow: the SRAMs' clock comes from a
+spine with less wire than the register tree, so fill slows the two apart. At the endpoints with
+under 0.25 ns of hold, fill takes at most 25 ps (typical) and 15 ps (fast), which the block's
+50 ps hold margin covers; none has so little at slow. The project's check holds every endpoint,
+these read paths included, to the 50 ps, so it fails at slow and stands open. On release 1.0
+the fill was also drawn at the kit's minimum spacing to signal metal (8.4 % more capacitance,
+run fill-1); that was not repeated here. The chip's flat timing should still use its own
+extraction of the filled GDS.
 
 Views
 -----
@@ -270,8 +317,8 @@ the rebuilt ones.
    * - ``crepe_tip.gds``
      - the layout, cells and SRAMs merged, no metal fill
      -
-     - sign-off's DRC and LVS; the kit's extra DRC rules in a run of their own, no marker (run
-       route-2)
+     - sign-off's DRC and LVS; the kit's extra DRC rules in a run of their own on release 1.0's
+       layout, no marker (run route-2), not run on this one
    * - ``views/crepe_tip.lef``
      - abstract: outline, signal pins, TopMetal1 supply pins, obstructions on Metal1 to
        TopMetal1, nothing on TopMetal2
@@ -291,7 +338,7 @@ the rebuilt ones.
    * - ``crepe_tip_slow.spef``, ``_typ.spef``, ``_fast.spef``
      - parasitics of the final layout
      - as the Liberty of the same corner
-     - equal to sign-off's own extraction (run route-2)
+     - equal to sign-off's own extraction (runs route-2 and route-3)
    * - ``func.sdc``, ``shift.sdc``
      - each mode's constraints as read, the reference pin resolved
      -
@@ -323,3 +370,5 @@ Not checked
 - Gate-level simulation ran without delays (sign-off's and the project's netlist checks); no
   simulation with back-annotated delays was run.
 - Reset edges inside a flip-flop's setup or recovery window were not simulated.
+- The kit's extra DRC rules (3 h 40 min on this die) ran on release 1.0's layout, not on release
+  1.1's, whose clock tree, repairs and routing differ.

@@ -11,3 +11,4 @@ signoff-2,2026-12-26,sign-off,1.428,0.000,0.091,0,0,491695,56.3,make signoff SIG
 release-1,2026-12-26,release,1.428,0.000,0.091,0,0,491695,56.3,release 1.0 (commit 51f0c37): make signoff with --release on a clean clone; SIGNOFF PASS with 31 checks; every project check and the views check pass; 53 min
 route-3,2026-12-26,clock schedule and ECO,1.392,0.000,0.090,0,0,465444,55.4,SRAMs clocked from a spine of their own and leading the registers by 0.98 to 1.73 ns at slow; register tree rooted at a trunk along the map's channel; tree without buffers above size 8; 838 clock buffers (993 before); 151 hold buffers (1694 before); ECO sizes the reset input's repeaters; clock network 4.83 mW at typical (5.59 before); fill takes 64 ps of hold at slow from SRAM read paths (check open)
 signoff-3,2026-12-26,sign-off,1.392,0.000,0.090,0,0,465444,55.4,make signoff SIGNOFF_FLAGS=--record on a clean clone of e757c5a: SIGNOFF PASS with 30 checks passed and the extra DRC rules left out as at a release; project checks pass but fill-timing; 27676 placed cells; 30.70 mW; drop 0.041 %; 67 min
+release-2,2026-12-26,release,1.392,0.000,0.090,0,0,465444,55.4,release 1.1 (commit be12031): make signoff with --release on a clean clone; SIGNOFF PASS with 31 checks; every project check and the views check pass but fill-timing (open as listed); 57 min
