@@ -53,6 +53,10 @@ export SYNCHRONIZER_STAGES = u_reset_sync.stage*
 export MAX_REGISTER_LOADS = 24
 # Cloning aims below the limit, because repair later copies gates and so adds loads.
 export CLONE_REGISTER_LOADS = 20
+# Spare cells for metal-only changes, in clusters over the placed logic (spare_cells.tcl): every
+# placed cell is to have a cluster within about 150 um.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/spare_cells.tcl
+export SPARE_REACH = 150
 
 # CLOCK TREE
 # The cells' fanout limit of 8 binds the tree too. The register tree hangs at the end of a trunk

@@ -201,7 +201,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   if {$last ne "" && [string match $::env(SYNCHRONIZER_STAGES) [$last getName]]} { fail "chain $chain ends on the synchronizer stage [$last getName]" }
   lappend lengths $length
 }
-set registers [llength [lmap inst [$block getInsts] { if {[is_register $inst]} { set inst } else continue }]]
+# Spare flops stay off the chains.
+set registers [llength [lmap inst [$block getInsts] { if {[is_register $inst] && ![string match spare_* [$inst getName]]} { set inst } else continue }]]
 if {[dict size $chained] != $registers} { fail "chains hold [dict size $chained] of $registers flops" }
 if {[llength $lengths] == $chains && [tcl::mathfunc::min {*}$lengths] > 0} {
   set spread [expr {double([tcl::mathfunc::max {*}$lengths]) / [tcl::mathfunc::min {*}$lengths]}]

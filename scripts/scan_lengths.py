@@ -23,10 +23,10 @@ if len(lengths) != chains:
     sys.exit(f"scan_lengths: {log_path} gives {len(lengths)} chains, the flow sets {chains}")
 
 # SCAN FLOPS IN THE NETLIST
-# Every flop is in a chain, so the lengths must add up to the netlist's scan flops.
+# Every flop but the spares is in a chain, so the lengths must add up to the netlist's other scan flops.
 flops = 0
 for line in open(netlist_path):
-    if re.match(r"\s*sg13g2_sdf\w+\s", line):
+    if re.match(r"\s*sg13g2_sdf\w+\s", line) and not re.match(r"\s*\S+\s+\\?spare_", line):
         flops += 1
 if flops != sum(lengths):
     sys.exit(f"scan_lengths: chains hold {sum(lengths)} flops, {netlist_path} has {flops}")
