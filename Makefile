@@ -62,7 +62,7 @@ place: floorplan
 	  $(call export_layout,$(RESULTS)/3_place.odb,$(OUT)/placed.def,$(OUT)/placed.v))
 
 # CLOCK TREE
-CTS_INPUTS = $(STAMPS)/place $(FLOW_SETTINGS) flow/clock_trunk.tcl flow/sram_clocks.tcl flow/cts_repair.tcl tools/tools.mk
+CTS_INPUTS = $(STAMPS)/place $(FLOW_SETTINGS) flow/clock_trunk.tcl flow/sram_clocks.tcl flow/cts_repair.tcl flow/clock_rules.tcl tools/tools.mk
 cts: place
 	@$(call stage,cts,$(CTS_INPUTS),$(ORFS) do-cts && \
 	  $(call export_layout,$(RESULTS)/4_cts.odb,$(OUT)/cts.def,$(OUT)/cts.v))

@@ -83,6 +83,11 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 # Hold is repaired after the tree on placement estimates, with margin for the wires to come; the
 # ECO repairs what routing leaves.
 export HOLD_SLACK_MARGIN = 0.1
+# Routing rules on the clock nets by level (clock_rules.tcl): CLOCK_WIDE, CLOCK_SPACED or none.
+export CLOCK_TRUNK_RULE = CLOCK_WIDE
+export CLOCK_SPINE_RULE = CLOCK_SPACED
+export CLOCK_BRANCH_RULE = CLOCK_SPACED
+export CLOCK_LEAF_RULE = CLOCK_SPACED
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2

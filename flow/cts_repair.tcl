@@ -18,3 +18,6 @@ check_placement -verbose
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
+
+# CLOCK ROUTING RULES
+source [file join [file dirname [file normalize [info script]]] clock_rules.tcl]
