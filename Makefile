@@ -80,10 +80,17 @@ route: grt
 	  $(call export_layout,$(RESULTS)/5_2_route.odb,$(OUT)/routed.def,$(OUT)/routed.v))
 
 # ECO AND FILL
-# The ECO reads the routed database, mends what is left and places the fill cells.
-ECO_INPUTS = $(STAMPS)/route $(FLOW_SETTINGS) flow/eco.tcl tools/tools.mk scripts/extract.tcl scripts/rc_corners.tcl scripts/read_layout.tcl
+# The ECO reads the routed database and mends what is left in one session a mode, each on its own
+# constraints, and the last session places the fill cells.
+ECO_INPUTS = $(STAMPS)/route $(FLOW_SETTINGS) $(MODE_SDCS) flow/eco.tcl tools/tools.mk scripts/extract.tcl \
+             scripts/rc_corners.tcl scripts/read_layout.tcl scripts/stage_slack.tcl
+ECO_RUN = ECO_MODE_SDCS="$(MODE_SDCS)" $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl)
 eco: route
-	@$(call stage,eco,$(ECO_INPUTS),$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_3_eco && \
+	@$(call stage,eco,$(ECO_INPUTS),rm -f $(RESULTS)/5_3_eco_before.tcl $(RESULTS)/5_3_eco_func.odb $(RESULTS)/5_3_fillcell.odb \
+	  $(ORFS_WORK)/reports/ihp-sg13g2/crepe_tip/base/5_3_eco*.rpt && \
+	  ECO_MODE=func ECO_INPUT=5_2_route.odb ECO_OUTPUT=5_3_eco_func.odb $(ECO_RUN) RUN_LOG_NAME_STEM=5_3_eco_func && \
+	  test -f $(RESULTS)/5_3_eco_func.odb && \
+	  ECO_MODE=shift ECO_INPUT=5_3_eco_func.odb ECO_OUTPUT=5_3_fillcell.odb ECO_FILL=1 $(ECO_RUN) RUN_LOG_NAME_STEM=5_3_eco && \
 	  test -f $(RESULTS)/5_3_fillcell.odb && \
 	  $(call export_layout,$(RESULTS)/5_3_fillcell.odb,$(OUT)/eco.def,$(OUT)/eco.v))
 

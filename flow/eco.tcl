@@ -1,22 +1,27 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route.odb 5_1_grt.sdc
-set_propagated_clock [all_clocks]
+set ::project_dir [file normalize [file join [file dirname [file normalize [info script]]] ..]]
+set mode $::env(ECO_MODE)
+
+# DATABASE WITHOUT CONSTRAINTS
+# The mode's constraints are read only once the routed parasitics are in, because the port budgets
+# count from the register nearest the mean clock arrival of the tree as the SDC is read.
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT)
+source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -verbose 1]
-set ::project_dir [file normalize [file join [file dirname [file normalize [info script]]] ..]]
+
 # HOLD MARGIN
-# The ECO's extraction equals sign-off's, and its timer read the worst hold within 1 ps of
-# sign-off's on route-1 (run record route-2). The margin of 50 ps is left for what the block's own
-# timing cannot see: the chip's metal fill over the block and the chip's flat timing across its
-# edge. The repair aims 10 ps above it, because the database's constraints count the port budgets
-# from the register that was nearest the mean clock arrival after the tree on placement
-# estimates: on route-3 a scan input's hold read 6 ps better here than in the final report.
-set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.06}]
+# The margin of 50 ps is left for what the block's own timing cannot see: the chip's metal fill
+# over the block and the chip's flat timing across its edge. On the mode's own constraints, read
+# behind the routed parasitics, the router's worst hold lies within 2 ps of sign-off's at fast, so
+# the repair aims at the margin itself.
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.05}]
 
 # Parasitics at the sign-off RC corners (scripts/rc_corners.tcl): maximum RC at slow, minimum at
 # fast, each read into its own corner. The extraction runs on a DEF of the session's design in
 # RC_EXE, the extractor that matches sign-off's (tools/README.rst).
-set ::rc_base $::env(RESULTS_DIR)/5_3_eco
+set ::rc_base $::env(RESULTS_DIR)/5_3_eco_$mode
 proc extract {} {
   write_def $::rc_base.def
   foreach corner $::env(CORNERS) { file delete $::rc_base.$corner.spef }
@@ -26,6 +31,43 @@ proc extract {} {
     if {![file exists $::rc_base.$corner.spef]} { error "eco: extraction wrote no $corner parasitics" }
     read_spef -corner $corner $::rc_base.$corner.spef
   }
+}
+
+# SIGN-OFF TIMING
+# The router's timer, on the same parasitics and constraints, reads the port paths at fast up to
+# 34 ps and rst_n's bound in shift mode up to 8 ps away from sign-off's, because it delays the clock
+# port's driving cell differently and picks another register as the mean clock arrival. The ECO's figures of each mode and corner therefore come from
+# the final report's own timing in OpenROAD, one session a mode and corner, four at a time.
+set ::timing_dir $::env(RESULTS_DIR)/5_3_eco_timing
+proc signoff_slack {label} {
+  file mkdir $::timing_dir
+  set def $::timing_dir/$label.def
+  write_def $def
+  set command $::env(RC_EXE)
+  set threads [lsearch $command -threads]
+  if {$threads < 0} { error "eco: RC_EXE sets no thread count" }
+  lset command $threads+1 [expr {max(1, [lindex $command $threads+1] / 4)}]
+  set runs {}
+  foreach sdc $::env(ECO_MODE_SDCS) {
+    foreach corner $::env(CORNERS) {
+      set base $::timing_dir/$label.[file rootname [file tail $sdc]].$corner
+      file delete $base.log
+      lappend runs $base [open |[list env LAYOUT_DEF=$def LAYOUT_SDC=$::project_dir/$sdc LAYOUT_CORNER=$corner \
+        LAYOUT_EXTRACT=1 REPORT=$base.txt {*}$command -log $base.log $::project_dir/scripts/stage_slack.tcl 2>@1] r]
+    }
+  }
+  set found {}
+  foreach {base channel} $runs {
+    read $channel
+    close $channel
+    lassign [split [file tail $base] .] -> sdc corner
+    if {[catch {open $base.log} log]} { error "eco: $base.log was not written" }
+    set text [read $log]
+    close $log
+    if {![regexp "setup (\\S+) hold (\\S+) ns at $corner" $text -> setup hold]} { error "eco: no slack in $base.log" }
+    dict set found $sdc $corner [dict create setup_ns $setup hold_ns $hold]
+  }
+  return $found
 }
 
 # RESET INPUT
@@ -51,7 +93,8 @@ proc reset_slack {} {
   get_property [lindex [find_timing_paths -from [get_ports rst_n] -path_delay max] 0] slack
 }
 
-# Setup and hold slack over both corners, limit violations and antenna violations, on extracted wires.
+# Setup and hold slack of the mode over both corners in the router's timer, limit violations and
+# antenna violations, on extracted wires.
 proc violations {} {
   extract
   dict create \
@@ -83,9 +126,25 @@ proc net_sizes {} {
   return $sizes
 }
 
-# ROUTED DESIGN AS IT STANDS
+# SIGN-OFF FIGURES BEFORE
+# The first session of a run times the routed database in every mode and hands the figures on.
+set before_file $::env(RESULTS_DIR)/5_3_eco_before.tcl
+if {[file exists $before_file]} {
+  set signoff_before [source $before_file]
+} else {
+  set signoff_before [signoff_slack before]
+  set out [open $before_file w]
+  puts $out [list return $signoff_before]
+  close $out
+}
+
+# MODE CONSTRAINTS ON THE ROUTED TREE
+extract
+set ::clock_tree_built 1
+read_sdc $::project_dir/constraints/$mode.sdc
+set_propagated_clock [all_clocks]
 set before [violations]
-puts "eco: before $before"
+puts "eco: $mode before $before"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # REPAIR
@@ -129,17 +188,41 @@ if {[open_items $before $hold_margin] || [dict size $repeaters]} {
   set after [violations]
 } else {
   set after $before
-  puts "eco: nothing to repair"
+  puts "eco: nothing to repair in $mode"
 }
-puts "eco: after $after"
+puts "eco: $mode after $after"
 
-set report [open $::env(REPORTS_DIR)/5_3_eco.rpt w]
+set report [open $::env(REPORTS_DIR)/5_3_eco_$mode.rpt w]
+puts $report "Router's timer, $mode mode, slow and fast together"
 puts $report [format "%-12s %10s %10s" item before after]
 dict for {item value} $before { puts $report [format "%-12s %10s %10s" $item $value [dict get $after $item]] }
 close $report
 
-# FILL
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-orfs_write_db $::env(RESULTS_DIR)/5_3_fillcell.odb
+# SIGN-OFF FIGURES AFTER AND FILL
+# The last session of a run times its result in every mode and places the fill cells.
+if {[info exists ::env(ECO_FILL)] && $::env(ECO_FILL)} {
+  set signoff_after [signoff_slack after]
+  set report [open $::env(REPORTS_DIR)/5_3_eco.rpt w]
+  puts $report "Worst slack (ns) in OpenROAD as the final report times it, on the ECO's input and output"
+  puts $report [format "%-6s %-6s %-10s %10s %10s" mode corner item before after]
+  dict for {sdc corners} $signoff_after {
+    dict for {corner figures} $corners {
+      dict for {item value} $figures {
+        puts $report [format "%-6s %-6s %-10s %10.4f %10.4f" $sdc $corner $item [dict get $signoff_before $sdc $corner $item] $value]
+      }
+    }
+  }
+  foreach sdc $::env(ECO_MODE_SDCS) {
+    set name $::env(REPORTS_DIR)/5_3_eco_[file rootname [file tail $sdc]].rpt
+    if {![file exists $name]} { error "eco: no report of the [file rootname [file tail $sdc]] session" }
+    set in [open $name]
+    puts $report "\n[string trimright [read $in]]"
+    close $in
+  }
+  close $report
+
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+}
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
