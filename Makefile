@@ -35,7 +35,7 @@ export_layout = LAYOUT_DB=$(1) LAYOUT_DEF=$(2) $(if $(3),LAYOUT_NETLIST=$(3)) \
 
 .PHONY: views ci synth floorplan place cts grt route eco final equivalence early check-floorplan check-placed picture \
         fanout stage-slack ci-flow bench clean-flow gds-layers clock-tree final-slack final-fanout \
-        final-picture signoff drc-full hold-buffers signoff-lanes5 sram-paths
+        final-picture signoff drc-full hold-buffers signoff-lanes5 sram-paths eco-agreement
 
 # SYNTHESIS
 SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl constraints/func.sdc
@@ -162,6 +162,13 @@ final-slack: final
 	  REPORT=$(OUT)/final_slack.$$mode.$$corner.txt $(call timing_script,$$log,scripts/stage_slack.tcl) > /dev/null || status=1; \
 	  grep -q '^stage_slack' $$log || { tail -5 $$log; status=1; }; echo "$$mode: $$(grep '^stage_slack' $$log)"; \
 	  done; done; exit $$status
+
+# The ECO's own worst setup and hold of each mode and corner against the final report's.
+ECO_TOLERANCE_PS ?= 1
+eco-agreement: final-slack
+	@python3 scripts/eco_agreement.py --tolerance-ps $(ECO_TOLERANCE_PS) \
+	  --eco-report $(ORFS_WORK)/reports/ihp-sg13g2/crepe_tip/base/5_3_eco.rpt --final-logs $(OUT)/final_slack.MODE.CORNER.log \
+	  --modes "$(basename $(notdir $(MODE_SDCS)))" --corners "$(call flow_setting,CORNERS)"
 
 # Setup and hold into each SRAM port and out of its read data, in every mode at slow and fast.
 sram-paths: final
