@@ -80,9 +80,10 @@ export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_bu
 # Timing is repaired after the tree in cts_repair.tcl, once the port budgets follow the tree.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
-# Hold is repaired after the tree on placement estimates, with margin for the wires to come; the
-# ECO repairs what routing leaves.
-export HOLD_SLACK_MARGIN = 0.1
+# Hold is first repaired after global routing, to the ECO's margin on the router's estimates, and
+# the ECO repairs what detailed routing leaves on extracted wires. At 0.1 ns, with hold repaired
+# after the tree as well, the same layout took 150 hold buffers against 38.
+export HOLD_SLACK_MARGIN = 0.05
 # Routing rules on the clock nets by level (clock_rules.tcl): CLOCK_WIDE, CLOCK_SPACED or none.
 export CLOCK_TRUNK_RULE = CLOCK_WIDE
 export CLOCK_SPINE_RULE = CLOCK_SPACED

@@ -11,8 +11,9 @@ source $::env(FLOW_SDC)
 estimate_parasitics -placement
 
 # REPAIR
-# Setup and hold at both corners, hold with the margin of HOLD_SLACK_MARGIN.
-repair_timing_helper {*}[expr {[info exists ::env(PNR_HOLD_ARGS)] ? $::env(PNR_HOLD_ARGS) : ""}]
+# Setup at both corners. Hold is left to the repair after global routing and to the ECO, which
+# time it on better wires.
+repair_timing_helper -setup
 detailed_placement
 check_placement -verbose
 report_clock_skew
