@@ -14,7 +14,7 @@ PNR_EXE = /usr/local/bin/laypnr
 export PNR_CTS_ARGS = -max_skew 0.15
 # The layout tool's hold repair also pads ends that already meet the margin narrowly: on route-3
 # an ECO that two ends missed by under 10 ps added 222 delay cells. Its own flag keeps the repair
-# to the ends that miss; the repairs after the tree and in the ECO take these flags.
+# to the ends that miss; the ECO's repair takes these flags.
 export PNR_HOLD_ARGS = -hold_missed_only
 # $(call pnr_script,LOG,SCRIPT)
 pnr_script = laypnr -no_init -no_splash -threads $(FLOW_THREADS) -exit -log $(1) $(2)
