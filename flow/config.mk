@@ -90,6 +90,11 @@ export CLOCK_SPINE_RULE = CLOCK_SPACED
 export CLOCK_BRANCH_RULE = CLOCK_SPACED
 export CLOCK_LEAF_RULE = CLOCK_SPACED
 
+# ECO
+# Setup aims in the ECO, above the release's bars of 1.33 ns in function and 5.6 ns in shift.
+export ECO_SETUP_MARGIN_FUNC = 1.40
+export ECO_SETUP_MARGIN_SHIFT = 5.70
+
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5

@@ -17,6 +17,8 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -verbose 1]
 # behind the routed parasitics, the router's worst hold lies within 2 ps of sign-off's at fast, so
 # the repair aims at the margin itself.
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.05}]
+# Setup is repaired up to the mode's aim (ECO_SETUP_MARGIN_FUNC, ECO_SETUP_MARGIN_SHIFT).
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN_[string toupper $mode])] ? $::env(ECO_SETUP_MARGIN_[string toupper $mode]) : 0.0}]
 
 # Parasitics at the sign-off RC corners (scripts/rc_corners.tcl): maximum RC at slow, minimum at
 # fast, each read into its own corner. The extraction runs on a DEF of the session's design in
@@ -107,8 +109,8 @@ proc violations {} {
     antennas [check_antennas]
 }
 
-proc open_items {found hold_margin} {
-  expr {[dict get $found setup_ns] < 0 || [dict get $found hold_ns] < $hold_margin || [dict get $found slew] \
+proc open_items {found hold_margin setup_margin} {
+  expr {[dict get $found setup_ns] < $setup_margin || [dict get $found hold_ns] < $hold_margin || [dict get $found slew] \
         || [dict get $found capacitance] || [dict get $found fanout] || [dict get $found antennas]}
 }
 
@@ -151,14 +153,14 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # Limits, setup and hold are repaired on extracted wires. The wires of every net whose cells are
 # new, resized or moved, or whose pins changed, are taken out and routed again.
 set repeaters [reset_repeaters]
-if {[open_items $before $hold_margin] || [dict size $repeaters]} {
+if {[open_items $before $hold_margin $setup_margin] || [dict size $repeaters]} {
   set cells [cell_states]
   set sizes [net_sizes]
   global_route -start_incremental
   dict for {name cell} $repeaters { replace_cell $cell sg13g2_buf_8 }
   puts "eco: [dict size $repeaters] repeaters on the reset input sized up"
   repair_design
-  repair_timing -setup -setup_margin 0.0
+  repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin {*}[expr {[info exists ::env(PNR_HOLD_ARGS)] ? $::env(PNR_HOLD_ARGS) : ""}]
   detailed_placement
   set touched {}
