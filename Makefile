@@ -35,7 +35,7 @@ export_layout = LAYOUT_DB=$(1) LAYOUT_DEF=$(2) $(if $(3),LAYOUT_NETLIST=$(3)) \
 
 .PHONY: views ci synth floorplan place cts grt route eco final equivalence early check-floorplan check-placed picture \
         fanout stage-slack ci-flow bench clean-flow gds-layers clock-tree final-slack final-fanout \
-        final-picture signoff drc-full hold-buffers signoff-lanes5 sram-paths eco-agreement
+        final-picture signoff drc-full hold-buffers signoff-lanes5 sram-paths eco-agreement spare-cells
 
 # SYNTHESIS
 SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl constraints/func.sdc
@@ -183,6 +183,14 @@ hold-buffers: final
 	@LAYOUT_DEF=$(FINAL_DEF) REPORT=$(OUT)/hold_buffers.txt $(call pnr_script,$(OUT)/hold_buffers.log,scripts/hold_buffers.tcl) > /dev/null \
 	  || { tail -5 $(OUT)/hold_buffers.log; exit 1; }; grep "^hold_buffers" $(OUT)/hold_buffers.log
 
+# Spare cells of the final database by cluster, their ties, area and leakage, and the farthest
+# placed cell from a complete cluster.
+SPARE_REACH_LIMIT ?= 160
+spare-cells: final
+	@LAYOUT_DB=$(RESULTS)/6_final.odb REPORT=$(OUT)/spare_cells.txt SPARE_REACH_LIMIT=$(SPARE_REACH_LIMIT) \
+	  $(call pnr_script,$(OUT)/spare_cells.log,scripts/spare_cells.tcl) > /dev/null \
+	  || { grep -E "^FAIL|rror" $(OUT)/spare_cells.log | head -5; exit 1; }; grep "^spare_cells" $(OUT)/spare_cells.log
+
 final-fanout: final
 	@$(MAKE) --no-print-directory fanout LAYOUT=$(FINAL_DEF)
 
@@ -315,7 +323,7 @@ signoff-lanes5:
 # sign-off run, as a release by default: every check, nothing open. A check of the project's that
 # fails is open, not failed, where signoff/pending lists it under its target's name, a key
 # without a colon. SIGNOFF_FLAGS=--record renews runs/signoff.csv, in a run of its own.
-SIGNOFF_PARTS = gds-layers clock-tree final-slack sram-paths final-fanout hold-buffers power-corners fill-timing xcheck scan-sim \
+SIGNOFF_PARTS = gds-layers clock-tree final-slack eco-agreement sram-paths final-fanout hold-buffers spare-cells power-corners fill-timing xcheck scan-sim \
                 xcheck-netlist views signoff-lanes5 bench-lanes5
 SIGNOFF_FLAGS ?= --release
 signoff: final

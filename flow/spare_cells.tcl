@@ -21,7 +21,7 @@ set mix {
   buf8  sg13g2_buf_8    {A}
 }
 # The tie cells' fanout limit is the library's default of 8.
-set tie_loads 7
+set tie_loads 8
 
 # CLUSTER SITES
 # The placed logic is binned on a 20 um grid. The sites are the centres of k-means clusters of the
