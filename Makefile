@@ -35,7 +35,7 @@ export_layout = LAYOUT_DB=$(1) LAYOUT_DEF=$(2) $(if $(3),LAYOUT_NETLIST=$(3)) \
 
 .PHONY: views ci synth floorplan place cts grt route eco final equivalence early check-floorplan check-placed picture \
         fanout stage-slack ci-flow bench clean-flow gds-layers clock-tree final-slack final-fanout \
-        final-picture signoff drc-full hold-buffers signoff-lanes5 sram-paths eco-agreement spare-cells
+        final-picture signoff drc-full hold-buffers signoff-lanes5 sram-paths eco-agreement spare-cells clock-rules
 
 # SYNTHESIS
 SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl constraints/func.sdc
@@ -183,6 +183,11 @@ hold-buffers: final
 	@LAYOUT_DEF=$(FINAL_DEF) REPORT=$(OUT)/hold_buffers.txt $(call pnr_script,$(OUT)/hold_buffers.log,scripts/hold_buffers.tcl) > /dev/null \
 	  || { tail -5 $(OUT)/hold_buffers.log; exit 1; }; grep "^hold_buffers" $(OUT)/hold_buffers.log
 
+# Routing rule of every clock net of the final layout against the flow's setting for its level.
+CLOCK_RULES = trunk=$(call flow_setting,CLOCK_TRUNK_RULE),spine=$(call flow_setting,CLOCK_SPINE_RULE),branch=$(call flow_setting,CLOCK_BRANCH_RULE),leaf=$(call flow_setting,CLOCK_LEAF_RULE)
+clock-rules: final
+	@python3 scripts/clock_rules.py --def $(FINAL_DEF) --rules $(CLOCK_RULES) --out $(OUT)/clock_rules.txt
+
 # Spare cells of the final database by cluster, their ties, area and leakage, and the farthest
 # placed cell from a complete cluster.
 SPARE_REACH_LIMIT ?= 160
@@ -323,7 +328,7 @@ signoff-lanes5:
 # sign-off run, as a release by default: every check, nothing open. A check of the project's that
 # fails is open, not failed, where signoff/pending lists it under its target's name, a key
 # without a colon. SIGNOFF_FLAGS=--record renews runs/signoff.csv, in a run of its own.
-SIGNOFF_PARTS = gds-layers clock-tree final-slack eco-agreement sram-paths final-fanout hold-buffers spare-cells power-corners fill-timing xcheck scan-sim \
+SIGNOFF_PARTS = gds-layers clock-tree clock-rules final-slack eco-agreement sram-paths final-fanout hold-buffers spare-cells power-corners fill-timing xcheck scan-sim \
                 xcheck-netlist views signoff-lanes5 bench-lanes5
 SIGNOFF_FLAGS ?= --release
 signoff: final
