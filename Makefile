@@ -35,7 +35,8 @@ export_layout = LAYOUT_DB=$(1) LAYOUT_DEF=$(2) $(if $(3),LAYOUT_NETLIST=$(3)) \
 
 .PHONY: views ci synth floorplan place cts grt route eco final equivalence early check-floorplan check-placed picture \
         fanout stage-slack ci-flow bench clean-flow gds-layers clock-tree final-slack final-fanout \
-        final-picture signoff drc-full hold-buffers signoff-lanes5 sram-paths eco-agreement spare-cells clock-rules
+        final-picture signoff drc-full hold-buffers signoff-lanes5 sram-paths eco-agreement spare-cells clock-rules \
+        metal-eco
 
 # SYNTHESIS
 SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl constraints/func.sdc
@@ -100,6 +101,30 @@ final: eco
 	@$(call stage,final,$(FINAL_INPUTS),$(ORFS) do-5_route do-5_route.sdc do-finish do-gds && \
 	  $(call export_layout,$(RESULTS)/6_final.odb,$(OUT)/final.def,$(OUT)/final.v) && \
 	  cp $(RESULTS)/6_final.gds $(OUT)/final.gds)
+
+# METAL-ONLY ECO
+# A change list (flow/eco_trial.txt by default) is made from the spare cells of a routed layout
+# with its wires alone: no cell moves and the fill stays. The base is the release's final
+# database unless ECO_BASE_DB names another, with its SDC and GDS beside it.
+METAL_ECO := build/metal_eco
+METAL_ECO_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/crepe_tip/metal_eco
+ECO_CHANGES ?= flow/eco_trial.txt
+ECO_BASE_DB ?= $(RESULTS)/6_final.odb
+ECO_BASE_SDC ?= $(basename $(ECO_BASE_DB)).sdc
+ECO_BASE_GDS ?= $(basename $(ECO_BASE_DB)).gds
+metal-eco: $(ECO_BASE_DB) $(ECO_BASE_SDC) $(ECO_CHANGES)
+	@rm -rf $(METAL_ECO_RESULTS) $(METAL_ECO) && mkdir -p $(METAL_ECO_RESULTS) $(METAL_ECO)
+	@cp $(ECO_BASE_DB) $(METAL_ECO_RESULTS)/6_base.odb && cp $(ECO_BASE_SDC) $(METAL_ECO_RESULTS)/6_base.sdc
+	@ECO_CHANGES=$(abspath $(ECO_CHANGES)) $(ORFS) FLOW_VARIANT=metal_eco run RUN_SCRIPT=$(abspath flow/metal_eco.tcl) \
+	  RUN_LOG_NAME_STEM=6_0_metal_eco > $(METAL_ECO)/metal_eco.log 2>&1; \
+	  grep -E "^(metal_eco:|Error)" $(METAL_ECO)/metal_eco.log; test -f $(METAL_ECO_RESULTS)/6_1_fill.odb
+	@cp $(METAL_ECO_RESULTS)/6_base.sdc $(METAL_ECO_RESULTS)/6_1_fill.sdc
+	@$(ORFS) FLOW_VARIANT=metal_eco do-6_report do-gds > $(METAL_ECO)/final.log 2>&1 || { tail -20 $(METAL_ECO)/final.log; exit 1; }
+	@$(call export_layout,$(METAL_ECO_RESULTS)/6_final.odb,$(METAL_ECO)/final.def,$(METAL_ECO)/final.v) > /dev/null
+	@cp $(METAL_ECO_RESULTS)/6_final.odb $(METAL_ECO)/final.odb && cp $(METAL_ECO_RESULTS)/6_final.gds $(METAL_ECO)/final.gds \
+	  && cp $(ECO_BASE_GDS) $(METAL_ECO)/base.gds
+	@cp $(ORFS_WORK)/reports/ihp-sg13g2/crepe_tip/metal_eco/6_0_metal_eco.rpt $(METAL_ECO)/metal_eco.rpt
+	@echo "metal-eco: $(METAL_ECO)/final.odb, final.def, final.v, final.gds"
 
 # EQUIVALENCE
 # The last netlist of the flow against the RTL, with scan held off.
