@@ -36,7 +36,7 @@ export_layout = LAYOUT_DB=$(1) LAYOUT_DEF=$(2) $(if $(3),LAYOUT_NETLIST=$(3)) \
 .PHONY: views ci synth floorplan place cts grt route eco final equivalence early check-floorplan check-placed picture \
         fanout stage-slack ci-flow bench clean-flow gds-layers clock-tree final-slack final-fanout \
         final-picture signoff drc-full hold-buffers signoff-lanes5 sram-paths eco-agreement spare-cells clock-rules \
-        metal-eco
+        metal-eco base-layers
 
 # SYNTHESIS
 SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl constraints/func.sdc
@@ -125,6 +125,13 @@ metal-eco: $(ECO_BASE_DB) $(ECO_BASE_SDC) $(ECO_CHANGES)
 	  && cp $(ECO_BASE_GDS) $(METAL_ECO)/base.gds
 	@cp $(ORFS_WORK)/reports/ihp-sg13g2/crepe_tip/metal_eco/6_0_metal_eco.rpt $(METAL_ECO)/metal_eco.rpt
 	@echo "metal-eco: $(METAL_ECO)/final.odb, final.def, final.v, final.gds"
+
+# Every GDS layer outside the metal stack, Cont and the layers below Metal1 included, must equal
+# the base's, by an XOR of each layer over the hierarchy, and both must hold the same cells.
+KIT_LAYERS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+ECO_GDS ?= $(METAL_ECO)/final.gds
+base-layers:
+	@$${PYTHON_EXE:-python3} scripts/base_layers.py $(ECO_GDS) $(METAL_ECO)/base.gds $(KIT_LAYERS)
 
 # EQUIVALENCE
 # The last netlist of the flow against the RTL, with scan held off.
