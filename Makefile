@@ -36,7 +36,7 @@ export_layout = LAYOUT_DB=$(1) LAYOUT_DEF=$(2) $(if $(3),LAYOUT_NETLIST=$(3)) \
 .PHONY: views ci synth floorplan place cts grt route eco final equivalence early check-floorplan check-placed picture \
         fanout stage-slack ci-flow bench clean-flow gds-layers clock-tree final-slack final-fanout \
         final-picture signoff drc-full hold-buffers signoff-lanes5 sram-paths eco-agreement spare-cells clock-rules \
-        metal-eco base-layers
+        metal-eco base-layers eco-equivalence eco-signoff
 
 # SYNTHESIS
 SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl constraints/func.sdc
@@ -132,6 +132,23 @@ KIT_LAYERS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 ECO_GDS ?= $(METAL_ECO)/final.gds
 base-layers:
 	@$${PYTHON_EXE:-python3} scripts/base_layers.py $(ECO_GDS) $(METAL_ECO)/base.gds $(KIT_LAYERS)
+
+# The ECO's netlist against the RTL that the change describes (RTL_FILES, the project's for a
+# change that keeps the function), through the base's stitched netlist before cloning. The
+# netlist is the final report's, without the physical-only cells: the equivalence checker finds
+# no partner for the routing's antenna diodes and stops undecided.
+ECO_UNCLONED ?= $(dir $(ECO_BASE_DB))3_1_uncloned.v
+eco-equivalence:
+	@$(call equivalence,$(METAL_ECO)/equivalence,$(METAL_ECO_RESULTS)/6_final.v,$(ECO_UNCLONED),$(SYNTH_DIR)/stages,$(RTL_FILES))
+
+# Sign-off on the ECO's layout, by a configuration that differs from the project's only in the
+# layout's files, with a run folder of its own.
+ECO_SIGNOFF_CHECKS ?= routing,antenna,drc,lvs
+eco-signoff:
+	@sed -e 's|^def = "$(FINAL_DEF)"$$|def = "$(METAL_ECO)/final.def"|' -e 's|^gds = "$(FINAL_GDS)"$$|gds = "$(METAL_ECO)/final.gds"|' \
+	  $(SIGNOFF_CONFIG) > $(METAL_ECO)/crepe_tip.toml
+	@grep -q '^def = "$(METAL_ECO)/final.def"$$' $(METAL_ECO)/crepe_tip.toml && grep -q '^gds = "$(METAL_ECO)/final.gds"$$' $(METAL_ECO)/crepe_tip.toml
+	signoff run $(METAL_ECO)/crepe_tip.toml --only $(ECO_SIGNOFF_CHECKS) --out build/signoff/metal_eco
 
 # EQUIVALENCE
 # The last netlist of the flow against the RTL, with scan held off.

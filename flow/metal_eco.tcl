@@ -216,7 +216,7 @@ dict for {name net} $touched {
 }
 dict for {name item} $mapping {
   foreach iterm [$spare_of($name) getITerms] {
-    if {[$iterm getSigType] eq "SIGNAL" && [$iterm getIoType] eq "INPUT" && [$iterm getNet] eq "NULL"} {
+    if {[$iterm getSigType] in {SIGNAL CLOCK} && [$iterm getIoType] eq "INPUT" && [$iterm getNet] eq "NULL"} {
       error "metal_eco: $name leaves [[$iterm getMTerm] getName] of [$spare_of($name) getName] open"
     }
   }
