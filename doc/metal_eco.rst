@@ -152,6 +152,6 @@ against its own RTL. Sign-off's checks run on the whole release as usual.
 Open points
 -----------
 
-- The stage repairs no timing and reports none. The ECO's layout is timed by the project's
-  reports (``LAYOUT_DEF`` of ``make final-slack`` and the like) or sign-off's ``slack``.
+- The stage repairs no timing and reports none. Sign-off's ``slack`` can time the ECO's
+  layout (``make eco-signoff ECO_SIGNOFF_CHECKS=slack``); this has not been run yet.
 - ``disconnect`` leaves a pin open, and a spare input freed by it is not tied again.
