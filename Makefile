@@ -55,7 +55,7 @@ floorplan: synth
 	  $(call export_layout,$(RESULTS)/2_floorplan.odb,$(OUT)/floorplan.def))
 
 # PLACEMENT, CLONING AND SCAN STITCHING
-PLACE_INPUTS = $(STAMPS)/floorplan $(FLOW_SETTINGS) flow/clone_and_stitch.tcl flow/pins.tcl flow/spare_cells.tcl \
+PLACE_INPUTS = $(STAMPS)/floorplan $(FLOW_SETTINGS) flow/clone_and_stitch.tcl flow/pins.tcl flow/spare_cells.tcl flow/reset_sync.tcl flow/global_place_post.tcl \
                scripts/register_loads.tcl
 place: floorplan
 	@$(call stage,place,$(PLACE_INPUTS),$(ORFS) do-place && \

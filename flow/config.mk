@@ -55,7 +55,7 @@ export MAX_REGISTER_LOADS = 24
 export CLONE_REGISTER_LOADS = 20
 # Spare cells for metal-only changes, in clusters over the placed logic (spare_cells.tcl): every
 # placed cell is to have a cluster within about 150 um.
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/spare_cells.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
 export SPARE_REACH = 150
 
 # CLOCK TREE
