@@ -18,7 +18,19 @@ read_sdc $::env(LAYOUT_SDC)
 foreach query $::unmatched { fail "$::env(LAYOUT_SDC): $query matches nothing" }
 
 # UNCONSTRAINED ENDPOINTS
-if {![check_setup -verbose]} { fail "$::env(LAYOUT_SDC): check_setup found gaps (above)" }
+# The spare flops' clock pins are tied low, so the unclocked registers are counted apart from the
+# other gaps, with the spares left out.
+if {![check_setup -verbose -no_input_delay -no_output_delay -multiple_clock -unconstrained_endpoints -loops -generated_clocks]} {
+  fail "$::env(LAYOUT_SDC): check_setup found gaps (above)"
+}
+set unclocked {}
+set spares 0
+foreach pin [all_registers -clock_pins] {
+  if {[llength [get_property $pin clocks]]} continue
+  if {[string match spare_* [get_full_name $pin]]} { incr spares; continue }
+  lappend unclocked [get_full_name $pin]
+}
+if {[llength $unclocked]} { fail "$::env(LAYOUT_SDC): [llength $unclocked] register clock pins without a clock, [lrange $unclocked 0 4]" }
 
 # MACROS
 foreach inst [$block getInsts] {
