@@ -251,6 +251,14 @@ final-fanout: final
 final-picture: final
 	@$(MAKE) --no-print-directory picture LAYOUT=$(FINAL_DEF)
 
+# The final layout's picture with every spare cell outlined and each cluster named. Highlights
+# need OpenROAD's GUI, here offscreen.
+.PHONY: spare-map
+spare-map: final
+	@rm -f $(OUT)/spare_map.png && LAYOUT_DEF=$(FINAL_DEF) PICTURE=$(OUT)/spare_map.png PICTURE_WIDTH=1600 \
+	  $(picture_exe) -gui scripts/spare_map.tcl > $(OUT)/spare_map.log 2>&1 \
+	  || { grep -i "error" $(OUT)/spare_map.log | head -5; exit 1; }; grep "^spare_map" $(OUT)/spare_map.log
+
 # POWER AND IR DROP
 # The workload runs on the routed netlist and its activity gives the power at every corner, on
 # wires extracted at the corner's sign-off RC, and the static drop of each supply at that power.
