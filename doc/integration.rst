@@ -5,8 +5,10 @@ Crepe-TIP is delivered as one hard macro, ``crepe_tip``, for a single instance b
 sensor receiver (north) and the laser controller interface (south). The block is a 4:1 strip of
 3,552.48 x 895.86 um with seven SRAMs, one clock, one supply pair on TopMetal1, and nothing on
 TopMetal2. These notes give what the chip level must provide and what it can rely on. Figures
-name the run that gave them (runs/ holds the records); release-2, release 1.1, is the release
-build.
+name the run that gave them (runs/ holds the records). Release 1.2 changes only the layout: it
+adds spare cells, routing rules on the clock nets and a new place for the reset synchronizer,
+and run route-4 is its candidate layout. The RTL, the testbench and the model are those of
+release 1.1.
 
 Pins
 ----
@@ -148,12 +150,13 @@ delay. Port budgets count from the mean clock arrival at the block's registers (
 insertion delay below is the block's reference edge.
 
 Inside the block a trunk of large repeaters carries the clock from the pin along the map's
-channel to the registers' centroid, where the register tree starts. The seven SRAMs are clocked
+channel to the registers' centroid, where the register tree starts. The tree has 816 buffers and
+inverters besides the 61 clock gates. The seven SRAMs are clocked
 from a spine of their own and lead the registers on purpose, so that their hold times are met by
 clock timing and not by delay cells. Their lead is internal: no port path starts or ends at an
 SRAM, and the chip sees only the registers' insertion delay.
 
-.. list-table:: Insertion delay and skew by sink group, route-3 (``make clock-tree``)
+.. list-table:: Insertion delay and skew by sink group, route-4 (``make clock-tree``)
    :header-rows: 1
 
    * - corner
@@ -163,25 +166,25 @@ SRAM, and the chip sees only the registers' insertion delay.
      - SRAMs: latency, ns (lead on the register mean)
      - worst clock slew, ps
    * - slow
-     - 2.008 to 2.274 (2.124)
-     - 266
-     - 1.435 to 1.780
-     - 0.391 to 1.149 (0.975 to 1.733)
-     - 172
+     - 2.266 to 2.498 (2.361)
+     - 232
+     - 1.749 to 2.037
+     - 0.394 to 1.168 (1.192 to 1.967)
+     - 169
    * - typical
-     - 1.267 to 1.429 (1.341)
-     - 162
-     - 0.911 to 1.126
-     - 0.246 to 0.740 (0.601 to 1.095)
-     - 119
+     - 1.431 to 1.581 (1.494)
+     - 150
+     - 1.108 to 1.300
+     - 0.252 to 0.767 (0.727 to 1.243)
+     - 114
    * - fast
-     - 0.852 to 0.958 (0.904)
-     - 106
-     - 0.619 to 0.764
-     - 0.163 to 0.511 (0.393 to 0.741)
-     - 89
+     - 0.966 to 1.075 (1.012)
+     - 109
+     - 0.753 to 0.890
+     - 0.170 to 0.540 (0.472 to 0.842)
+     - 78
 
-.. list-table:: SRAM clock latency by instance (ns), route-3
+.. list-table:: SRAM clock latency by instance (ns), route-4
    :header-rows: 1
 
    * - SRAM
@@ -189,27 +192,67 @@ SRAM, and the chip sees only the registers' insertion delay.
      - typical
      - fast
    * - ``u_map.u_bank0``, ``u_map.u_bank2``
-     - 0.395, 0.391
-     - 0.250, 0.246
-     - 0.165, 0.163
+     - 0.398, 0.394
+     - 0.255, 0.252
+     - 0.172, 0.170
    * - ``u_map.u_bank1``, ``u_map.u_bank3``
-     - 0.699, 0.698
-     - 0.444, 0.444
-     - 0.300, 0.300
+     - 0.700, 0.700
+     - 0.452, 0.454
+     - 0.313, 0.314
    * - ``u_linebuf.u_lines_b`` (both ports), ``u_linebuf.u_delay_a`` (both ports)
-     - 1.040, 1.034
-     - 0.669, 0.665
-     - 0.460, 0.456
+     - 1.067, 1.061
+     - 0.703, 0.698
+     - 0.495, 0.491
    * - ``u_planck.u_table``
-     - 1.149
-     - 0.740
-     - 0.511
+     - 1.168
+     - 0.767
+     - 0.540
 
-Function and shift modes have the same tree and the same figures. Against release 1.0 the mean
-insertion delay is 0.17 ns shorter at slow (2.298 ns there) and 0.05 ns shorter at fast, and the
-register skew 58 ps wider at slow. What the chip's clock must meet is unchanged: it brings the
-clock to the pin and balances against the mean insertion delay above, which the Liberty models
-carry, since they give each port's timing from the clock pin.
+Function and shift modes have the same tree and the same figures. Against release 1.1 (run
+route-3) the mean insertion delay is 0.237 ns longer at slow (2.124 ns there) and 0.108 ns longer
+at fast, and the register skew 34 ps narrower at slow. The SRAMs' latencies barely moved, so their
+lead grew by as much as the registers' mean. What the chip's clock must meet is unchanged: it
+brings the clock to the pin and balances against the mean insertion delay above, which the
+Liberty models carry, since they give each port's timing from the clock pin.
+
+Every clock net is routed with a non-default rule, set after the tree is built. The clock pin's
+net and the trunk take twice the default width and twice the spacing (rule ``CLOCK_WIDE``), and
+every other level twice the spacing at the default width (``CLOCK_SPACED``):
+
+.. list-table:: Clock routing rules by level, route-4 (``make clock-rules``)
+   :header-rows: 1
+
+   * - level
+     - nets
+     - rule
+     - width / spacing, Metal2 to Metal5 (um)
+     - nets
+   * - trunk
+     - ``clk`` and the trunk's repeater outputs
+     - ``CLOCK_WIDE``
+     - 0.40 / 0.42
+     - 7
+   * - SRAM spine and taps
+     - the spine's repeater outputs and the net of each SRAM's clock buffer
+     - ``CLOCK_SPACED``
+     - 0.20 / 0.42
+     - 13
+   * - branch
+     - every other net of the tree that drives no register clock pin, clock gate outputs included
+     - ``CLOCK_SPACED``
+     - 0.20 / 0.42
+     - 316
+   * - leaf
+     - the nets that reach register clock pins
+     - ``CLOCK_SPACED``
+     - 0.20 / 0.42
+     - 542
+
+On Metal1 the rules give 0.32 um (trunk) and 0.16 um of width with 0.36 um of spacing. The leaves
+take the wider spacing too, because the chip's fill took slightly less hold with it in a trial
+(60 ps against 63 ps at slow), and global routing uses only about 16 % of the tracks (route-4).
+``make clock-rules`` follows the tree through the final DEF and fails on any net whose rule is
+not its level's.
 
 Reset, scan and test
 --------------------
@@ -218,6 +261,11 @@ Reset, scan and test
   and resets everything else synchronously from them. Hold it low for at least 2 cycles of
   ``clk`` with the clock running. The first word is accepted 4 cycles after the cycle in which
   ``rst_n`` rises. Tables in the SRAMs survive reset. (Interface specification, Reset.)
+- The synchronizer, its root register and the gates in front of them are placed beside the
+  ``rst_n`` pin, 20 um inside the west edge, after global placement. The root's output then
+  travels east to the unit reset registers on a path of a whole clock period. The 10 ns bound
+  from ``rst_n`` has 6.92 ns of slack in shift mode at slow (run route-4), where it had 5.29 ns
+  with the synchronizer placed by its loads 1.7 mm east of the pin.
 - Function: ``test_mode`` = 0 and ``scan_en`` = 0, held statically.
 - Scan test: ``test_mode`` = 1, which bypasses the reset synchronizer so that the tester drives
   the reset directly. ``rst_n`` = 1 while the chains shift, because the synchronizer's stages are
@@ -255,8 +303,9 @@ Reset, scan and test
      - ``scan_in[7]``, ``scan_out[7]``
      - 452
 
-Every flip-flop of the block is on a chain (3,551 with the register copies), and no chain ends
-on a synchronizer stage. ``scan_en`` opens every clock gate, so every register shifts. The SRAMs
+Every flip-flop of the design is on a chain (3,551 with the register copies), and no chain ends
+on a synchronizer stage. The 39 spare flip-flops are not on the chains (section Spare cells), so
+the chains are those of release 1.1. ``scan_en`` opens every clock gate, so every register shifts. The SRAMs
 are not on the chains, and their BIST pins are tied off.
 
 Stream
@@ -288,14 +337,15 @@ inside a block that leaves TopMetal2 to the chip. The chip's fill runs over the 
 
 We timed the block with fill drawn by the flow's density fill on Metal1 to TopMetal1, modelled as
 grounded metal (the most capacitance that fill can add), in both modes at the slow, typical and
-fast corners (``make fill-timing``, run route-3). Net capacitance rises by 5.4 %. The worst setup
-slack in function mode falls from 1.392 to 1.360 ns at slow, and the worst hold improves at
-every corner. Fill takes up to 64 ps of hold at slow (39 ps at typical, 23 ps at fast) from the
-SRAMs' read paths, which keep 3.86 ns or more of hold at slow: the SRAMs' clock comes from a
-spine with less wire than the register tree, so fill slows the two apart. At the endpoints with
-under 0.25 ns of hold, fill takes at most 25 ps (typical) and 15 ps (fast), which the block's
-50 ps hold margin covers; none has so little at slow. The project's check holds every endpoint,
-these read paths included, to the 50 ps, so it fails at slow and stands open. On release 1.0
+fast corners (``make fill-timing``, run route-4). Net capacitance rises by 5.5 %. The worst setup
+slack in function mode falls from 1.806 to 1.709 ns at slow, and the worst hold from 0.079 to
+0.078 ns at fast. Fill takes up to 96 ps of hold at slow (56 ps at typical, 32 ps at fast) from
+the SRAMs' read paths into the map's capture registers, which keep 4.76 ns of hold at slow with
+fill. The SRAMs' clock comes from a spine with less wire than the register tree, so fill slows
+the two apart. At the endpoints with under 0.25 ns of hold, fill takes at most 21 ps (typical)
+and 19 ps (fast), which the block's 50 ps hold margin covers; none has so little at slow. The
+project's check holds every endpoint, these read paths included, to the 50 ps, so it fails at
+slow and typical and stands open. On release 1.0
 the fill was also drawn at the kit's minimum spacing to signal metal (8.4 % more capacitance,
 run fill-1); that was not repeated here. The chip's flat timing should still use its own
 extraction of the filled GDS.
@@ -350,6 +400,113 @@ modes. The setup and hold arcs include the block's 5 % derates. The clock-to-out
 the chip's cell derate must apply to them, or they read about 5 % short (about 160 ps on
 ``out_valid`` at slow).
 
+Spare cells
+-----------
+
+The block carries 39 clusters of spare cells, so that a later logic change can be made in the
+metal layers alone. A cluster holds 13 gates and a scan flip-flop, with the tie cells that hold
+their inputs: 19 cells, 741 in all. The mix follows the design's own cell use (counts from the
+final netlist of route-4, spares left out):
+
+.. list-table:: Spare cells of a cluster
+   :header-rows: 1
+
+   * - function
+     - cell
+     - a cluster
+     - why
+   * - ``dff``
+     - ``sg13g2_sdfrbp_1``
+     - 1
+     - the scan flip-flop of every register in the block
+   * - ``nand2``
+     - ``sg13g2_nand2_1``
+     - 2
+     - 1,902 in the design
+   * - ``nor2``
+     - ``sg13g2_nor2_1``
+     - 2
+     - 2,328 in the design
+   * - ``inv``
+     - ``sg13g2_inv_1``
+     - 2
+     - 1,951 in the design (2,695 of every size), and it inverts another spare's output
+   * - ``mux2``
+     - ``sg13g2_mux2_1``
+     - 1
+     - a select or a bypass in one cell
+   * - ``xor2``, ``xnor2``
+     - ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``
+     - 1 each
+     - 814 and 1,345 in the design
+   * - ``ao21``
+     - ``sg13g2_a21o_1``
+     - 1
+     - 302 in the design, and 1,816 of the inverting ``a21oi``
+   * - ``oai21``
+     - ``sg13g2_o21ai_1``
+     - 1
+     - the design's most used gate, 2,551
+   * - ``buf2``, ``buf8``
+     - ``sg13g2_buf_2``, ``sg13g2_buf_8``
+     - 1 each
+     - to drive a changed or a long net
+
+.. figure:: spare_map.png
+   :width: 100 %
+
+   Spare clusters of route-4, each outlined in red and named. The picture is generated by
+   ``make spare-map`` (``build/flow/spare_map.png``, drawn by OpenROAD's GUI offscreen, because
+   highlights need it) and committed as a copy.
+
+The clusters are placed after global placement. The placed logic is binned on a 20 um grid, and
+the sites are the centres of k-means clusters of the occupied bins, with further sites for
+outlying bins, at the least count that puts every occupied bin within 150 um of a site. On
+route-4 that is 30 k-means sites and 9 more. The cells are legalised at once, then locked and
+marked dont_touch with their nets, so no later legalisation or repair moves, sizes or removes them.
+
+Every input of a spare is tied and every output is left open. Four ``sg13g2_tielo`` a cluster
+hold the 29 inputs, eight loads to a tie at most (the library's fanout limit), and one
+``sg13g2_tiehi`` holds the flip-flop's ``RESET_B`` inactive. The names are
+``spare_cNN_FUNCTION_K`` for a spare (cluster ``NN``, index ``K``), ``spare_cNN_tielo_K`` and
+``spare_cNN_tiehi_0`` for the ties, and ``spare_cNN_lo_K`` and ``spare_cNN_hi_0`` for their nets.
+
+The spare flip-flop's clock is tied low like its ``D``, ``SCD`` and ``SCE``. In a trial with the
+spare flops on the tree, they took 91 more tree buffers and 365 ps more insertion delay. A change
+that uses one must join its ``CLK`` to the nearest leaf net of the tree and its ``D`` to the
+logic. The spare flops are not on the scan chains. A used one captures with ``SCE`` tied low, so
+it is not scannable and its state is not tested by the chains.
+
+A change is made by the metal-only ECO stage, which maps the cells of a change list onto the
+nearest free spares and routes only the nets that changed. The change list, the spare choice and
+the ECO's checks are in the Metal-only ECO notes (sections Change list, Spare choice and Checks).
+
+.. list-table:: Spare cells of route-4 (``make spare-cells``)
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - clusters, cells with their ties
+     - 39, 741
+   * - area
+     - 9,624 um2, 0.31 % of the core
+   * - leakage at typical
+     - 0.123 uW
+   * - farthest placed cell from a complete cluster
+     - 142 um (``u_ratio.product_high[20]``)
+
+``make spare-cells`` fails on a missing or used spare, an input off its cluster's tie nets, a
+spare that is not dont_touch or not fixed, or a placed cell over 160 um from a complete cluster.
+
+After a metal ECO of the block the chip must:
+
+- Take the block's new GDS into its merge in place of the old one. The outline, the pins and
+  every layer below Metal1 are unchanged.
+- Redo its metal fill over the block, because the block's wires have changed under it.
+- Rerun its own DRC, LVS and antenna checks on the merged layout.
+- Rerun its timing with the block's views rebuilt from the changed layout (netlist, Liberty and
+  SPEF).
+
 Not checked
 -----------
 
@@ -370,5 +527,12 @@ Not checked
 - Gate-level simulation ran without delays (sign-off's and the project's netlist checks); no
   simulation with back-annotated delays was run.
 - Reset edges inside a flip-flop's setup or recovery window were not simulated.
-- The kit's extra DRC rules (3 h 40 min on this die) ran on release 1.0's layout, not on release
-  1.1's, whose clock tree, repairs and routing differ.
+- The kit's extra DRC rules (3 h 40 min on this die) ran on release 1.0's layout, not on the
+  layouts of releases 1.1 and 1.2, whose clock tree, repairs and routing differ.
+- ``make clock-rules`` checks the rule that each clock net carries, not the spacing of its wires
+  as routed. Sign-off's routing check holds nets with a non-default rule to the LEF's spacing,
+  not to the rule's.
+- The spare cells were not simulated. The unused ones are left out of the equivalence proof,
+  whose checker would count a spare flip-flop's tied clock as a second clock.
+- The hand-off views were not built from a metal ECO's layout, and the metal-only ECO stage
+  neither repairs nor reports timing.
