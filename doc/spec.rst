@@ -220,7 +220,7 @@ with the 50 ps hold uncertainty, leaves the deficit below (worst pin of each SRA
 ideal clocks). The lead must cover that deficit, the ECO's 50 ps margin and the 5 % derates on
 both clock paths (5 % of the two latencies added):
 
-.. list-table:: Lead needed and lead built, ns (lead from run route-3)
+.. list-table:: Lead needed and lead built, ns (lead from run route-4)
    :header-rows: 1
 
    * - SRAM
@@ -230,34 +230,66 @@ both clock paths (5 % of the two latencies added):
    * - map banks 0 to 3
      - 0.28 / 0.67
      - 0.38 / 0.85
-     - 0.60 to 0.74 / 1.42 to 1.73
+     - 0.70 to 0.84 / 1.66 to 1.97
    * - line buffer (band B lines)
      - 0.24 / 0.59
      - 0.36 / 0.80
-     - 0.44 / 1.08
+     - 0.52 / 1.29
    * - band A delay
      - 0.17 / 0.36
      - 0.29 / 0.57
-     - 0.45 / 1.09
+     - 0.52 / 1.30
    * - Planck table
      - 0.22 / 0.50
      - 0.34 / 0.72
-     - 0.39 / 0.98
+     - 0.47 / 1.19
 
-The fast corner binds: the lead shrinks more from slow to fast than the hold times do. The
-repair after the tree still adds delay cells where its placement estimates read less than
-100 ps of hold; 54 of them remain at SRAM pins (run route-3). The lead costs only setup into the
-SRAM inputs, which keep over 5 ns, and the read paths gain it. No port path starts or ends at an
-SRAM, so the lead does not reach the port budgets, which count from the registers' mean clock
-arrival. The chip's metal fill slows every path a little; it slows the register tree more than
-the spine (up to 64 ps apart at slow), so the paths between an SRAM and a register move most.
-Read paths lose that much hold and keep over 3.7 ns at slow; paths into the SRAMs gain hold and
-lose setup (run route-3, section Fill).
+The fast corner binds: the lead shrinks more from slow to fast than the hold times do. The lead
+costs only setup into the SRAM inputs, which keep over 5 ns, and the read paths gain it. No port
+path starts or ends at an SRAM, so the lead does not reach the port budgets, which count from the
+registers' mean clock arrival. The chip's metal fill slows every path a little. It slows the
+register tree more than the spine (up to 96 ps apart at slow, run route-4), so the paths between
+an SRAM and a register move most. Read paths lose that much hold and keep over 4.7 ns at slow,
+while paths into the SRAMs gain hold and lose setup (run route-3, section Fill).
+
+Clock routing rules: after the tree is built every clock net gets a non-default rule by its
+level.
+
+.. list-table:: Clock routing rules
+   :header-rows: 1
+
+   * - level
+     - nets
+     - rule
+   * - trunk
+     - ``clk`` and the trunk's repeater outputs
+     - twice the width and twice the spacing (``CLOCK_WIDE``)
+   * - SRAM spine and taps
+     - the spine's repeater outputs and each SRAM's clock net
+     - twice the spacing (``CLOCK_SPACED``)
+   * - branch
+     - the rest of the tree above the leaves, clock gate outputs included
+     - twice the spacing
+   * - leaf
+     - nets that reach register clock pins
+     - twice the spacing
+
+The leaves take the spacing rule too, because global routing uses only about 16 % of the tracks
+and fill took slightly less hold with it in a trial (60 ps against 63 ps at slow). The integration notes give the net counts (section Clock).
+
+Repair and ECO: the repair after the tree mends setup only. Hold is repaired after global
+routing to a margin of 50 ps, and the ECO mends what routing leaves. The ECO times each mode
+under its own constraints, read after the routed parasitics so that the port budgets count from
+the routed tree, and aims at 50 ps of hold and at 1.40 ns (function) and 5.70 ns (shift) of
+setup. The setup aims lie above the release's bars so that the ECO also mends the tracker's
+product paths, which the spare cells' placement left at 1.20 ns. No delay cell sits at an SRAM
+pin (release 1.1 had 54 there); the layout has 66 hold buffers (run route-4).
 
 Scan: after the floorplan every flip-flop becomes sg13g2_sdfrbp_1, and eight chains of
 about equal length are stitched by placement from ``scan_in`` to ``scan_out`` on the west
 edge. No chain ends on a synchronizer stage. Shift runs at 25 MHz. Since only the
-synchronizer has an asynchronous reset, no shifted value can reset another register.
+synchronizer has an asynchronous reset, no shifted value can reset another register. The spare
+flip-flops are added after the chains are stitched and stay off them (section Floorplan).
 
 Registers with high fanout (the unit reset registers, the frame's shift weights, the
 emissivity factor, the stream valid, the tracker's centre sample and the map bank select)
@@ -284,7 +316,18 @@ output on the south edge. Figures are from the first placement (run place-1 in r
   of them.
 - East, ratio and output: divider and emissivity product, the Planck table on the south edge
   (MX), and the output pins on the south edge east of it beside the egress.
-- West edge: clk, rst_n, test_mode, scan_en, scan_in and scan_out.
+- West edge: clk, rst_n, test_mode, scan_en, scan_in and scan_out. The reset synchronizer, its
+  root register and the gates in front of them are moved beside rst_n after global placement.
+  Placed by their loads they sat 1.7 mm east of the pin, and the 10 ns bound from rst_n was
+  shift mode's worst path at 5.29 ns of slack. Beside the pin it has 6.92 ns (run route-4), and
+  the root's output reaches the unit resets on a path of a whole period.
+- Spare cells: 39 clusters, each of 13 gates and a scan flip-flop with five tie cells, are placed
+  after global placement and legalised at once. Their sites are k-means centres of the occupied
+  20 um bins of the placed logic, with more sites for outlying bins, so that every occupied bin
+  lies within 150 um of a cluster. They are locked and dont_touch, with their nets, and take
+  9,624 um2 (0.31 % of the core). Every input is tied, every output is open, and the flip-flop's
+  clock is tied low and its reset held inactive. The integration notes give the mix and the
+  map (section Spare cells).
 - Keep-outs: 10 um on a macro's sides without pins (two rows plus the wide-metal spacing of
   Metal2 and Metal3, rounded up) and 40 um on its pin side, where about eight wires of each
   18.24 um register column turn from Metal2 onto Metal3 or Metal5; the 40 um depth is the
