@@ -4,9 +4,10 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it and who saw only
 the requirements and the plan. Each finding below was worked as a concrete case, and the
 specification carries the fix. A second set of cases, found later by reading the plan and the
-requirements, follows in the same form (R-1 to R-4), and a third for the clock schedule of release
-1.1 (C-1 to C-3). The test column names the bench run
-(``+test=NAME`` of the top-level bench) or the script that covers the case.
+requirements, follows in the same form (R-1 to R-4), a third for the clock schedule of release
+1.1 (C-1 to C-3), and a fourth for the layout changes of release 1.2 (E-1 to E-10). The test
+column names the bench run (``+test=NAME`` of the top-level bench) or the script that covers
+the case.
 
 Plan review
 -----------
@@ -229,7 +230,8 @@ release 1.1.
      - medium
      - The specification now gives each SRAM's deficit at both corners (hold time less the data
        path's delay, from the placed design), the lead needed and the lead built. Every SRAM
-       input meets hold at fast with 90 ps or more; 54 delay cells remain at SRAM pins.
+       input meets hold at fast with 90 ps or more. 54 delay cells remained at SRAM pins in
+       release 1.1, and none in release 1.2 (E-8).
      - ``make sram-paths``, ``make final-slack``, sign-off's slack check
    * - C-2
      - "Over 3.7 ns of hold" after fill was stated for every path between an SRAM and a
@@ -245,3 +247,113 @@ release 1.1.
        budgets as they move.
      - ``make fill-timing``
 
+Release 1.2 review
+------------------
+
+Release 1.2 changes only the layout: spare cells, routing rules on the clock nets, the reset
+synchronizer beside its pin, and the repair and ECO policy for hold. The change was worked
+through in the same way, from the requirements and the specification, for cases that it could
+break. Figures are from run route-4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E-1
+     - The 39 spare flip-flops have their clock pins on a tie-low net. A check that every
+       register is clocked finds 39 that are not, and the equivalence checker counted the tied
+       clock as a second clock and stopped undecided.
+     - high
+     - The clock stays tied, because on the tree the spare flops took 91 more buffers and
+       365 ps more insertion delay. The equivalence run leaves unused spares out (E-6). The
+       placed-layout check has no fix yet.
+     - ``make check-placed`` fails on route-4 in both modes and in the flow's SDC
+       (``check_setup``: 39 unclocked register pins, every one a ``spare_cNN_dff_0/CLK``), so
+       CI's flow check fails. Sign-off's early run (``make early``) passes its constrained and
+       sdc checks on the same layout. Sign-off's clocks and structure checks were not run on it.
+   * - E-2
+     - A change that needs a register takes a spare flip-flop. It is on no chain and its
+       ``SCE`` stays tied low, so in shift it captures ``D`` and the chains never test it. The
+       block is then no longer full scan.
+     - medium
+     - None in the layout. The chains keep the lengths of release 1.1, and the integration
+       notes state that a used spare flop is not scannable.
+     - Not covered. ``make scan-sim`` holds the chains' lengths to the netlist's scan flops, but
+       leaves out every spare flop by name, used or not.
+   * - E-3
+     - The 29 tied inputs of a cluster on one tie cell would exceed the library's fanout limit
+       of 8 on 39 nets.
+     - low
+     - A new tie cell every eight loads: four ``sg13g2_tielo`` a cluster (8, 8, 8 and 5 loads)
+       and one ``sg13g2_tiehi`` for the flip-flop's reset.
+     - Sign-off's fanout check, not yet run on release 1.2. Route-4's DEF has 117 tie nets of
+       8 loads, 39 of 5 and 39 of 1 (counted once, not a check). ``make spare-cells`` checks that
+       every input is on a tie net of its cluster, not the count.
+   * - E-4
+     - A change that uses a spare flip-flop joins its ``CLK`` to a leaf net, which the ECO stage
+       routes again. The new load and wire delay the leaf's registers, and the leaf can lose its
+       spacing rule, so its registers can miss hold against the 50 ps margin.
+     - medium
+     - The ECO stage refuses a used spare with an open input, so the clock must be joined in the
+       change list. The layout after the change is to be checked like a release.
+     - Not covered. No change list that uses a spare flop has been run. ``make clock-rules`` and
+       ``make clock-tree`` can read the ECO's DEF (``FINAL_DEF``), and ``make eco-signoff`` can run
+       sign-off's slack on it (``ECO_SIGNOFF_CHECKS=slack``).
+   * - E-5
+     - With the synchronizer and its root register beside the ``rst_n`` pin, the root's output
+       must reach the unit reset registers across the block in one cycle, and the synchronizer
+       stages lie far from their chain neighbours.
+     - medium
+     - The root's output is an ordinary register path of a whole period, repaired like any
+       other. The 10 ns bound from ``rst_n`` gains 1.63 ns.
+     - ``make final-slack`` and sign-off's slack. At slow, function mode's worst setup is
+       1.806 ns, and shift mode's worst is the ``rst_n`` bound at 6.919 ns. ``make
+       check-floorplan``: 3,551 of 3,551 flops on chains of 437 to 452, none ending on a stage.
+   * - E-6
+     - The equivalence run drops spare cells from the flow's netlist. Dropping a spare that a
+       metal ECO has put into the logic, or a tie cell that it still reads, would prove a
+       netlist without the change.
+     - high
+     - A spare is dropped only while none of its outputs drives a net outside the spare nets,
+       and the ties that a kept spare reads are kept.
+     - ``make equivalence`` on route-4: EQUIVALENT. ``make eco-equivalence`` on the trial change
+       (two spare inverters in series): EQUIVALENT, both kept. A one-inverter change was seen to
+       fail. Not covered: a new net named ``spare_...`` in a change list would be read as a spare
+       net, and the ECO stage does not refuse such a name.
+   * - E-7
+     - A clock net left without its level's rule, for example one added by a repair after the
+       rules are set, routes at the default spacing and takes more of the fill's hold loss.
+     - low
+     - The rules are set by level in one pass after the tree is built, and a second walk of the
+       tree in the final DEF checks them.
+     - ``make clock-rules``: 878 nets, none off its rule (trunk 7, spine and taps 13, branch 316,
+       leaf 542). It failed on release 1.1's DEF (900 of 900 nets). Not covered: the spacing as
+       routed, which sign-off's routing check holds to the LEF's rule.
+   * - E-8
+     - The repair after the tree no longer fixes hold, so hold at the SRAM inputs, where release
+       1.1 had 54 delay cells, rests on the clock lead alone and could miss at fast.
+     - medium
+     - Hold is repaired after global routing to 50 ps and by the ECO in each mode under its own
+       constraints. The lead covers each SRAM's deficit at fast (specification, Clocks, reset and
+       test).
+     - ``make sram-paths``: worst SRAM input hold 0.133 ns at fast (Planck table). ``make
+       final-slack``: hold 0.079 ns at fast in both modes. ``make hold-buffers``: 66, none at an
+       SRAM pin. ``make eco-agreement`` ties the ECO's figures to the final report's to 1 ps.
+   * - E-9
+     - The spare cells are legalised into the placed logic and push cells aside. The tracker's
+       product paths fell to 1.20 ns of setup, under the release's bar of 1.33 ns.
+     - medium
+     - The ECO aims at 1.40 ns of setup in function mode and 5.70 ns in shift, above the bars.
+     - ``make final-slack``: 1.806 ns in function mode and 6.919 ns in shift at slow.
+   * - E-10
+     - A change far from every spare cluster, or near a cluster that an earlier change has used,
+       needs long wires that the metal layers may not have room for.
+     - low
+     - Sites at the least count that puts every occupied 20 um bin within 150 um of a cluster.
+     - ``make spare-cells``: every placed cell within 142 um of a complete cluster, against its
+       limit of 160 um. A cluster with a used spare no longer counts as complete.
