@@ -13,7 +13,8 @@ Spare cells
 
 The stage finds spares by name, ``spare_cNN_FUNCTION_K`` (cluster ``NN``, index ``K``). A spare
 is free while none of its outputs has a net. Its inputs sit on the cluster's tie nets
-(``spare_cNN_lo_K``, ``spare_cNN_hi_K``), and the flip-flop's clock is on a leaf net of the tree.
+(``spare_cNN_lo_K``, ``spare_cNN_hi_K``), the flip-flop's clock included, so a change that uses a
+flip-flop must connect its ``CLK`` to a leaf net of the clock tree.
 
 .. list-table::
    :header-rows: 1
