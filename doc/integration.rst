@@ -305,8 +305,8 @@ Reset, scan and test
 
 Every flip-flop of the design is on a chain (3,551 with the register copies), and no chain ends
 on a synchronizer stage. The 39 spare flip-flops are not on the chains (section Spare cells), so
-the chains are those of release 1.1. ``scan_en`` opens every clock gate, so every register shifts. The SRAMs
-are not on the chains, and their BIST pins are tied off.
+the chains are those of release 1.1. ``scan_en`` opens every clock gate, so every register
+shifts. The SRAMs are not on the chains, and their BIST pins are tied off.
 
 Stream
 ------

@@ -249,8 +249,8 @@ costs only setup into the SRAM inputs, which keep over 5 ns, and the read paths 
 path starts or ends at an SRAM, so the lead does not reach the port budgets, which count from the
 registers' mean clock arrival. The chip's metal fill slows every path a little. It slows the
 register tree more than the spine (up to 96 ps apart at slow, run route-4), so the paths between
-an SRAM and a register move most. Read paths lose that much hold and keep over 4.7 ns at slow,
-while paths into the SRAMs gain hold and lose setup (run route-3, section Fill).
+an SRAM and a register move most. Read paths lose up to that much hold and keep over 3.3 ns at
+slow, while paths into the SRAMs gain hold and lose setup (run route-3, section Fill).
 
 Clock routing rules: after the tree is built every clock net gets a non-default rule by its
 level.
@@ -275,7 +275,8 @@ level.
      - twice the spacing
 
 The leaves take the spacing rule too, because global routing uses only about 16 % of the tracks
-and fill took slightly less hold with it in a trial (60 ps against 63 ps at slow). The integration notes give the net counts (section Clock).
+and fill took slightly less hold with it in a trial (60 ps against 63 ps at slow). The
+integration notes give the net counts (section Clock).
 
 Repair and ECO: the repair after the tree mends setup only. Hold is repaired after global
 routing to a margin of 50 ps, and the ECO mends what routing leaves. The ECO times each mode
