@@ -106,7 +106,7 @@ each of that net's straps it crosses. TopMetal1 between the straps is an obstruc
 abstract; TopMetal2 is free over the whole block. The SRAMs' own supplies join the straps
 through Metal5 inside the block, and the chip needs no connection to them.
 
-.. list-table:: Power on the workload and static drop, route-3 (``make power-corners``)
+.. list-table:: Power on the workload and static drop, route-4 (``make power-corners``)
    :header-rows: 1
 
    * - corner
@@ -118,21 +118,21 @@ through Metal5 inside the block, and the chip needs no connection to them.
    * - slow, 125 C
      - 1.08
      - 24.3
-     - 3.90 / 6.56 / 0.047
-     - 0.384 / 0.448
-     - 0.041
+     - 3.86 / 6.56 / 0.048
+     - 0.388 / 0.370
+     - 0.036
    * - typical, 25 C
      - 1.20
-     - 30.1
-     - 4.83 / 8.10 / 0.009
-     - 0.421 / 0.486
-     - 0.041
+     - 30.0
+     - 4.78 / 8.10 / 0.009
+     - 0.431 / 0.404
+     - 0.036
    * - fast, -40 C
      - 1.32
      - 38.0
-     - 5.93 / 11.23 / 0.021
-     - 0.459 / 0.526
-     - 0.040
+     - 5.87 / 11.23 / 0.021
+     - 0.479 / 0.442
+     - 0.036
 
 The workload is the bench's workload run (51,797 cycles at 100 MHz) on the final netlist, with
 every pin's activity from that run. The drop is the block's own, from its TopMetal1 pins to the
@@ -491,7 +491,7 @@ the ECO's checks are in the Metal-only ECO notes (sections Change list, Spare ch
    * - area
      - 9,624 um2, 0.31 % of the core
    * - leakage at typical
-     - 0.123 uW
+     - 0.123 uW, about 1 % of the block's
    * - farthest placed cell from a complete cluster
      - 142 um (``u_ratio.product_high[20]``)
 
