@@ -31,6 +31,16 @@ foreach inst [$block getInsts] {
     foreach gate [cone $iterm 4] { dict set cells [$gate getName] $gate }
   }
 }
+
+# The repair after the tree took the input buffer off the now short rst_n net, and every port
+# must meet a buffer before its logic: the buffer that rst_n drives is kept.
+set port_buffers {}
+foreach iterm [[$block findNet rst_n] getITerms] {
+  set inst [$iterm getInst]
+  if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} { $inst setDoNotTouch 1; lappend port_buffers [$inst getName]; dict set cells [$inst getName] $inst }
+}
+if {![llength $port_buffers]} { error "reset_sync: rst_n drives no buffer" }
+
 set pin [lindex [[$block findBTerm rst_n] getBPins] 0]
 set box [lindex [$pin getBoxes] 0]
 set core [$block getCoreArea]
@@ -42,3 +52,4 @@ dict for {name inst} $cells {
   set x [expr {$x + [[$inst getMaster] getWidth]}]
 }
 puts [format "reset_sync: %d cells moved beside rst_n at %.0f um, %s" [dict size $cells] [expr {$y / double($dbu)}] [dict keys $cells]]
+puts "reset_sync: port buffer $port_buffers kept"
