@@ -33,11 +33,17 @@ foreach inst [$block getInsts] {
 }
 
 # The repair after the tree took the input buffer off the now short rst_n net, and every port
-# must meet a buffer before its logic: the buffer that rst_n drives is kept.
+# must meet a buffer before its logic: the buffer that rst_n drives is kept, at the size to which
+# the ECO sizes the reset input's repeaters.
 set port_buffers {}
 foreach iterm [[$block findNet rst_n] getITerms] {
   set inst [$iterm getInst]
-  if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} { $inst setDoNotTouch 1; lappend port_buffers [$inst getName]; dict set cells [$inst getName] $inst }
+  if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+    $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+    $inst setDoNotTouch 1
+    lappend port_buffers [$inst getName]
+    dict set cells [$inst getName] $inst
+  }
 }
 if {![llength $port_buffers]} { error "reset_sync: rst_n drives no buffer" }
 
