@@ -106,8 +106,8 @@ set sites [lsort -real -index 0 [lsort -real -index 1 $sites]]
 # CLUSTERS
 # Cells start in three rows around the site, and the legaliser puts them on free sites. Every input
 # is tied, and every output is left open. The flop's reset is held inactive, and its clock is tied
-# low: on the clock, the spare flops at the clusters' sites took 91 more tree buffers and 365 ps more
-# insertion delay, and an ECO that uses one joins its clock to the nearest leaf net instead.
+# low: on the clock, the spare flops at the clusters' sites took 138 more tree buffers and 128 ps
+# more insertion delay at slow (run route-4), and an ECO that uses one joins its clock to the nearest leaf net instead.
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set spares {}
 set index 0
