@@ -269,13 +269,13 @@ break. Figures are from run route-4.
        register is clocked finds 39 that are not, and the equivalence checker counted the tied
        clock as a second clock and stopped undecided.
      - high
-     - The clock stays tied, because on the tree the spare flops took 91 more buffers and
-       365 ps more insertion delay. The equivalence run leaves unused spares out (E-6). The
-       placed-layout check has no fix yet.
-     - ``make check-placed`` fails on route-4 in both modes and in the flow's SDC
-       (``check_setup``: 39 unclocked register pins, every one a ``spare_cNN_dff_0/CLK``), so
-       CI's flow check fails. Sign-off's early run (``make early``) passes its constrained and
-       sdc checks on the same layout. Sign-off's clocks and structure checks were not run on it.
+     - The clock stays tied, because on the tree the spare flops took 138 more tree buffers and
+       128 ps more insertion delay at slow (route-4, tries A and B). The placed-layout check
+       counts unclocked registers apart from its other gaps and leaves the spares out by name.
+       The equivalence run leaves unused spares out (E-6).
+     - ``make check-placed`` in CI; it failed on all three SDCs with the 39 spare clocks before
+       the fix, and fails on an SDC without the clock (3,560 pins). Sign-off's clocks,
+       constrained, structure and equiv checks pass with the spares (signoff-4).
    * - E-2
      - A change that needs a register takes a spare flip-flop. It is on no chain and its
        ``SCE`` stays tied low, so in shift it captures ``D`` and the chains never test it. The

@@ -472,7 +472,8 @@ hold the 29 inputs, eight loads to a tie at most (the library's fanout limit), a
 ``spare_cNN_tiehi_0`` for the ties, and ``spare_cNN_lo_K`` and ``spare_cNN_hi_0`` for their nets.
 
 The spare flip-flop's clock is tied low like its ``D``, ``SCD`` and ``SCE``. In a trial with the
-spare flops on the tree, they took 91 more tree buffers and 365 ps more insertion delay. A change
+spare flops on the tree, they took 138 more tree buffers and 128 ps more insertion delay at
+slow (route-4, try A against try B). A change
 that uses one must join its ``CLK`` to the nearest leaf net of the tree and its ``D`` to the
 logic. The spare flops are not on the scan chains. A used one captures with ``SCE`` tied low, so
 it is not scannable and its state is not tested by the chains.
