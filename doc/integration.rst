@@ -7,7 +7,7 @@ sensor receiver (north) and the laser controller interface (south). The block is
 TopMetal2. These notes give what the chip level must provide and what it can rely on. Figures
 name the run that gave them (runs/ holds the records). Release 1.2 changes only the layout: it
 adds spare cells, routing rules on the clock nets and a new place for the reset synchronizer,
-and run route-4 is its candidate layout. The RTL, the testbench and the model are those of
+and run route-4 is its final layout. The RTL, the testbench and the model are those of
 release 1.1.
 
 Pins
@@ -150,10 +150,10 @@ delay. Port budgets count from the mean clock arrival at the block's registers (
 insertion delay below is the block's reference edge.
 
 Inside the block a trunk of large repeaters carries the clock from the pin along the map's
-channel to the registers' centroid, where the register tree starts. The tree has 816 buffers and
-inverters besides the 61 clock gates. The seven SRAMs are clocked
+channel to the registers' centroid, where the register tree starts. The seven SRAMs are clocked
 from a spine of their own and lead the registers on purpose, so that their hold times are met by
-clock timing and not by delay cells. Their lead is internal: no port path starts or ends at an
+clock timing and not by delay cells. Trunk, register tree and spine have 869 buffers and
+inverters in all, besides the 61 clock gates. Their lead is internal: no port path starts or ends at an
 SRAM, and the chip sees only the registers' insertion delay.
 
 .. list-table:: Insertion delay and skew by sink group, route-4 (``make clock-tree``)
@@ -166,23 +166,23 @@ SRAM, and the chip sees only the registers' insertion delay.
      - SRAMs: latency, ns (lead on the register mean)
      - worst clock slew, ps
    * - slow
-     - 2.266 to 2.498 (2.361)
-     - 232
-     - 1.749 to 2.037
-     - 0.394 to 1.168 (1.192 to 1.967)
-     - 169
+     - 2.261 to 2.514 (2.376)
+     - 252
+     - 1.675 to 2.077
+     - 0.400 to 1.177 (1.199 to 1.976)
+     - 172
    * - typical
-     - 1.431 to 1.581 (1.494)
-     - 150
-     - 1.108 to 1.300
-     - 0.252 to 0.767 (0.727 to 1.243)
-     - 114
+     - 1.432 to 1.579 (1.504)
+     - 147
+     - 1.070 to 1.324
+     - 0.254 to 0.770 (0.734 to 1.250)
+     - 115
    * - fast
-     - 0.966 to 1.075 (1.012)
-     - 109
-     - 0.753 to 0.890
-     - 0.170 to 0.540 (0.472 to 0.842)
-     - 78
+     - 0.967 to 1.068 (1.018)
+     - 101
+     - 0.736 to 0.902
+     - 0.170 to 0.539 (0.479 to 0.848)
+     - 77
 
 .. list-table:: SRAM clock latency by instance (ns), route-4
    :header-rows: 1
@@ -192,28 +192,29 @@ SRAM, and the chip sees only the registers' insertion delay.
      - typical
      - fast
    * - ``u_map.u_bank0``, ``u_map.u_bank2``
-     - 0.398, 0.394
-     - 0.255, 0.252
-     - 0.172, 0.170
+     - 0.402, 0.400
+     - 0.255, 0.254
+     - 0.171, 0.170
    * - ``u_map.u_bank1``, ``u_map.u_bank3``
-     - 0.700, 0.700
-     - 0.452, 0.454
-     - 0.313, 0.314
+     - 0.724, 0.720
+     - 0.470, 0.467
+     - 0.325, 0.322
    * - ``u_linebuf.u_lines_b`` (both ports), ``u_linebuf.u_delay_a`` (both ports)
-     - 1.067, 1.061
-     - 0.703, 0.698
-     - 0.495, 0.491
+     - 1.067, 1.059
+     - 0.697, 0.692
+     - 0.487, 0.482
    * - ``u_planck.u_table``
-     - 1.168
-     - 0.767
-     - 0.540
+     - 1.177
+     - 0.770
+     - 0.539
 
 Function and shift modes have the same tree and the same figures. Against release 1.1 (run
-route-3) the mean insertion delay is 0.237 ns longer at slow (2.124 ns there) and 0.108 ns longer
-at fast, and the register skew 34 ps narrower at slow. The SRAMs' latencies barely moved, so their
-lead grew by as much as the registers' mean. What the chip's clock must meet is unchanged: it
-brings the clock to the pin and balances against the mean insertion delay above, which the
-Liberty models carry, since they give each port's timing from the clock pin.
+route-3) the mean insertion delay is 0.252 ns longer at slow (2.124 ns there) and 0.114 ns longer
+at fast, and the register skew 14 ps narrower at slow. The SRAMs' latencies moved by 28 ps or
+less at slow, so their lead grew by nearly as much as the registers' mean. What the chip's clock
+must meet is unchanged: it brings the clock to the pin and balances against the mean insertion
+delay above, which the Liberty models carry, since they give each port's timing from the clock
+pin.
 
 Every clock net is routed with a non-default rule, set after the tree is built. The clock pin's
 net and the trunk take twice the default width and twice the spacing (rule ``CLOCK_WIDE``), and
@@ -241,16 +242,17 @@ every other level twice the spacing at the default width (``CLOCK_SPACED``):
      - every other net of the tree that drives no register clock pin, clock gate outputs included
      - ``CLOCK_SPACED``
      - 0.20 / 0.42
-     - 316
+     - 373
    * - leaf
      - the nets that reach register clock pins
      - ``CLOCK_SPACED``
      - 0.20 / 0.42
-     - 542
+     - 538
 
 On Metal1 the rules give 0.32 um (trunk) and 0.16 um of width with 0.36 um of spacing. The leaves
 take the wider spacing too, because the chip's fill took slightly less hold with it in a trial
-(60 ps against 63 ps at slow), and global routing uses only about 16 % of the tracks (route-4).
+(60 ps against 63 ps at slow), and global routing uses only about 16 % of the tracks (16.05 % on
+route-4).
 ``make clock-rules`` follows the tree through the final DEF and fails on any net whose rule is
 not its level's.
 
@@ -262,10 +264,13 @@ Reset, scan and test
   ``clk`` with the clock running. The first word is accepted 4 cycles after the cycle in which
   ``rst_n`` rises. Tables in the SRAMs survive reset. (Interface specification, Reset.)
 - The synchronizer, its root register and the gates in front of them are placed beside the
-  ``rst_n`` pin, 20 um inside the west edge, after global placement. The root's output then
-  travels east to the unit reset registers on a path of a whole clock period. The 10 ns bound
-  from ``rst_n`` has 6.92 ns of slack in shift mode at slow (run route-4), where it had 5.29 ns
-  with the synchronizer placed by its loads 1.7 mm east of the pin.
+  ``rst_n`` pin, 20 um inside the west edge, after global placement. The buffer that ``rst_n``
+  drives moves with them and is kept (``sg13g2_buf_8``, dont_touch), because the repair after the
+  tree otherwise takes it off the short ``rst_n`` net and sign-off's electrical check fails on a
+  port without a buffer. The root's output then travels east to the unit reset registers on a
+  path of a whole clock period. The 10 ns bound from ``rst_n`` is shift mode's worst path, with
+  6.03 ns of slack at slow (run route-4), where it had 5.29 ns with the synchronizer placed by its
+  loads 1.7 mm east of the pin.
 - Function: ``test_mode`` = 0 and ``scan_en`` = 0, held statically.
 - Scan test: ``test_mode`` = 1, which bypasses the reset synchronizer so that the tester drives
   the reset directly. ``rst_n`` = 1 while the chains shift, because the synchronizer's stages are
@@ -422,15 +427,15 @@ final netlist of route-4, spares left out):
    * - ``nand2``
      - ``sg13g2_nand2_1``
      - 2
-     - 1,902 in the design
+     - 1,901 in the design
    * - ``nor2``
      - ``sg13g2_nor2_1``
      - 2
-     - 2,328 in the design
+     - 2,333 in the design
    * - ``inv``
      - ``sg13g2_inv_1``
      - 2
-     - 1,951 in the design (2,695 of every size), and it inverts another spare's output
+     - 1,867 in the design (2,561 of every size), and it inverts another spare's output
    * - ``mux2``
      - ``sg13g2_mux2_1``
      - 1
@@ -438,15 +443,15 @@ final netlist of route-4, spares left out):
    * - ``xor2``, ``xnor2``
      - ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``
      - 1 each
-     - 814 and 1,345 in the design
+     - 814 and 1,343 in the design
    * - ``ao21``
      - ``sg13g2_a21o_1``
      - 1
-     - 302 in the design, and 1,816 of the inverting ``a21oi``
+     - 306 in the design, and 1,806 of the inverting ``a21oi``
    * - ``oai21``
      - ``sg13g2_o21ai_1``
      - 1
-     - the design's most used gate, 2,551
+     - the design's most used gate, 2,542
    * - ``buf2``, ``buf8``
      - ``sg13g2_buf_2``, ``sg13g2_buf_8``
      - 1 each
@@ -472,10 +477,10 @@ hold the 29 inputs, eight loads to a tie at most (the library's fanout limit), a
 ``spare_cNN_tiehi_0`` for the ties, and ``spare_cNN_lo_K`` and ``spare_cNN_hi_0`` for their nets.
 
 The spare flip-flop's clock is tied low like its ``D``, ``SCD`` and ``SCE``. In a trial with the
-spare flops on the tree, they took 138 more tree buffers and 128 ps more insertion delay at
-slow (route-4, try A against try B). A change
-that uses one must join its ``CLK`` to the nearest leaf net of the tree and its ``D`` to the
-logic. The spare flops are not on the scan chains. A used one captures with ``SCE`` tied low, so
+spare flops on the tree, they took 138 more tree buffers and 128 ps more insertion delay at slow
+than the same layout with their clocks tied (route-4, try A against try B). A change that uses
+one must join its ``CLK`` to the nearest leaf net of the tree and its ``D`` to the logic. The
+spare flops are not on the scan chains. A used one captures with ``SCE`` tied low, so
 it is not scannable and its state is not tested by the chains.
 
 A change is made by the metal-only ECO stage, which maps the cells of a change list onto the
@@ -494,7 +499,7 @@ the ECO's checks are in the Metal-only ECO notes (sections Change list, Spare ch
    * - leakage at typical
      - 0.123 uW, about 1 % of the block's
    * - farthest placed cell from a complete cluster
-     - 142 um (``u_ratio.product_high[20]``)
+     - 142 um (``clkbuf_9_21_0_clknet_trunk_5``)
 
 ``make spare-cells`` fails on a missing or used spare, an input off its cluster's tie nets, a
 spare that is not dont_touch or not fixed, or a placed cell over 160 um from a complete cluster.
