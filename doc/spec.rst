@@ -230,19 +230,19 @@ both clock paths (5 % of the two latencies added):
    * - map banks 0 to 3
      - 0.28 / 0.67
      - 0.38 / 0.85
-     - 0.70 to 0.84 / 1.66 to 1.97
+     - 0.69 to 0.85 / 1.65 to 1.98
    * - line buffer (band B lines)
      - 0.24 / 0.59
      - 0.36 / 0.80
-     - 0.52 / 1.29
+     - 0.53 / 1.31
    * - band A delay
      - 0.17 / 0.36
      - 0.29 / 0.57
-     - 0.52 / 1.30
+     - 0.54 / 1.32
    * - Planck table
      - 0.22 / 0.50
      - 0.34 / 0.72
-     - 0.47 / 1.19
+     - 0.48 / 1.20
 
 The fast corner binds: the lead shrinks more from slow to fast than the hold times do. The lead
 costs only setup into the SRAM inputs, which keep over 5 ns, and the read paths gain it. No port
@@ -283,8 +283,8 @@ routing to a margin of 50 ps, and the ECO mends what routing leaves. The ECO tim
 under its own constraints, read after the routed parasitics so that the port budgets count from
 the routed tree, and aims at 50 ps of hold and at 1.40 ns (function) and 5.70 ns (shift) of
 setup. The setup aims lie above the release's bars so that the ECO also mends the tracker's
-product paths, which the spare cells' placement left at 1.20 ns. No delay cell sits at an SRAM
-pin (release 1.1 had 54 there); the layout has 66 hold buffers (run route-4).
+paths, which reach the ECO at 1.25 ns (run route-4). No delay cell sits at an SRAM pin (release
+1.1 had 54 there), and the layout has 22 hold buffers (run route-4).
 
 Scan: after the floorplan every flip-flop becomes sg13g2_sdfrbp_1, and eight chains of
 about equal length are stitched by placement from ``scan_in`` to ``scan_out`` on the west
@@ -320,8 +320,10 @@ output on the south edge. Figures are from the first placement (run place-1 in r
 - West edge: clk, rst_n, test_mode, scan_en, scan_in and scan_out. The reset synchronizer, its
   root register and the gates in front of them are moved beside rst_n after global placement.
   Placed by their loads they sat 1.7 mm east of the pin, and the 10 ns bound from rst_n was
-  shift mode's worst path at 5.29 ns of slack. Beside the pin it has 6.92 ns (run route-4), and
-  the root's output reaches the unit resets on a path of a whole period.
+  shift mode's worst path at 5.29 ns of slack. Beside the pin it has 6.03 ns (run route-4), and
+  the root's output reaches the unit resets on a path of a whole period. The buffer that rst_n
+  drives moves with them and is kept (sg13g2_buf_8, dont_touch), so the port keeps its input
+  buffer through the repair after the tree.
 - Spare cells: 39 clusters, each of 13 gates and a scan flip-flop with five tie cells, are placed
   after global placement and legalised at once. Their sites are k-means centres of the occupied
   20 um bins of the placed logic, with more sites for outlying bins, so that every occupied bin
