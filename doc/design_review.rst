@@ -270,12 +270,14 @@ break. Figures are from run route-4.
        clock as a second clock and stopped undecided.
      - high
      - The clock stays tied, because on the tree the spare flops took 138 more tree buffers and
-       128 ps more insertion delay at slow (route-4, tries A and B). The placed-layout check
-       counts unclocked registers apart from its other gaps and leaves the spares out by name.
-       The equivalence run leaves unused spares out (E-6).
-     - ``make check-placed`` in CI; it failed on all three SDCs with the 39 spare clocks before
-       the fix, and fails on an SDC without the clock (3,560 pins). Sign-off's clocks,
-       constrained, structure and equiv checks pass with the spares (signoff-4).
+       128 ps more insertion delay at slow (route-4, tries A and B). The equivalence run leaves
+       unused spares out (E-6). The placed-layout check counts unclocked register pins apart from
+       its other gaps and leaves out the spare flops by name.
+     - ``make check-placed`` passes on route-4 in both modes and in the flow's SDC. Before the
+       spares were left out it failed on all three (39 unclocked register pins, every one a
+       ``spare_cNN_dff_0/CLK``), and it fails on an SDC without the clock (3,560 pins).
+       Sign-off's clocks, constrained, structure and equiv checks pass with the spares
+       (signoff-4).
    * - E-2
      - A change that needs a register takes a spare flip-flop. It is on no chain and its
        ``SCE`` stays tied low, so in shift it captures ``D`` and the chains never test it. The
@@ -310,9 +312,10 @@ break. Figures are from run route-4.
        stages lie far from their chain neighbours.
      - medium
      - The root's output is an ordinary register path of a whole period, repaired like any
-       other. The 10 ns bound from ``rst_n`` gains 1.63 ns.
+       other. The 10 ns bound from ``rst_n`` gains 0.74 ns. The buffer that ``rst_n`` drives
+       moves with the synchronizer and is kept, so the port keeps its buffer.
      - ``make final-slack`` and sign-off's slack. At slow, function mode's worst setup is
-       1.806 ns, and shift mode's worst is the ``rst_n`` bound at 6.919 ns. ``make
+       1.400 ns, and shift mode's worst is the ``rst_n`` bound at 6.029 ns. ``make
        check-floorplan``: 3,551 of 3,551 flops on chains of 437 to 452, none ending on a stage.
    * - E-6
      - The equivalence run drops spare cells from the flow's netlist. Dropping a spare that a
@@ -321,18 +324,19 @@ break. Figures are from run route-4.
      - high
      - A spare is dropped only while none of its outputs drives a net outside the spare nets,
        and the ties that a kept spare reads are kept.
-     - ``make equivalence`` on route-4: EQUIVALENT. ``make eco-equivalence`` on the trial change
-       (two spare inverters in series): EQUIVALENT, both kept. A one-inverter change was seen to
-       fail. Not covered: a new net named ``spare_...`` in a change list would be read as a spare
-       net, and the ECO stage does not refuse such a name.
+     - ``make equivalence`` on route-4: EQUIVALENT, with all 741 spare cells left out. ``make
+       eco-equivalence`` on the trial change (two spare inverters in series): EQUIVALENT, both
+       kept. A one-inverter change was seen to fail. Not covered: a new net named ``spare_...``
+       in a change list would be read as a spare net, and the ECO stage does not refuse such a
+       name.
    * - E-7
      - A clock net left without its level's rule, for example one added by a repair after the
        rules are set, routes at the default spacing and takes more of the fill's hold loss.
      - low
      - The rules are set by level in one pass after the tree is built, and a second walk of the
        tree in the final DEF checks them.
-     - ``make clock-rules``: 878 nets, none off its rule (trunk 7, spine and taps 13, branch 316,
-       leaf 542). It failed on release 1.1's DEF (900 of 900 nets). Not covered: the spacing as
+     - ``make clock-rules``: 931 nets, none off its rule (trunk 7, spine and taps 13, branch 373,
+       leaf 538). It failed on release 1.1's DEF (900 of 900 nets). Not covered: the spacing as
        routed, which sign-off's routing check holds to the LEF's rule.
    * - E-8
      - The repair after the tree no longer fixes hold, so hold at the SRAM inputs, where release
@@ -341,15 +345,15 @@ break. Figures are from run route-4.
      - Hold is repaired after global routing to 50 ps and by the ECO in each mode under its own
        constraints. The lead covers each SRAM's deficit at fast (specification, Clocks, reset and
        test).
-     - ``make sram-paths``: worst SRAM input hold 0.133 ns at fast (Planck table). ``make
-       final-slack``: hold 0.079 ns at fast in both modes. ``make hold-buffers``: 66, none at an
+     - ``make sram-paths``: worst SRAM input hold 0.156 ns at fast (Planck table). ``make
+       final-slack``: hold 0.080 ns at fast in both modes. ``make hold-buffers``: 22, none at an
        SRAM pin. ``make eco-agreement`` ties the ECO's figures to the final report's to 1 ps.
    * - E-9
-     - The spare cells are legalised into the placed logic and push cells aside. The tracker's
-       product paths fell to 1.20 ns of setup, under the release's bar of 1.33 ns.
+     - The spare cells are legalised into the placed logic and push cells aside. The tracker
+       reached the ECO at 1.25 ns of setup (its divider), under the release's bar of 1.33 ns.
      - medium
      - The ECO aims at 1.40 ns of setup in function mode and 5.70 ns in shift, above the bars.
-     - ``make final-slack``: 1.806 ns in function mode and 6.919 ns in shift at slow.
+     - ``make final-slack``: 1.400 ns in function mode and 6.029 ns in shift at slow.
    * - E-10
      - A change far from every spare cluster, or near a cluster that an earlier change has used,
        needs long wires that the metal layers may not have room for.
