@@ -64,7 +64,7 @@ are applied in their order.
 
 ``INSTANCE`` is a cell of the layout or a ``NAME`` from a ``cell`` line. Output ports on a net
 are not moved by ``move-loads``. The trial list puts two inverters in series on a register output
-of about 1 mm::
+net of about 0.5 mm::
 
     cell inv_a inv
     cell inv_b inv
@@ -83,7 +83,9 @@ Each new cell takes the free spare of its function with the least Manhattan dist
 over the placed pins that will share a net with it. These are all pins of an existing net that
 the cell joins, and for a new net the pins that other lines bring onto it. The cells are mapped
 in the order of their ``cell`` lines. ``build/metal_eco/metal_eco.rpt`` gives the spare chosen
-for each cell and its mean distance to those pins.
+for each cell and its mean distance to those pins. On route-4 the trial list takes the two
+inverters of cluster c12, 243 and 277 um from their pins on average, and routes four nets again
+without an antenna violation (run eco-1).
 
 Stage
 -----
