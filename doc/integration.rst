@@ -152,9 +152,9 @@ insertion delay below is the block's reference edge.
 Inside the block a trunk of large repeaters carries the clock from the pin along the map's
 channel to the registers' centroid, where the register tree starts. The seven SRAMs are clocked
 from a spine of their own and lead the registers on purpose, so that their hold times are met by
-clock timing and not by delay cells. Trunk, register tree and spine have 869 buffers and
-inverters in all, besides the 61 clock gates. Their lead is internal: no port path starts or ends at an
-SRAM, and the chip sees only the registers' insertion delay.
+clock timing and not by delay cells. Their lead is internal: no port path starts or ends at an
+SRAM, and the chip sees only the registers' insertion delay. Trunk, register tree and spine have
+869 buffers and inverters in all, besides the 61 clock gates.
 
 .. list-table:: Insertion delay and skew by sink group, route-4 (``make clock-tree``)
    :header-rows: 1
