@@ -342,17 +342,17 @@ inside a block that leaves TopMetal2 to the chip. The chip's fill runs over the 
 
 We timed the block with fill drawn by the flow's density fill on Metal1 to TopMetal1, modelled as
 grounded metal (the most capacitance that fill can add), in both modes at the slow, typical and
-fast corners (``make fill-timing``, run route-4). Net capacitance rises by 5.5 %. The worst setup
-slack in function mode falls from 1.806 to 1.709 ns at slow, and the worst hold from 0.079 to
-0.078 ns at fast. Fill takes up to 96 ps of hold at slow (56 ps at typical, 32 ps at fast) from
-the SRAMs' read paths into the map's capture registers, which keep 4.76 ns of hold at slow with
-fill. The SRAMs' clock comes from a spine with less wire than the register tree, so fill slows
-the two apart. At the endpoints with under 0.25 ns of hold, fill takes at most 21 ps (typical)
-and 19 ps (fast), which the block's 50 ps hold margin covers; none has so little at slow. The
-project's check holds every endpoint, these read paths included, to the 50 ps, so it fails at
-slow and typical and stands open. On release 1.0
-the fill was also drawn at the kit's minimum spacing to signal metal (8.4 % more capacitance,
-run fill-1); that was not repeated here. The chip's flat timing should still use its own
+fast corners (``make fill-timing``, run route-4). Net capacitance rises by 5.4 %. The worst setup
+slack in function mode falls from 1.400 to 1.347 ns at slow, and the worst hold stays at 0.080 ns
+at fast (0.081 ns with fill). Fill takes up to 66 ps of hold at slow (38 ps at typical, 21 ps at
+fast) from the SRAMs' read paths into the map's capture registers, which keep 4.87 ns of hold at
+slow with fill. The SRAMs' clock comes from a spine with less wire than the register tree, so
+fill slows the two apart. At the endpoints with under 0.25 ns of hold, fill takes at most 14 ps
+(typical) and 19 ps (fast), which the block's 50 ps hold margin covers, and none has so little
+at slow. The project's check holds every endpoint, these read paths included, to the 50 ps, so
+it fails at slow in both modes and stands open. On release 1.0 the fill was also drawn at the
+kit's minimum spacing to signal metal (8.4 % more capacitance, run fill-1), and that was not
+repeated here. The chip's flat timing should still use its own
 extraction of the filled GDS.
 
 Views

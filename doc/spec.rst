@@ -248,7 +248,7 @@ The fast corner binds: the lead shrinks more from slow to fast than the hold tim
 costs only setup into the SRAM inputs, which keep over 5 ns, and the read paths gain it. No port
 path starts or ends at an SRAM, so the lead does not reach the port budgets, which count from the
 registers' mean clock arrival. The chip's metal fill slows every path a little. It slows the
-register tree more than the spine (up to 96 ps apart at slow, run route-4), so the paths between
+register tree more than the spine (up to 66 ps apart at slow, run route-4), so the paths between
 an SRAM and a register move most. Read paths lose up to that much hold and keep over 3.3 ns at
 slow, while paths into the SRAMs gain hold and lose setup (run route-3, section Fill).
 
