@@ -209,7 +209,7 @@ reset figures: outputs stop from the third cycle after the fall, and the first w
 accepted four cycles after the cycle of the rise.
 
 Clock distribution: ``clk`` enters on the west edge. A trunk of six sg13g2_buf_16, 300 um
-apart along the map's channel, carries it to the centroid of the clock sinks (x = 1,587 um),
+apart along the map's channel, carries it to the centroid of the clock sinks (x = 1,583 um),
 where the register tree starts; the tree balances every register and clock gate. The SRAMs are
 not in that tree. A spine of six sg13g2_buf_16, 500 um apart, runs from the clock pin along the
 channel, and a sg13g2_buf_8 between the spine and each SRAM drives its clock pins (both ports
