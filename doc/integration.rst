@@ -117,27 +117,27 @@ through Metal5 inside the block, and the chip needs no connection to them.
      - worst drop (% of supply)
    * - slow, 125 C
      - 1.08
-     - 24.3
-     - 3.86 / 6.56 / 0.048
-     - 0.388 / 0.370
-     - 0.036
+     - 24.4
+     - 3.99 / 6.56 / 0.048
+     - 0.406 / 0.499
+     - 0.046
    * - typical, 25 C
      - 1.20
-     - 30.0
-     - 4.78 / 8.10 / 0.009
-     - 0.431 / 0.404
-     - 0.036
+     - 30.2
+     - 4.96 / 8.10 / 0.009
+     - 0.449 / 0.552
+     - 0.046
    * - fast, -40 C
      - 1.32
-     - 38.0
-     - 5.87 / 11.23 / 0.021
-     - 0.479 / 0.442
-     - 0.036
+     - 38.2
+     - 6.09 / 11.23 / 0.021
+     - 0.499 / 0.617
+     - 0.047
 
 The workload is the bench's workload run (51,797 cycles at 100 MHz) on the final netlist, with
 every pin's activity from that run. The drop is the block's own, from its TopMetal1 pins to the
 cells, with the pins held at the supply. The specification gives 3 % of static drop per rail, so
-the block takes about 1 % of that budget and leaves the rest to the chip's grid above it.
+the block takes about 1.5 % of that budget and leaves the rest to the chip's grid above it.
 Sign-off's own figures at typical are in the README.
 
 Clock

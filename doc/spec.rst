@@ -351,7 +351,7 @@ strap sizes are set by current density and by the Metal5 left for signals. The M
 across the cell rows form a grid of their own, 1.8 um wide, VSS and VDD five rows apart at a pitch
 of 20 rows (75.6 um), midway between rails, because in the rail grid the generator could not
 repair the rails beneath them (PDN-0179; run route-1). The static drop on the final layout is
-0.035 % at every corner (run route-2).
+0.047 % at most, at the fast corner (run route-4).
 
 RTL freeze
 ----------
