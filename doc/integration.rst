@@ -501,8 +501,9 @@ the ECO's checks are in the Metal-only ECO notes (sections Change list, Spare ch
    * - farthest placed cell from a complete cluster
      - 142 um (``clkbuf_9_21_0_clknet_trunk_5``)
 
-``make spare-cells`` fails on a missing or used spare, an input off its cluster's tie nets, a
-spare that is not dont_touch or not fixed, or a placed cell over 160 um from a complete cluster.
+``make spare-cells`` fails on a missing spare, an unused spare's input off its cluster's tie nets,
+a spare that is not dont_touch or not fixed, or a placed cell over 160 um from a complete
+cluster. A cluster with a used spare is listed as used and no longer counts as complete.
 
 After a metal ECO of the block the chip must:
 
