@@ -34,11 +34,12 @@ foreach inst [$block getInsts] {
   if {$function in {tielo tiehi}} continue
   set used 0
   foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] in {POWER GROUND}} continue
+    if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} { set used 1 }
+  }
+  foreach iterm [$inst getITerms] {
+    if {$used || [$iterm getSigType] in {POWER GROUND} || [$iterm getIoType] ne "INPUT"} continue
     set net [$iterm getNet]
-    if {[$iterm getIoType] eq "OUTPUT"} {
-      if {$net ne "NULL"} { set used 1 }
-    } elseif {$net eq "NULL" || ![regexp "^spare_${cluster}_(lo|hi)_\\d+$" [$net getName]]} {
+    if {$net eq "NULL" || ![regexp "^spare_${cluster}_(lo|hi)_\\d+$" [$net getName]]} {
       fail "[$inst getName]/[[$iterm getMTerm] getName] is not on a tie net of its cluster"
     }
   }
