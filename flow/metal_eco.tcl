@@ -55,6 +55,8 @@ foreach change $changes {
     dict set cells $name $value
   } elseif {$command eq "net"} {
     if {[dict exists $new_nets $name] || [$block findNet $name] ne "NULL"} { error "metal_eco: line $line_number: net $name exists" }
+    # The equivalence run takes a net named spare_* for a spare's own.
+    if {[string match spare_* $name]} { error "metal_eco: line $line_number: net $name takes the spares' prefix" }
     dict set new_nets $name 1
   }
 }
