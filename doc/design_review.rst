@@ -326,9 +326,9 @@ break. Figures are from run route-4.
        and the ties that a kept spare reads are kept.
      - ``make equivalence`` on route-4: EQUIVALENT, with all 741 spare cells left out. ``make
        eco-equivalence`` on the trial change (two spare inverters in series, run eco-1 on
-       route-4): EQUIVALENT, both kept. A one-inverter change was seen to fail. Not covered: a
-       new net named ``spare_...`` in a change list would be read as a spare net, and the ECO
-       stage does not refuse such a name.
+       route-4): EQUIVALENT, both kept. A one-inverter change was seen to fail. The ECO stage
+       refuses a new net named ``spare_...``, which would be read as a spare's net (seen to stop
+       on ``net spare_bad``).
    * - E-7
      - A clock net left without its level's rule, for example one added by a repair after the
        rules are set, routes at the default spacing and takes more of the fill's hold loss.
