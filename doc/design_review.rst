@@ -293,9 +293,9 @@ break. Figures are from run route-4.
      - low
      - A new tie cell every eight loads: four ``sg13g2_tielo`` a cluster (8, 8, 8 and 5 loads)
        and one ``sg13g2_tiehi`` for the flip-flop's reset.
-     - Sign-off's fanout check, not yet run on release 1.2. Route-4's DEF has 117 tie nets of
-       8 loads, 39 of 5 and 39 of 1 (counted once, not a check). ``make spare-cells`` checks that
-       every input is on a tie net of its cluster, not the count.
+     - Sign-off's electrical check, fanout included, passed (signoff-4). Route-4's DEF has 117
+       tie nets of 8 loads, 39 of 5 and 39 of 1 (counted once, not a check). ``make
+       spare-cells`` checks that every input is on a tie net of its cluster, not the count.
    * - E-4
      - A change that uses a spare flip-flop joins its ``CLK`` to a leaf net, which the ECO stage
        routes again. The new load and wire delay the leaf's registers, and the leaf can lose its
