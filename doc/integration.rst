@@ -7,8 +7,8 @@ sensor receiver (north) and the laser controller interface (south). The block is
 TopMetal2. These notes give what the chip level must provide and what it can rely on. Figures
 name the run that gave them (runs/ holds the records). Release 1.2 changes only the layout: it
 adds spare cells, routing rules on the clock nets and a new place for the reset synchronizer,
-and run route-4 is its final layout. The RTL, the testbench and the model are those of
-release 1.1.
+and run route-4 is its layout (commit d8fb4fd, signed off in runs signoff-4 and release-3). The
+RTL, the testbench and the model are those of release 1.1.
 
 Pins
 ----
