@@ -15,3 +15,4 @@ release-2,2026-12-26,release,1.392,0.000,0.090,0,0,465444,55.4,release 1.1 (comm
 route-4,2026-12-26,spare cells and clock rules,1.400,0.000,0.080,0,0,475825,55.8,39 spare clusters (741 cells and 9624 um2 with their ties; every placed cell within 142 um of a complete cluster); routing rules on every clock net (931 nets); ECO per mode on its own constraints behind the routed parasitics agreeing with the final report to 1 ps; hold aim 50 ps; no hold repair after the tree; reset synchronizer beside rst_n (shift 6.029 ns); 22 hold buffers; 869 clock buffers; clock network 4.96 mW at typical (target 4.83 missed); fill takes 66.2 ps of hold at slow (check open)
 eco-1,2026-12-26,metal-only ECO trial,1.400,0.000,0.080,0,0,,,two spare inverters in series on u_config.write_payload_q[10] of route-4; 4 nets routed again; layers below Metal1 equal to the base's; equivalent to the RTL; slack within 0.1 ps of the base's; whole sign-off on its layout in eco-1
 signoff-4,2026-12-26,sign-off,1.400,0.000,0.080,0,0,475825,55.8,make signoff SIGNOFF_FLAGS=--record on a clean clone of 5c8a793: SIGNOFF PASS with 30 checks passed and the extra DRC rules left out as at a release; project checks pass but fill-timing; 28407 placed cells; 30.81 mW; drop 0.048 %; 66 min
+release-3,2026-12-26,release,1.400,0.000,0.080,0,0,475825,55.8,release 1.2 (commit d8fb4fd): make signoff with --release on a clean clone; SIGNOFF PASS with 31 checks; every project check and the views check pass but fill-timing (open as listed); 79 min beside other runs
