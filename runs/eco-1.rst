@@ -4,8 +4,8 @@ eco-1: a metal-only change on the release 1.2 layout
 We ran the metal-only ECO (``make metal-eco``, see the metal-only ECO notes) on the final database
 of release 1.2 (commit 5c8a793, the layout of route-4) with the trial change list
 ``flow/eco_trial.txt``. The list puts two spare inverters in series on
-``u_config.write_payload_q[10]``, a register output with four loads across about 950 um, so the
-function is kept. The release itself is the layout with every spare unused; this run is a trial
+``u_config.write_payload_q[10]``, a register output with four loads and about 480 um of wire, so
+the function is kept. The release itself is the layout with every spare unused; this run is a trial
 of the stage and is not delivered.
 
 Spares and nets

@@ -23,10 +23,10 @@ layout alone (run route-4):
   Spare cells).
 - A scripted metal-only ECO stage (`make metal-eco`, the metal-only ECO notes in
   `doc/metal_eco.rst`): a change list is mapped onto the nearest free spares and only the touched
-  nets are routed again. Its trial on this layout (run eco-1, two spare inverters on a 950 um
-  net) kept every layer below Metal1 equal to the base's (`make base-layers`), was proved
-  equivalent to the RTL, and gave `SIGNOFF PASS` in a whole sign-off run of its own. The release is the layout with every spare
-  unused.
+  nets are routed again. Its trial on this layout (run eco-1, two spare inverters on a net of
+  about 480 um) kept every layer below Metal1 equal to the base's (`make base-layers`), was proved
+  equivalent to the RTL, and gave `SIGNOFF PASS` in a whole sign-off run of its own. The release
+  is the layout with every spare unused.
 - A routing rule on every clock net: twice the width and spacing on the clock pin's net and the
   trunk, twice the spacing on the SRAM spine and taps, the branches and the leaves (`make
   clock-rules` lists each net with its rule).
