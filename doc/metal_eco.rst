@@ -155,6 +155,7 @@ against its own RTL. Sign-off's checks run on the whole release as usual.
 Open points
 -----------
 
-- The stage repairs no timing and reports none. Sign-off's ``slack`` can time the ECO's
-  layout (``make eco-signoff ECO_SIGNOFF_CHECKS=slack``); this has not been run yet.
+- The stage repairs no timing and reports none. Sign-off's ``slack`` times the ECO's layout
+  (``make eco-signoff ECO_SIGNOFF_CHECKS=slack``), and ``make final-slack FINAL_DEF=...`` gives
+  the project's report on it. The trial of run eco-1 passed the whole sign-off this way.
 - ``disconnect`` leaves a pin open, and a spare input freed by it is not tied again.

@@ -114,7 +114,9 @@ Left out, and why
 - The clock network's power at typical, 4.96 mW, is over release 1.1's 4.83 mW, which this
   release was to hold (route-4, section Before and after). No check of sign-off's or the
   project's holds it, so it does not fail this run.
-- The kit's extra DRC rules: a release of over 10,000 cells leaves them out. DRC_REL
+- The kit's extra DRC rules: a release of over 10,000 cells leaves them out. In a run of their own on the same GDS (route-4,
+  Extra DRC rules), every part passed with no marker but LU.c and LU.c1, which had not finished
+  after 3 h when this release was recorded.
 - Metal density: the block is delivered without fill, and the kit's density rules are the chip's
   (see route-2 and the integration notes).
 - Sign-off's notes that the project reads as limits of this run, as at release 1.1: the

@@ -289,11 +289,56 @@ result moves with the placement (tries D and F above); try F had 4.78 mW. No lay
 clock power alone: a new layout would have voided the run of the kit's extra DRC rules on the
 release GDS, which takes close to four hours.
 
+Extra DRC rules
+---------------
+
+``make drc-full`` (sign-off's DRC check alone, with ``extra_rules = true`` and ``patience = 8``)
+was started twice: at 16:16 on try F's GDS, and at 17:01 on the kept layout's GDS, which equals
+the GDS of signoff-4 and release-3 record by record but for the time stamps. Sign-off runs the
+extra rules in parts, one core each. By part, on the kept layout's GDS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - rules
+     - time
+     - markers
+   * - main rules, front end and back end
+     - the kit's main deck
+     - 7 and 5 min
+     - 0
+   * - wells (tiled)
+     - the kit's well rules
+     - 10 min
+     - 0
+   * - extra 0
+     - NW.a and the other well rules of the extra deck (179 rules)
+     - 2 h 37 min
+     - 0
+   * - extra 1, 2, 3
+     - LU.a; LU.d; LU.d1
+     - 18, 18 and 13 min
+     - 0
+   * - extra 5
+     - metal rules of the extra deck, M1.c and others (88 rules)
+     - 7 min
+     - 0
+   * - extra 4
+     - LU.c and LU.c1
+     - not finished: still running after 3 h at landing
+     - unknown
+
+Try F's GDS gave the same: no marker in any finished part, and LU.c and LU.c1 still running after
+3 h 40 min (they took 3 h 27 min alone on release 1.0's GDS in route-2). With the record run, the
+release run and the trial's sign-off beside them, the two runs could not end inside the session.
+The latch-up rules LU.c and LU.c1 are therefore not checked on release 1.2.
+
 Not run or open
 ---------------
 
 - The fill check stays open in ``signoff/pending``.
-- The kit's extra DRC rules: DRC_TEXT
+- The kit's whole DRC deck with the extra rules did not finish. See Extra DRC rules below.
 - The clock network's power at typical (4.96 mW against 4.83), above.
 - Crosstalk is still not analysed; the clock rules are its usual guard, not a measure of it.
 - A spare flop used in an ECO is not scannable (its scan enable stays tied low), and no ECO that

@@ -123,7 +123,10 @@ Open:
   74 to 120, and a layout of this release with the same settings took 4.78 mW (route-4). No layout
   was made for it alone, because that would have voided the run of the kit's extra DRC rules on
   the release GDS.
-- DRC_OPEN
+- The kit's extra DRC rules on release 1.2's GDS (`make drc-full`, route-4): every part passed
+  with no marker but LU.c and LU.c1, which had not finished after 3 h when this release was
+  recorded (they took 3 h 27 min alone on release 1.0's GDS, route-2). The latch-up rules LU.c
+  and LU.c1 are therefore not checked on release 1.2.
 - A spare flop that an ECO uses is not scannable (its scan enable stays tied low), and no ECO that
   uses a spare flop was tried. The trial (eco-1) used two spare inverters.
 - Mutant survivors: the proof of the fourth survivor, the ingress slot-valid input of the line
@@ -197,7 +200,7 @@ read_slang and Yices 2; they were run with SBY 0.68, Yosys 0.69 and Yices 2.7.0.
   GDS has no TopMetal2, the views and their check, and the bench groups at LANES = 5.
 - Run on the release 1.2 layout in runs of their own: the metal-only ECO trial (eco-1: base-layer
   XOR, equivalence, final slack and the whole sign-off on its layout) and the kit's whole DRC deck
-  with the extra rules (DRC_RUN).
+  with the extra rules (every part but LU.c and LU.c1 finished, with no marker; route-4).
 - Run on earlier layouts: three mutant draws and the survivor proofs (bench-2), which concern the
   RTL and the bench that release 1.2 keeps.
 - Not run: metal density (see Open), crosstalk, simulation with back-annotated delays, reset
