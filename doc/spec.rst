@@ -331,6 +331,68 @@ output on the south edge. Figures are from the first placement (run place-1 in r
   9,624 um2 (0.31 % of the core). Every input is tied, every output is open, and the flip-flop's
   clock is tied low and its reset held inactive. The integration notes give the mix and the
   map (section Spare cells).
+
+  A change leaves clusters with used spares, which no longer count as complete. On a changed
+  layout each function is therefore held to a bar of its own. Every placed cell must lie within
+  the bar of a free spare of that function, in Manhattan distance between cell centres, because
+  the wires run in x and y. The bars come from the setup that a later change can spend. Every
+  function path of the release keeps at least 1.33 ns of setup at slow, or 1.27 ns before the
+  SDC's late derate of 1.05. A spare d um from the change adds two wires of about d um, one from
+  the net's driver to the spare and one from the spare back to the loads.
+
+  We take the driver to be ``sg13g2_o21ai_1``, the weakest spare and the design's most used
+  gate, with four loads (12 fF), a 0.17 ns slew at its input and the flow's signal wire of
+  2.07 ohm and 0.194 fF per um at slow (0.173 fF scaled by 1.12). In the kit's slow Liberty
+  (1.08 V, 125 C) its output rises at about 11.4 ps per fF, so at first order each um of detour
+  costs 2 x 11.4 kohm x 0.194 fF = 4.4 ps. The slower slews of long wires add to that, and the
+  bar is read from the Liberty's tables where the cost reaches 1.27 ns. For an ``o21ai_1``
+  spare 200 um away each wire holds 39 fF. The driver then takes 0.61 ns instead of 0.28 ns,
+  and the spare takes 0.93 ns with a 0.67 ns slew at its input, about 1.27 ns in all.
+
+  Each spare drives the wire back with its own output, so the bar differs by function, and the
+  stronger cells reach farther. The flip-flop ends the path, so only the wire into ``D``
+  counts, with the setup time that its slower slew adds. Its clock joins the nearest leaf net of
+  the tree, and that wire is timed with the changed layout rather than held to a bar. Every
+  slew stays under 1.3 ns, inside the Liberty's limit of 2.5 ns, so timing and not slew sets
+  the bars, which are rounded down to 10 um.
+
+  .. list-table:: Reach of a free spare on a changed layout
+     :header-rows: 1
+
+     * - function
+       - cell
+       - bar (um)
+     * - ``oai21``
+       - ``sg13g2_o21ai_1``
+       - 200
+     * - ``xor2``, ``xnor2``
+       - ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``
+       - 210
+     * - ``nor2``
+       - ``sg13g2_nor2_1``
+       - 220
+     * - ``nand2``
+       - ``sg13g2_nand2_1``
+       - 240
+     * - ``inv``, ``mux2``
+       - ``sg13g2_inv_1``, ``sg13g2_mux2_1``
+       - 280
+     * - ``ao21``
+       - ``sg13g2_a21o_1``
+       - 290
+     * - ``buf2``
+       - ``sg13g2_buf_2``
+       - 350
+     * - ``buf8``
+       - ``sg13g2_buf_8``
+       - 380
+     * - ``dff``
+       - ``sg13g2_sdfrbp_1``
+       - 450
+
+  A used spare may leave no input open. An input that a change leaves on a tie is reported,
+  because the change may mean it (a ``nor2`` with one input low is an inverter), and a used
+  flip-flop keeps its reset on the tie.
 - Keep-outs: 10 um on a macro's sides without pins (two rows plus the wide-metal spacing of
   Metal2 and Metal3, rounded up) and 40 um on its pin side, where about eight wires of each
   18.24 um register column turn from Metal2 onto Metal3 or Metal5; the 40 um depth is the

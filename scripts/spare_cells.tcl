@@ -1,7 +1,3 @@
-# The spare cells of the final database: each cluster's cells and their ties, whether they are kept
-# (dont_touch, fixed) and unused, their area and leakage at typical, and the distance from every
-# placed cell to the nearest complete cluster. Fails on a spare that is missing, used, untied, not
-# kept, or on a cell farther than SPARE_REACH_LIMIT from a complete cluster.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 read_liberty $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 foreach lib [glob $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_*_typ_1p20V_25C.lib] { read_liberty $lib }
@@ -12,6 +8,13 @@ set report [open $::env(REPORT) w]
 set failures {}
 proc fail {text} { lappend ::failures $text; puts "FAIL $text" }
 
+# READING
+# A released layout is read by complete clusters. After a change, clusters with a used spare are
+# no longer complete, so the changed reading holds every function's free spares to a reach of
+# their own instead.
+set reading [expr {[info exists ::env(SPARE_READING)] ? $::env(SPARE_READING) : "released"}]
+if {$reading ni {released changed}} { error "spare_cells: SPARE_READING is '$reading', not released or changed" }
+
 # MIX
 # Function, cell, and the count of each in a cluster.
 set mix {
@@ -20,8 +23,46 @@ set mix {
   oai21 sg13g2_o21ai_1 1  buf2 sg13g2_buf_2 1  buf8 sg13g2_buf_8 1
 }
 
+# BARS OF THE CHANGED READING
+set limits {}
+if {$reading eq "changed"} {
+  if {![info exists ::env(SPARE_FREE_LIMITS)]} { error "spare_cells: the changed reading needs SPARE_FREE_LIMITS" }
+  foreach item $::env(SPARE_FREE_LIMITS) {
+    if {![regexp {^([a-z0-9]+)=(\d+(\.\d+)?)$} $item -> function value]} { error "spare_cells: can't read '$item' in SPARE_FREE_LIMITS" }
+    dict set limits $function $value
+  }
+  foreach {function cell count} $mix {
+    if {![dict exists $limits $function]} { error "spare_cells: SPARE_FREE_LIMITS gives no bar for $function" }
+  }
+}
+
+# USED SPARES
+# A used spare may leave no input open. An input still on a tie is listed, because a change may
+# mean it (a nor2 with one input low is an inverter), and the flip-flop's reset stays on its tie.
+set used_lines {}
+proc used_inputs {inst function} {
+  set pins {}
+  set tied {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    lappend pins "$pin [expr {$net eq "NULL" ? "open" : [$net getName]}]"
+    if {[$iterm getIoType] ne "INPUT"} continue
+    if {$net eq "NULL"} {
+      fail "used spare [$inst getName] has $pin open"
+    } elseif {[regexp {^spare_c\d+_(lo|hi)_\d+$} [$net getName] -> level] && !($function eq "dff" && $pin eq "RESET_B")} {
+      lappend tied "$pin $level"
+    }
+  }
+  lappend ::used_lines [format "%-22s %-16s %s" [$inst getName] [[$inst getMaster] getName] [join $pins ", "]]
+  if {[llength $tied]} { lappend ::used_lines [format "%-22s still tied: %s" "" [join $tied ", "]] }
+}
+
 # SPARES BY CLUSTER
 set clusters {}
+set free {}
+set used_count {}
 set area 0.0
 set spares {}
 foreach inst [$block getInsts] {
@@ -44,12 +85,17 @@ foreach inst [$block getInsts] {
     }
   }
   if {$used} { dict lappend clusters $cluster [list used $function] }
+  if {$used && $reading eq "changed"} { used_inputs $inst $function }
   if {$function eq "dff" && ![string match *_hi_* [[[$inst findITerm RESET_B] getNet] getName]]} {
     fail "[$inst getName] has its reset not tied high"
   }
   set box [$inst getBBox]
   dict lappend clusters $cluster [list $function [[$inst getMaster] getName] [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
     [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  dict incr used_count $function $used
+  if {!$used} {
+    dict lappend free $function [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  }
 }
 if {![dict size $clusters]} { fail "the layout has no spare cells" }
 
@@ -77,7 +123,7 @@ dict for {cluster items} $clusters {
   }
   set x [expr {$sum_x / $cells}]
   set y [expr {$sum_y / $cells}]
-  if {$used} {
+  if {$used && !($reading eq "changed" && [llength $missing])} {
     set state "$used used"
   } elseif {[llength $missing]} {
     set state "missing $missing"
@@ -91,7 +137,8 @@ dict for {cluster items} $clusters {
 
 # REACH
 # Every placed cell other than fill, the spares and the antenna diodes, to the centre of the
-# nearest complete cluster.
+# nearest complete cluster. The released reading fails on it.
+set placed_cells {}
 set worst 0.0
 set worst_cell ""
 set placed 0
@@ -106,10 +153,52 @@ foreach inst [$block getInsts] {
     set nearest [expr {min($nearest, hypot($x - [lindex $site 1], $y - [lindex $site 2]))}]
   }
   incr placed
+  lappend placed_cells [list [$inst getName] $x $y]
   if {$nearest > $worst} { set worst $nearest; set worst_cell [$inst getName] }
 }
-if {$worst > $::env(SPARE_REACH_LIMIT)} {
+if {$reading eq "released" && $worst > $::env(SPARE_REACH_LIMIT)} {
   fail [format "%s lies %.0f um from the nearest complete cluster, over %s um" $worst_cell $worst $::env(SPARE_REACH_LIMIT)]
+}
+
+# REACH OF EACH FUNCTION
+# The changed reading: every placed cell to the nearest free spare of each function, in Manhattan
+# distance between centres, as the wires run, against the function's bar.
+proc farthest {cells sites} {
+  set worst -1.0
+  set worst_cell ""
+  foreach cell $cells {
+    lassign $cell name x y
+    set nearest Inf
+    foreach site $sites {
+      set distance [expr {abs($x - [lindex $site 0]) + abs($y - [lindex $site 1])}]
+      if {$distance < $nearest} { set nearest $distance }
+    }
+    if {$nearest > $worst} { set worst $nearest; set worst_cell $name }
+  }
+  list $worst $worst_cell
+}
+set function_lines {}
+set functions_within 0
+if {$reading eq "changed"} {
+  if {!$placed} { fail "the layout has no placed cells" }
+  foreach {function cell count} $mix {
+    set limit [dict get $limits $function]
+    set sites [expr {[dict exists $free $function] ? [dict get $free $function] : {}}]
+    set used [expr {[dict exists $used_count $function] ? [dict get $used_count $function] : 0}]
+    if {![llength $sites]} {
+      fail "no free $function spare is left"
+      lappend function_lines [format "%-6s %-16s %5d %5d %5d %9s %5s  %s" $function $cell $used $used 0 - $limit -]
+      continue
+    }
+    lassign [farthest $placed_cells $sites] distance far_cell
+    lappend function_lines [format "%-6s %-16s %5d %5d %5d %9.1f %5s  %s" $function $cell [expr {$used + [llength $sites]}] $used \
+      [llength $sites] $distance $limit $far_cell]
+    if {$distance > $limit} {
+      fail [format "%s lies %.0f um from the nearest free %s spare, over %s um" $far_cell $distance $function $limit]
+    } else {
+      incr functions_within
+    }
+  }
 }
 
 # LEAKAGE AT TYPICAL
@@ -124,8 +213,21 @@ foreach line [split $text "\n"] {
 }
 if {$counted != [llength $spares]} { fail "the power report gives $counted of [llength $spares] spare cells" }
 
-set summary [format "spare_cells: %d clusters (%d complete), %d cells, %.0f um2, leakage %.3f uW at typical, every placed cell within %.0f um of a complete cluster (%s)" \
-  [dict size $clusters] [llength $complete] [llength $spares] $area [expr {$leakage * 1e6}] $worst $worst_cell]
+if {$reading eq "released"} {
+  set summary [format "spare_cells: %d clusters (%d complete), %d cells, %.0f um2, leakage %.3f uW at typical, every placed cell within %.0f um of a complete cluster (%s)" \
+    [dict size $clusters] [llength $complete] [llength $spares] $area [expr {$leakage * 1e6}] $worst $worst_cell]
+} else {
+  set summary [format "spare_cells: changed layout, %d clusters (%d complete), %d cells, %d spares used, %.0f um2, leakage %.3f uW at typical, %d of %d functions within their bars of a free spare from all %d placed cells" \
+    [dict size $clusters] [llength $complete] [llength $spares] [tcl::mathop::+ 0 {*}[dict values $used_count]] $area \
+    [expr {$leakage * 1e6}] $functions_within [expr {[llength $mix] / 3}] $placed]
+  puts $report ""
+  puts $report [format "%-6s %-16s %5s %5s %5s %9s %5s  %s" function cell all used free "reach um" bar "farthest placed cell"]
+  foreach line $function_lines { puts $report $line }
+  puts $report ""
+  puts $report [expr {[llength $used_lines] ? "used spares:" : "used spares: none"}]
+  foreach line $used_lines { puts $report $line }
+  foreach line $function_lines { puts "spare_cells: $line" }
+}
 puts $report ""
 puts $report $summary
 close $report
