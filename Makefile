@@ -22,6 +22,9 @@ CHECK_ENV = MACRO_HALO=$(call flow_setting,MACRO_HALO) MACRO_PIN_HALO=$(call flo
             MAX_REGISTER_LOADS=$(call flow_setting,MAX_REGISTER_LOADS) UTILISATION_MIN=50 UTILISATION_MAX=65 \
             FUNC_SDC=constraints/func.sdc
 LAYOUT ?= $(OUT)/placed.def
+# The stage that the reports on the final layout wait for; a changed layout names its own.
+FINAL_STAGE ?= final
+PLACE_STAGE ?= place
 # 1 for a routed layout: extracted wires and the clock tree
 LAYOUT_EXTRACT ?= 0
 PICTURE_WIDTH ?= 1200
@@ -35,8 +38,8 @@ export_layout = LAYOUT_DB=$(1) LAYOUT_DEF=$(2) $(if $(3),LAYOUT_NETLIST=$(3)) \
 
 .PHONY: views ci synth floorplan place cts grt route eco final equivalence early check-floorplan check-placed picture \
         fanout stage-slack ci-flow bench clean-flow gds-layers clock-tree final-slack final-fanout \
-        final-picture signoff drc-full hold-buffers signoff-lanes5 sram-paths eco-agreement spare-cells clock-rules \
-        metal-eco base-layers eco-equivalence eco-signoff
+        final-picture signoff base-signoff drc-full hold-buffers signoff-lanes5 sram-paths eco-agreement spare-cells clock-rules \
+        metal-eco base-layers eco-signoff
 
 # SYNTHESIS
 SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl constraints/func.sdc
@@ -106,8 +109,9 @@ final: eco
 # A change list (flow/eco_trial.txt by default) is made from the spare cells of a routed layout
 # with its wires alone: no cell moves and the fill stays. The base is the release's final
 # database unless ECO_BASE_DB names another, with its SDC and GDS beside it.
-METAL_ECO := build/metal_eco
-METAL_ECO_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/crepe_tip/metal_eco
+METAL_ECO ?= build/metal_eco
+METAL_ECO_VARIANT ?= metal_eco
+METAL_ECO_RESULTS = $(ORFS_WORK)/results/ihp-sg13g2/crepe_tip/$(METAL_ECO_VARIANT)
 ECO_CHANGES ?= flow/eco_trial.txt
 ECO_BASE_DB ?= $(RESULTS)/6_final.odb
 ECO_BASE_SDC ?= $(basename $(ECO_BASE_DB)).sdc
@@ -115,15 +119,15 @@ ECO_BASE_GDS ?= $(basename $(ECO_BASE_DB)).gds
 metal-eco: $(ECO_BASE_DB) $(ECO_BASE_SDC) $(ECO_CHANGES)
 	@rm -rf $(METAL_ECO_RESULTS) $(METAL_ECO) && mkdir -p $(METAL_ECO_RESULTS) $(METAL_ECO)
 	@cp $(ECO_BASE_DB) $(METAL_ECO_RESULTS)/6_base.odb && cp $(ECO_BASE_SDC) $(METAL_ECO_RESULTS)/6_base.sdc
-	@ECO_CHANGES=$(abspath $(ECO_CHANGES)) $(ORFS) FLOW_VARIANT=metal_eco run RUN_SCRIPT=$(abspath flow/metal_eco.tcl) \
+	@ECO_CHANGES=$(abspath $(ECO_CHANGES)) $(ORFS) FLOW_VARIANT=$(METAL_ECO_VARIANT) run RUN_SCRIPT=$(abspath flow/metal_eco.tcl) \
 	  RUN_LOG_NAME_STEM=6_0_metal_eco > $(METAL_ECO)/metal_eco.log 2>&1; \
 	  grep -E "^(metal_eco:|Error)" $(METAL_ECO)/metal_eco.log; test -f $(METAL_ECO_RESULTS)/6_1_fill.odb
 	@cp $(METAL_ECO_RESULTS)/6_base.sdc $(METAL_ECO_RESULTS)/6_1_fill.sdc
-	@$(ORFS) FLOW_VARIANT=metal_eco do-6_report do-gds > $(METAL_ECO)/final.log 2>&1 || { tail -20 $(METAL_ECO)/final.log; exit 1; }
+	@$(ORFS) FLOW_VARIANT=$(METAL_ECO_VARIANT) do-6_report do-gds > $(METAL_ECO)/final.log 2>&1 || { tail -20 $(METAL_ECO)/final.log; exit 1; }
 	@$(call export_layout,$(METAL_ECO_RESULTS)/6_final.odb,$(METAL_ECO)/final.def,$(METAL_ECO)/final.v) > /dev/null
 	@cp $(METAL_ECO_RESULTS)/6_final.odb $(METAL_ECO)/final.odb && cp $(METAL_ECO_RESULTS)/6_final.gds $(METAL_ECO)/final.gds \
 	  && cp $(ECO_BASE_GDS) $(METAL_ECO)/base.gds
-	@cp $(ORFS_WORK)/reports/ihp-sg13g2/crepe_tip/metal_eco/6_0_metal_eco.rpt $(METAL_ECO)/metal_eco.rpt
+	@cp $(ORFS_WORK)/reports/ihp-sg13g2/crepe_tip/$(METAL_ECO_VARIANT)/6_0_metal_eco.rpt $(METAL_ECO)/metal_eco.rpt
 	@echo "metal-eco: $(METAL_ECO)/final.odb, final.def, final.v, final.gds"
 
 # Every GDS layer outside the metal stack, Cont and the layers below Metal1 included, must equal
@@ -132,14 +136,6 @@ KIT_LAYERS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 ECO_GDS ?= $(METAL_ECO)/final.gds
 base-layers:
 	@$${PYTHON_EXE:-python3} scripts/base_layers.py $(ECO_GDS) $(METAL_ECO)/base.gds $(KIT_LAYERS)
-
-# The ECO's netlist against the RTL that the change describes (RTL_FILES, the project's for a
-# change that keeps the function), through the base's stitched netlist before cloning. The
-# netlist is the final report's, without the physical-only cells: the equivalence checker finds
-# no partner for the routing's antenna diodes and stops undecided.
-ECO_UNCLONED ?= $(dir $(ECO_BASE_DB))3_1_uncloned.v
-eco-equivalence:
-	@$(call equivalence,$(METAL_ECO)/equivalence,$(METAL_ECO_RESULTS)/6_final.v,$(ECO_UNCLONED),$(SYNTH_DIR)/stages,$(RTL_FILES))
 
 # Sign-off on the ECO's layout, by a configuration that differs from the project's only in the
 # layout's files, with a run folder of its own.
@@ -170,7 +166,7 @@ check-floorplan: place
 	@$(CHECK_ENV) LAYOUT_DEF=$(LAYOUT) $(call pnr_script,$(OUT)/check_floorplan.log,scripts/check_floorplan.tcl) > /dev/null; \
 	  status=$$?; grep -E "^(ok|FAIL|  )|chains|check_floorplan" $(OUT)/check_floorplan.log; exit $$status
 
-fanout: place
+fanout: $(PLACE_STAGE)
 	@$(CHECK_ENV) LAYOUT_DEF=$(LAYOUT) REPORT=$(OUT)/fanout.txt \
 	  $(call pnr_script,$(OUT)/fanout.log,scripts/fanout.tcl) > /dev/null; \
 	  status=$$?; grep -E "^fanout|over:" $(OUT)/fanout.log; exit $$status
@@ -182,7 +178,7 @@ stage-slack: place
 	  || { tail -5 $(OUT)/stage_slack.$$mode.log; exit 1; }; \
 	  echo "$$mode: $$(grep '^stage_slack' $(OUT)/stage_slack.$$mode.log)"; done
 
-picture: place
+picture: $(PLACE_STAGE)
 	@LAYOUT_DEF=$(LAYOUT) PICTURE=$(basename $(LAYOUT)).png PICTURE_WIDTH=$(PICTURE_WIDTH) \
 	  $(picture_exe) scripts/picture.tcl > $(OUT)/picture.log 2>&1 && echo "picture: $(basename $(LAYOUT)).png"
 
@@ -191,11 +187,11 @@ FINAL_DEF := $(OUT)/final.def
 FINAL_GDS := $(OUT)/final.gds
 SIGNOFF_CORNERS := slow typ fast
 
-gds-layers: final
+gds-layers: $(FINAL_STAGE)
 	@$${PYTHON_EXE:-python3} scripts/gds_layers.py $(FINAL_GDS)
 
 # Latency, skew and clock-path slew in every mode at every corner.
-clock-tree: final
+clock-tree: $(FINAL_STAGE)
 	@status=0; for corner in $(SIGNOFF_CORNERS); do for sdc in $(MODE_SDCS); do \
 	  mode=$$(basename $$sdc .sdc); log=$(OUT)/clock_tree.$$mode.$$corner.log; \
 	  LAYOUT_DEF=$(FINAL_DEF) LAYOUT_SDC=$$sdc LAYOUT_CORNER=$$corner LAYOUT_EXTRACT=1 \
@@ -204,7 +200,7 @@ clock-tree: final
 
 # Setup and hold in every mode at every corner, on wires extracted at the corner's sign-off RC,
 # with the worst paths in final_slack.MODE.CORNER.paths.
-final-slack: final
+final-slack: $(FINAL_STAGE)
 	@status=0; for corner in $(SIGNOFF_CORNERS); do for sdc in $(MODE_SDCS); do \
 	  mode=$$(basename $$sdc .sdc); log=$(OUT)/final_slack.$$mode.$$corner.log; \
 	  LAYOUT_DEF=$(FINAL_DEF) LAYOUT_SDC=$$sdc LAYOUT_CORNER=$$corner LAYOUT_EXTRACT=1 \
@@ -220,7 +216,7 @@ eco-agreement: final-slack
 	  --modes "$(basename $(notdir $(MODE_SDCS)))" --corners "$(call flow_setting,CORNERS)"
 
 # Setup and hold into each SRAM port and out of its read data, in every mode at slow and fast.
-sram-paths: final
+sram-paths: $(FINAL_STAGE)
 	@status=0; for corner in slow fast; do for sdc in $(MODE_SDCS); do \
 	  mode=$$(basename $$sdc .sdc); log=$(OUT)/sram_paths.$$mode.$$corner.log; \
 	  LAYOUT_DEF=$(FINAL_DEF) LAYOUT_SDC=$$sdc LAYOUT_CORNER=$$corner \
@@ -228,33 +224,33 @@ sram-paths: final
 	  grep "^sram_paths" $$log || { tail -5 $$log; status=1; }; done; done; exit $$status
 
 # Hold buffers of the final layout, counted by the group of endpoints that they delay.
-hold-buffers: final
+hold-buffers: $(FINAL_STAGE)
 	@LAYOUT_DEF=$(FINAL_DEF) REPORT=$(OUT)/hold_buffers.txt $(call pnr_script,$(OUT)/hold_buffers.log,scripts/hold_buffers.tcl) > /dev/null \
 	  || { tail -5 $(OUT)/hold_buffers.log; exit 1; }; grep "^hold_buffers" $(OUT)/hold_buffers.log
 
 # Routing rule of every clock net of the final layout against the flow's setting for its level.
 CLOCK_RULES = trunk=$(call flow_setting,CLOCK_TRUNK_RULE),spine=$(call flow_setting,CLOCK_SPINE_RULE),branch=$(call flow_setting,CLOCK_BRANCH_RULE),leaf=$(call flow_setting,CLOCK_LEAF_RULE)
-clock-rules: final
+clock-rules: $(FINAL_STAGE)
 	@python3 scripts/clock_rules.py --def $(FINAL_DEF) --rules $(CLOCK_RULES) --out $(OUT)/clock_rules.txt
 
 # Spare cells of the final database by cluster, their ties, area and leakage, and the farthest
 # placed cell from a complete cluster.
 SPARE_REACH_LIMIT ?= 160
-spare-cells: final
+spare-cells: $(FINAL_STAGE)
 	@LAYOUT_DB=$(RESULTS)/6_final.odb REPORT=$(OUT)/spare_cells.txt SPARE_REACH_LIMIT=$(SPARE_REACH_LIMIT) \
 	  $(call pnr_script,$(OUT)/spare_cells.log,scripts/spare_cells.tcl) > /dev/null \
 	  || { grep -E "^FAIL|rror" $(OUT)/spare_cells.log | head -5; exit 1; }; grep "^spare_cells" $(OUT)/spare_cells.log
 
-final-fanout: final
+final-fanout: $(FINAL_STAGE)
 	@$(MAKE) --no-print-directory fanout LAYOUT=$(FINAL_DEF)
 
-final-picture: final
+final-picture: $(FINAL_STAGE)
 	@$(MAKE) --no-print-directory picture LAYOUT=$(FINAL_DEF)
 
 # The final layout's picture with every spare cell outlined and each cluster named. Highlights
 # need OpenROAD's GUI, here offscreen.
 .PHONY: spare-map
-spare-map: final
+spare-map: $(FINAL_STAGE)
 	@rm -f $(OUT)/spare_map.png && LAYOUT_DEF=$(FINAL_DEF) PICTURE=$(OUT)/spare_map.png PICTURE_WIDTH=1600 \
 	  $(picture_exe) -gui scripts/spare_map.tcl > $(OUT)/spare_map.log 2>&1 \
 	  || { grep -i "error" $(OUT)/spare_map.log | head -5; exit 1; }; grep "^spare_map" $(OUT)/spare_map.log
@@ -263,7 +259,7 @@ spare-map: final
 # The workload runs on the routed netlist and its activity gives the power at every corner, on
 # wires extracted at the corner's sign-off RC, and the static drop of each supply at that power.
 .PHONY: power-corners
-POWER := build/power
+POWER ?= build/power
 POWER_THREADS ?= 4
 POWER_ACTIVITY ?= $(POWER)/workload.saif
 FINAL_NETLIST := $(OUT)/final.v
@@ -289,7 +285,7 @@ $(POWER_ACTIVITY): $(FINAL_NETLIST) $(POWER_MODELS) rtl/tip_pkg.sv $(BENCH_FILES
 	@mv $@.part $@ && echo "power-corners: $$(grep "^workload:" $(POWER)/workload.log)"
 
 power-corners: private FLOW_THREADS = $(POWER_THREADS)
-power-corners: final $(POWER_ACTIVITY)
+power-corners: $(FINAL_STAGE) $(POWER_ACTIVITY)
 	@status=0; for corner in $(SIGNOFF_CORNERS); do log=$(POWER)/power.$$corner.log; rm -f $(POWER)/power.$$corner.txt; \
 	  LAYOUT_DEF=$(FINAL_DEF) LAYOUT_SDC=constraints/func.sdc LAYOUT_CORNER=$$corner POWER_ACTIVITY=$(POWER_ACTIVITY) \
 	  POWER_SCOPE=crepe_tip_tb/dut REPORT=$(POWER)/power.$$corner.txt \
@@ -304,11 +300,11 @@ power-corners: final $(POWER_ACTIVITY)
 # Fails where a slack with fill is below zero, or where fill takes more hold from an endpoint than
 # the ECO's hold margin leaves.
 .PHONY: fill-timing
-FILL_OUT := build/fill
+FILL_OUT ?= build/fill
 FILL_RULES ?= $(FLOW_HOME)/platforms/ihp-sg13g2/fill.json
 FILL_HOLD_MARGIN ?= 0.05
 fill-timing: private FLOW_THREADS = 4
-fill-timing: final
+fill-timing: $(FINAL_STAGE)
 	@mkdir -p $(FILL_OUT) && rm -f $(FILL_OUT)/fill_timing.* && cp $(FINAL_DEF) $(FILL_OUT)/final.def
 	@for corner in $(SIGNOFF_CORNERS); do for sdc in $(MODE_SDCS); do \
 	  mode=$$(basename $$sdc .sdc); \
@@ -325,10 +321,10 @@ fill-timing: final
 # corner. The wires are extracted at sign-off's RC corners in OpenROAD, and each corner's model is
 # written in a session of its own so that no corner's delays leak into another's. The views are
 # then checked against the layout. views/ holds committed copies of the abstract and the Liberty.
-VIEWS := build/views
+VIEWS ?= build/views
 VIEW_CORNERS := slow typ fast
-VIEWS_CHECK := build/views_check
-views: final
+VIEWS_CHECK ?= build/views_check
+views: $(FINAL_STAGE)
 	@mkdir -p $(VIEWS) && cp $(FINAL_GDS) $(VIEWS)/crepe_tip.gds
 	@LAYOUT_DEF=$(FINAL_DEF) RC_BASE=$(VIEWS)/extracted RC_CORNERS="$(VIEW_CORNERS)" \
 	  $(call timing_script,$(VIEWS)/extract.log,scripts/extract.tcl) > /dev/null \
@@ -361,7 +357,7 @@ early: place
 # leaves the extra rules out, and on this die they run for hours, so they have a run of their own
 # with a longer time-out: the configuration is the project's with only those two settings changed.
 DRC_FULL := build/drc_full
-drc-full: final
+drc-full: $(FINAL_STAGE)
 	@mkdir -p $(DRC_FULL) && { echo "patience = 8"; sed -e 's/^extra_rules = false$$/extra_rules = true/' $(SIGNOFF_CONFIG); } \
 	  > $(DRC_FULL)/crepe_tip.toml && grep -q "^extra_rules = true" $(DRC_FULL)/crepe_tip.toml
 	signoff run $(DRC_FULL)/crepe_tip.toml --only drc --out build/signoff/drc_full
@@ -381,14 +377,15 @@ signoff-lanes5:
 	signoff run $(LANES5)/crepe_tip.toml --only design,bench,coverage,mutants --out build/signoff/lanes5
 
 # SIGN-OFF
-# Every step from the RTL to the GDS, the project's own checks on the final layout, and then the
-# sign-off run, as a release by default: every check, nothing open. A check of the project's that
-# fails is open, not failed, where signoff/pending lists it under its target's name, a key
-# without a colon. SIGNOFF_FLAGS=--record renews runs/signoff.csv, in a run of its own.
+# Release 1.2's sign-off: every step from the RTL to the GDS, the project's own checks on the
+# final layout, and then the sign-off run, as a release by default: every check, nothing open. A
+# check of the project's that fails is open, not failed, where signoff/pending lists it under its
+# target's name, a key without a colon. SIGNOFF_FLAGS=--record renews runs/signoff.csv, in a run
+# of its own. make signoff signs off the current release (eco/eco.mk).
 SIGNOFF_PARTS = gds-layers clock-tree clock-rules final-slack eco-agreement sram-paths final-fanout hold-buffers spare-cells power-corners fill-timing xcheck scan-sim \
                 xcheck-netlist views signoff-lanes5 bench-lanes5
 SIGNOFF_FLAGS ?= --release
-signoff: final
+base-signoff: final
 	@failed=0; \
 	  for part in $(SIGNOFF_PARTS); do \
 	    if $(MAKE) --no-print-directory $$part; then continue; fi; \
@@ -402,7 +399,10 @@ ci-flow: place
 	$(MAKE) --no-print-directory check-placed check-floorplan equivalence early
 
 # The test command of the project: everything that CI runs, each part even if another failed.
-CI_PARTS = bench bench-lanes5 ci-flow xcheck scan-sim xcheck-netlist
+# The frozen design's checks come first, then the patched copy's bench groups and its synthesis
+# and flow to placement (eco/eco.mk).
+CI_PARTS = bench bench-lanes5 ci-flow xcheck scan-sim xcheck-netlist \
+           eco-bench eco-lanes5 eco-bench-lanes5 eco-xcheck eco-identity-bench eco-ci-flow
 ci:
 	@passed=0; failed=0; for part in $(CI_PARTS); do \
 	  if $(MAKE) --no-print-directory $$part; then passed=$$((passed + 1)); \
@@ -411,3 +411,5 @@ ci:
 
 clean-flow:
 	rm -rf $(OUT)
+
+include eco/eco.mk

@@ -37,22 +37,32 @@ foreach line [split [read $file] "\n"] {
   if {![llength $words]} continue
   set command [lindex $words 0]
   set length [llength $words]
-  if {!($command eq "cell" && $length == 3 || $command eq "net" && $length == 2 || $command eq "connect" && $length == 4
-        || $command eq "disconnect" && $length == 3 || $command eq "move-loads" && $length >= 3)} {
+  if {!($command eq "cell" && $length in {3 4} || $command eq "net" && $length == 2 || $command eq "connect" && $length == 4
+        || $command eq "disconnect" && $length == 3 || $command eq "move-loads" && $length >= 3
+        || $command eq "chain" && $length == 3 && [string is digit [lindex $words 1]] && [string is digit [lindex $words 2]])} {
     error "metal_eco: line $line_number of $::env(ECO_CHANGES) not understood: $line"
   }
-  lappend changes [list $line_number {*}$words]
+  # Chain lengths are for the scan check, not for this stage.
+  if {$command ne "chain"} { lappend changes [list $line_number {*}$words] }
 }
 close $file
 
 set cells {}
+set chosen {}
 set new_nets {}
 foreach change $changes {
-  lassign $change line_number command name value
+  lassign $change line_number command name value spare
   if {$command eq "cell"} {
     if {![dict exists $spare_masters $value]} { error "metal_eco: line $line_number: no spare function $value" }
     if {[dict exists $cells $name] || [$block findInst $name] ne "NULL"} { error "metal_eco: line $line_number: $name is taken" }
     dict set cells $name $value
+    if {$spare ne ""} {
+      set inst [$block findInst $spare]
+      if {$inst eq "NULL" || [lsearch -exact [dict get $free_spares $value] $inst] < 0} {
+        error "metal_eco: line $line_number: $spare is not a free $value spare"
+      }
+      dict set chosen $name $inst
+    }
   } elseif {$command eq "net"} {
     if {[dict exists $new_nets $name] || [$block findNet $name] ne "NULL"} { error "metal_eco: line $line_number: net $name exists" }
     # The equivalence run takes a net named spare_* for a spare's own.
@@ -100,13 +110,19 @@ proc pin_point {iterm} {
 }
 
 # SPARE SELECTION
-# Each new cell takes the free spare of its function with the least Manhattan distance summed
-# over the placed pins that will share a net with it: every pin of an existing net that it joins,
-# and the pins that other lines bring onto a new net that it joins.
+# A cell line may name its spare. The others take, in their order, the free spare of their
+# function with the least Manhattan distance summed over the placed pins that will share a net
+# with it: every pin of an existing net that it joins, and the pins that other lines bring onto
+# a new net that it joins.
+dict for {name inst} $chosen {
+  set function [dict get $cells $name]
+  set spare_of($name) $inst
+  dict set free_spares $function [lsearch -all -inline -not -exact [dict get $free_spares $function] $inst]
+}
 set pins_on_new_net {}
 foreach change $changes {
   lassign $change line_number command name pin net
-  if {$command eq "connect" && [dict exists $new_nets $net] && ![dict exists $cells $name]} {
+  if {$command eq "connect" && [dict exists $new_nets $net] && (![dict exists $cells $name] || [dict exists $chosen $name])} {
     dict lappend pins_on_new_net $net [pin_point [find_iterm $name $pin]]
   } elseif {$command eq "move-loads" && [dict exists $new_nets $pin]} {
     foreach iterm [moved_loads [find_net $name] [lrange $change 4 end]] { dict lappend pins_on_new_net $pin [pin_point $iterm] }
@@ -115,6 +131,12 @@ foreach change $changes {
 
 set mapping {}
 dict for {name function} $cells {
+  if {[dict exists $chosen $name]} {
+    set spare_of($name) [dict get $chosen $name]
+    dict set mapping $name [list $function [$spare_of($name) getName] 0 0.0]
+    puts "metal_eco: $name ($function) on [$spare_of($name) getName], as the list names it"
+    continue
+  }
   set points {}
   foreach change $changes {
     lassign $change line_number command cell pin net
