@@ -46,7 +46,7 @@ cp -r "$stages" "$work/in/stages"
 liberty=$(printf "'%s', " "${libs[@]}")
 cd "$work"
 status=0
-for job in patched copies frozen; do
+for job in frozen patched copies; do
   sed -e "s|@LIBERTY@|[${liberty%, }]|" -e "s|@THREADS@|${EQCHECK_THREADS:-4}|" \
     "$tools/equivalence_$job.job" > "$job.yaml"
   result=0
