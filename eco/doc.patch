@@ -11,6 +11,15 @@ diff -ru a/doc/interface.rst b/doc/interface.rst
  
  Ports
  -----
+@@ -170,7 +171,7 @@
+ fault is then lost as well.
+ 
+ At an accepted start the frame takes the pending per-frame values: W, H, the emissivity
+-factor, the tracker enable and the shift (see Tracker). Each unit copies the frame's
++factor, the tracker enable, MONITOR and the shift (see Tracker). Each unit copies the frame's
+ values when the frame's first pixel reaches it, so a value changes exactly at a frame
+ boundary everywhere.
+ 
 @@ -252,6 +253,11 @@
       - [0]
       - 1
@@ -66,7 +75,7 @@ diff -ru a/doc/interface.rst b/doc/interface.rst
 diff -ru a/doc/spec.rst b/doc/spec.rst
 --- a/doc/spec.rst
 +++ b/doc/spec.rst
-@@ -123,12 +123,34 @@
+@@ -123,12 +123,35 @@
  ~~~~~~~~~~~~~~~~
  
  At an accepted frame start the ingress takes W and H, the configuration unit copies
@@ -88,7 +97,8 @@ diff -ru a/doc/spec.rst b/doc/spec.rst
 +
 +- The ingress gives ``frame_monitor_end`` at the end of a complete frame that is not flagged
 +  FRAMING, with tracker enable 0 and MONITOR 1. The tracker's phases then start as they do
-+  for ``frame_update``, so the peak is known at phase 15 and the report at tl + 31.
++  for ``frame_update``, so the peak is known once the lanes are scanned (phase 15 with nine
++  lanes) and the report comes at tl + 31.
 +- The report registers keep the shift (``report_hold``) at the end of every frame that
 +  doesn't update and at the update phase of a monitor frame. The second report of a monitor
 +  frame carries its peak lane, and the egress still issues the status word at tl + 36.
@@ -102,7 +112,7 @@ diff -ru a/doc/spec.rst b/doc/spec.rst
  Line buffers
  ~~~~~~~~~~~~
  
-@@ -145,7 +167,8 @@
+@@ -145,7 +168,8 @@
  
  The ingress closes a frame's record (SHORT, FRAMING, GAP, DROP, frame number) at its end,
  at tl + 2, and the tracker reports the update (or the unchanged shift and peak lane 15) by
@@ -112,3 +122,14 @@ diff -ru a/doc/spec.rst b/doc/spec.rst
  so one record is enough: the next frame cannot end before tl + 258. Because the status no
  longer waits for the last line's results, a frame's status word always leaves within
  W x H + 35 cycles of its first pixel, 4,131 cycles at 4,096 pixels, whatever the width.
+@@ -290,7 +314,9 @@
+ about equal length are stitched by placement from ``scan_in`` to ``scan_out`` on the west
+ edge. No chain ends on a synchronizer stage. Shift runs at 25 MHz. Since only the
+ synchronizer has an asynchronous reset, no shifted value can reset another register. The spare
+-flip-flops are added after the chains are stitched and stay off them (section Floorplan).
++flip-flops are added after the chains are stitched and stay off them (section Floorplan), except
++the two that release 1.3 uses for MONITOR, which the change splices into chains 0 and 2 in metal
++(443 and 452 flops).
+ 
+ Registers with high fanout (the unit reset registers, the frame's shift weights, the
+ emissivity factor, the stream valid, the tracker's centre sample and the map bank select)
