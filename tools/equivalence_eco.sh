@@ -45,13 +45,12 @@ cp -r "$stages" "$work/in/stages"
 # design's netlist, register by register.
 liberty=$(printf "'%s', " "${libs[@]}")
 cd "$work"
-status=0
 for job in frozen patched copies; do
   sed -e "s|@LIBERTY@|[${liberty%, }]|" -e "s|@THREADS@|${EQCHECK_THREADS:-4}|" \
     "$tools/equivalence_$job.job" > "$job.yaml"
   result=0
   eqcheck --config "$job.yaml" > "$job.run.log" 2>&1 || result=$?
   echo "$job: $(grep -o 'Verdict: .*' "$job.run.log" | cut -c1-160)"
-  if [ $result -ne 0 ]; then status=$result; fi
+  if [ $result -ne 0 ]; then exit $result; fi
 done
-exit $status
+exit 0
