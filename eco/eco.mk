@@ -111,9 +111,13 @@ eco-ci-flow: eco-tree
 # agreement is left out: the metal-only stage repairs nothing, and the changed layout's slack is
 # read by final-slack.
 ECO_SIGNOFF_PARTS = eco-base-digest eco-base-layers eco-equivalence eco-scan-sim eco-spare-cells \
-                    $(addprefix eco-,$(ECO_LAYOUT_PARTS)) eco-xcheck eco-xcheck-netlist eco-identity-bench \
-                    eco-lanes5 eco-bench-lanes5
-.PHONY: eco-xcheck-netlist eco-signoff-run
+                    $(addprefix eco-,$(ECO_LAYOUT_PARTS)) eco-paths eco-xcheck eco-xcheck-netlist eco-identity-bench \
+                    eco-identity-netlist eco-lanes5 eco-bench-lanes5
+.PHONY: eco-xcheck-netlist eco-identity-netlist eco-signoff-run
+
+# The identity runs again on the changed layout's netlist.
+eco-identity-netlist: eco-layout
+	@$(MAKE) --no-print-directory eco-identity-bench NETLIST=$(ECO_LAYOUT)/final.v ECO_IDENTITY=$(ECO_DIR)/identity_layout
 eco-xcheck-netlist: eco-layout
 	@$(MAKE) --no-print-directory xcheck-netlist NETLIST=$(ECO_LAYOUT)/final.v NETSIM=$(ECO_DIR)/netsim_xcheck
 
@@ -130,14 +134,14 @@ signoff: eco-signoff-run
 
 # BAD CHANGES
 # Each trial makes a changed layout from the release's change list with one fault, and the check
-# that must find it has to fail: eco-equivalence with one gate input on the wrong net (the pending
-# MONITOR register's load takes payload[1] itself instead of its inverse), and eco-scan-sim with
-# one splice missing (the pending MONITOR flop's Q doesn't reach the next flop's SCD).
+# that must find it has to fail: eco-equivalence with one gate input on the wrong net (the phase
+# start's AND-OR takes complete_q where it takes frame_update), and eco-scan-sim with one splice
+# missing (the pending MONITOR flop's Q doesn't reach the next flop's SCD).
 ECO_TRIALS := $(ECO_DIR)/trials
 .PHONY: eco-trials
 eco-trials: eco-layout
 	@mkdir -p $(ECO_TRIALS)
-	@sed 's/^connect pending_load B _03330_$$/connect pending_load B u_config.write_payload_q\\[1\\]/' eco/changes.txt > $(ECO_TRIALS)/gate.txt
+	@sed 's/^connect phase_start B1 _00795_$$/connect phase_start B1 u_ingress.complete_q/' eco/changes.txt > $(ECO_TRIALS)/gate.txt
 	@sed '/^connect u_config.frame_emissivity.*SCD u_config.pending_monitor$$/d' eco/changes.txt > $(ECO_TRIALS)/splice.txt
 	@for trial in gate splice; do \
 	  test "$$(diff eco/changes.txt $(ECO_TRIALS)/$$trial.txt | grep -c '^<')" = 1 \
