@@ -180,3 +180,11 @@ eco-paths: eco-layout
 	  LAYOUT_DEF=$(ECO_LAYOUT)/final.def LAYOUT_SDC=$$sdc LAYOUT_CORNER=$$corner ECO_REPORT=$(ECO_LAYOUT)/metal_eco.rpt \
 	  REPORT=$(ECO_LAYOUT)/eco_paths.$$mode.$$corner.txt $(call timing_script,$$log,scripts/eco_paths.tcl) > /dev/null || status=1; \
 	  grep "^eco_paths" $$log || { tail -5 $$log; status=1; }; done; done; exit $$status
+
+# The changed layout's picture with the used spares and the nets routed again highlighted.
+.PHONY: eco-map
+eco-map: eco-layout
+	@rm -f $(ECO_LAYOUT)/eco_map.png && LAYOUT_DEF=$(ECO_LAYOUT)/final.def ECO_REPORT=$(ECO_LAYOUT)/metal_eco.rpt \
+	  PICTURE=$(ECO_LAYOUT)/eco_map.png PICTURE_WIDTH=1600 \
+	  $(picture_exe) -gui scripts/eco_map.tcl > $(ECO_LAYOUT)/eco_map.log 2>&1 \
+	  || { grep -i "error" $(ECO_LAYOUT)/eco_map.log | head -5; exit 1; }; grep "^eco_map" $(ECO_LAYOUT)/eco_map.log
