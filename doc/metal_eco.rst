@@ -6,15 +6,28 @@ metal layers alone. ``make metal-eco`` takes a routed database with spares and a
 connects the spares that the list asks for, routes again only the nets whose pins changed and
 writes a new final layout. No cell is placed, moved, resized or removed, the fill cells stay
 where they are, and every layer below Metal1 keeps the base's shapes. The change list is a small
-text file, ``flow/eco_trial.txt`` by default.
+text file, ``flow/eco_trial.txt`` by default. Release 1.3 is the first change of function made
+this way: its change list, ``eco/changes.txt``, is the worked example at the end of these notes.
 
 Spare cells
 -----------
 
 The stage finds spares by name, ``spare_cNN_FUNCTION_K`` (cluster ``NN``, index ``K``). A spare
 is free while none of its outputs has a net. Its inputs sit on the cluster's tie nets
-(``spare_cNN_lo_K``, ``spare_cNN_hi_K``), the flip-flop's clock included, so a change that uses a
-flip-flop must connect its ``CLK`` to a leaf net of the clock tree.
+(``spare_cNN_lo_K``, ``spare_cNN_hi_K``), the flip-flop's clock included.
+
+A change that uses a spare flip-flop must also do the following:
+
+- Connect ``CLK`` to a leaf net of the register tree that no clock gate drives, with at most
+  seven sinks before the change, because the Liberty's fanout limit of 8 binds the tree too. A
+  gated leaf is closed in reset and between the words of its enable, so a register on it can
+  miss a write.
+- Leave ``RESET_B`` on its tie-high and bring a synchronous reset into ``D`` through spare gates,
+  as the RTL resets every register. ``RESET_B`` is asynchronous, and in scan shift a shifted 1
+  in the reset register would clear the spare and break its chain.
+- Stitch it into a scan chain: ``SCE`` on a scan-enable net of the chain (at most seven loads
+  before), ``SCD`` on the net that fed a chain flop's ``SCD``, and that flop's ``SCD`` on the
+  spare's ``Q``. The chain then has one flop more, which the change list states.
 
 .. list-table::
    :header-rows: 1
@@ -50,8 +63,9 @@ are applied in their order.
 
    * - line
      - meaning
-   * - ``cell NAME FUNCTION``
-     - a new cell, known as ``NAME`` in the list, built from a free spare of ``FUNCTION``
+   * - ``cell NAME FUNCTION [SPARE]``
+     - a new cell, known as ``NAME`` in the list, built from a free spare of ``FUNCTION``, the
+       instance ``SPARE`` if it is given
    * - ``net NAME``
      - a new net
    * - ``connect INSTANCE PIN NET``
@@ -61,6 +75,9 @@ are applied in their order.
    * - ``move-loads FROM TO [INSTANCE/PIN ...]``
      - moves the listed loads of ``FROM`` to ``TO``, or every input pin on ``FROM`` when none
        is listed
+   * - ``chain INDEX LENGTH``
+     - the length of scan chain ``INDEX`` after the change, for the scan check; the stage
+       itself ignores it
 
 ``INSTANCE`` is a cell of the layout or a ``NAME`` from a ``cell`` line. Output ports on a net
 are not moved by ``move-loads``. The trial list puts two inverters in series on a register output
@@ -79,7 +96,8 @@ net of about 0.5 mm::
 Spare choice
 ------------
 
-Each new cell takes the free spare of its function with the least Manhattan distance, summed
+A cell whose line names a spare takes that spare, which must be free and of the function.
+Each other new cell takes the free spare of its function with the least Manhattan distance, summed
 over the placed pins that will share a net with it. These are all pins of an existing net that
 the cell joins, and for a new net the pins that other lines bring onto it. The cells are mapped
 in the order of their ``cell`` lines. ``build/metal_eco/metal_eco.rpt`` gives the spare chosen
@@ -91,7 +109,8 @@ Stage
 -----
 
 ``flow/metal_eco.tcl`` runs in the router through the stock flow's ``run`` target, as the ECO
-of the flow does, in a flow variant of its own (``metal_eco``):
+of the flow does, in a flow variant of its own (``metal_eco``, or ``METAL_ECO_VARIANT``; its files
+go to ``METAL_ECO``, ``build/metal_eco`` by default):
 
 - The change list is read and checked in whole before anything changes.
 - ``global_route -start_incremental``, then the edits. Spares, tie nets and other cells may be
@@ -135,27 +154,131 @@ Checks
    * - ``make base-layers``
      - every GDS layer outside the metal stack (Metal1 to TopMetal2 with their vias) of
        ``final.gds`` equals the base's, by a KLayout XOR of each layer over the cell hierarchy.
-       It fails on any difference, a layer present in one GDS only, a cell present in one only,
-       or Activ, GatPoly or Cont missing. The metal stack is taken from the kit's layer
-       properties, so Cont and every layer below Metal1 are compared, and marker layers too.
+       It fails on any difference, naming the layer, a layer present in one GDS only, a cell
+       present in one only, or Activ, GatPoly or Cont missing. The metal stack is taken from the
+       kit's layer properties, so Cont and every layer below Metal1 are compared, and marker
+       layers too.
+   * - ``make eco-base-digest``
+     - the rebuilt base's GDS against ``eco/base_digest.txt``: for every layer outside the metal
+       stack, the SHA-256 of its merged polygons over the whole hierarchy. The digest was taken
+       once (``scripts/base_digest.py write``) from the final GDS of run release-3, release
+       1.2's sign-off on a clean clone of d8fb4fd, so the base that make rebuilds is shown to be
+       release 1.2's own.
    * - ``make eco-equivalence``
-     - the project's equivalence proof with the ECO's netlist in place of the placed one: the
-       RTL (``RTL_FILES``) against the stitched netlist before cloning, then that netlist
-       against the ECO's. For a change that alters the function, ``RTL_FILES`` names the changed
-       RTL. The netlist is the final report's, without fill and antenna diodes.
+     - three proofs, in function mode (``scan_en`` and ``test_mode`` at 0, ``scan_out`` left
+       out, used spares kept). The patched RTL against the changed netlist with its register
+       copies taken out, with the patched RTL's synthesis as hints. The changed netlist against
+       that copy-free netlist, whose copies must act as their sources. And the changed
+       netlist, with the change's spare flops taken out and their outputs tied to the reset
+       value, against the frozen design's netlist, register by register. The netlists are the
+       final report's, without fill and antenna diodes.
+   * - ``make eco-scan-sim``
+     - every chain traced from ``scan_out`` back through the scan inputs to ``scan_in``, spare
+       flops included, and held to the lengths of the change list's ``chain`` lines. A scan
+       flop that drives logic off the chains, a dead end, a loop or a scan enable that is not
+       ``scan_en`` fails. A random pattern is then shifted through every chain of the changed
+       netlist.
+   * - ``make eco-spare-cells``
+     - for each function, spares used and left, and the farthest placed cell from a free spare
+       of that function against the bar that the block specification derives (section
+       Floorplan). A used spare may leave no input open.
+   * - ``make eco-trials``
+     - the release's change list with one fault each, made into layouts of their own, on which
+       ``eco-equivalence`` and ``eco-scan-sim`` must fail: one gate input on the wrong net, and
+       one missing splice.
    * - ``make eco-signoff``
      - sign-off's checks ``ECO_SIGNOFF_CHECKS`` (``routing,antenna,drc,lvs`` by default) on
-       the ECO's layout, into ``build/signoff/metal_eco``. The configuration is the project's
+       the trial layout, into ``build/signoff/metal_eco``. The configuration is the project's
        with only ``def`` and ``gds`` of ``[files]`` changed, written to ``build/metal_eco``.
+       Release 1.3 has a configuration of its own instead (``eco/crepe_tip.toml``).
 
-The project's proof was chosen over sign-off's ``equiv`` and ``rtl`` checks because it takes
-seconds and states the RTL as a variable, so a change that alters the function is proved
-against its own RTL. Sign-off's checks run on the whole release as usual.
+Release 1.3
+-----------
+
+Release 1.2 is the frozen design. Its RTL, bench, model and scripts are unchanged, so make
+rebuilds its final database (``make final``), and ``make eco-base-digest`` shows that the rebuilt
+base is release 1.2's own. Monitor mode is described in the patched interface and block
+specifications. Those patches, and the ones for the RTL, the model, the bench, the survivor
+proofs and the design description, are in ``eco/``. ``make eco-tree`` applies them to a copy in
+``build/eco/src``. ``make eco-layout`` makes the change on the rebuilt base from
+``eco/changes.txt`` into ``build/eco/layout``, and ``make signoff`` runs the project's checks and
+sign-off on it with ``eco/crepe_tip.toml``. That configuration has the project's locked limits, a
+``[frozen]`` table whose start is the rebuilt base, and the patched RTL's synthesis
+(``build/eco/next``) as ``files.synth``.
+
+The change needs two registers and nine gates. The gates were found by hand in the cones of the
+registers that the patched RTL changes, in release 1.2's final netlist:
+
+- ``u_config.pending_monitor`` takes CONTROL [1]. Its hold term is that of the tracker enable's
+  pending register (``_20773_``, neither a reset nor a CONTROL write), so a MUX2 picks between its
+  own output and ``!reset & payload[1]``, a NOR2 of the unit's reset copy and the payload
+  register's inverted output.
+- ``u_config.frame_monitor`` takes the pending value at an accepted start. ``net5695`` is high
+  when there is neither a reset nor an accepted start, so the same MUX2 and NOR2 pattern serves.
+- The tracker's phases start on ``frame_update`` (``_00795_``) or on a complete frame without
+  FRAMING whose MONITOR is 1: a NOR2 of ``framing_q`` and the inverted MONITOR, and an AND-OR with
+  ``complete_q``. The two loads of ``_00795_`` in the phase counter move to its output.
+- ``_00796_`` is low where the report keeps the shift. The OR2 that drove it now drives a new net,
+  and an OR-AND-invert with an inverter gives ``_00796_`` again with the update phase (``_00971_``
+  low) of a frame with MONITOR 1 and tracker enable 0 added, through a NAND2 of the frame's
+  MONITOR and the tracker enable's inverted output.
+
+.. list-table:: Spares used by release 1.3
+   :header-rows: 1
+
+   * - cell of the list
+     - function
+     - spare
+   * - ``pending``
+     - ``dff``
+     - ``spare_c14_dff_0``
+   * - ``pending_mux``
+     - ``mux2``
+     - ``spare_c14_mux2_0``
+   * - ``pending_load``
+     - ``nor2``
+     - ``spare_c12_nor2_0``
+   * - ``frame``
+     - ``dff``
+     - ``spare_c16_dff_0``
+   * - ``frame_mux``
+     - ``mux2``
+     - ``spare_c16_mux2_0``
+   * - ``frame_load``
+     - ``nor2``
+     - ``spare_c14_nor2_0``
+   * - ``monitor_open``
+     - ``nor2``
+     - ``spare_c16_nor2_0``
+   * - ``phase_start``
+     - ``ao21``
+     - ``spare_c19_ao21_0``
+   * - ``report_monitor``
+     - ``nand2``
+     - ``spare_c16_nand2_0``
+   * - ``report_hold``
+     - ``oai21``
+     - ``spare_c18_oai21_0``
+   * - ``report_keep``
+     - ``inv``
+     - ``spare_c19_inv_0``
+
+The list names every spare. The clusters were picked so that no cluster gives up both spares of
+a function that it has two of, and so that each function with one spare a cluster loses only a
+spare whose neighbours still cover its cells within the bar. With the nearest spares
+(clusters 12, 16 and 19) the mux2 and oai21 readings were 365 and 238 um against bars of 280
+and 200 um. The pending flop is spliced into chain 2 ahead of
+``u_config.frame_emissivity[13]`` on leaf ``clknet_leaf_130_clknet_trunk_5``, and the frame flop
+into chain 0 ahead of ``u_ingress.flush_count_q[0]`` on leaf ``clknet_leaf_138_clknet_trunk_5``,
+so chains 0 and 2 hold 443 and 452 flops; the longest chain stays at 452. The stage routed 39
+nets again, ten of them the spares' tie nets that lost loads (run eco-2).
 
 Open points
 -----------
 
-- The stage repairs no timing and reports none. Sign-off's ``slack`` times the ECO's layout
-  (``make eco-signoff ECO_SIGNOFF_CHECKS=slack``), and ``make final-slack FINAL_DEF=...`` gives
-  the project's report on it. The trial of run eco-1 passed the whole sign-off this way.
+- The stage repairs no timing. The changed layout's slack is read by ``make final-slack`` on it
+  (``make eco-final-slack``) and by sign-off. Hold, if it were short, would be mended only with
+  spare buffers in the change list.
 - ``disconnect`` leaves a pin open, and a spare input freed by it is not tied again.
+- A net that the list touches loses all its wires and is routed again, so a clock leaf or a long
+  net that gains one pin is rerouted whole.

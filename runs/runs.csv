@@ -16,3 +16,4 @@ route-4,2026-12-26,spare cells and clock rules,1.400,0.000,0.080,0,0,475825,55.8
 eco-1,2026-12-26,metal-only ECO trial,1.400,0.000,0.080,0,0,,,two spare inverters in series on u_config.write_payload_q[10] of route-4; 4 nets routed again; layers below Metal1 equal to the base's; equivalent to the RTL; slack within 0.1 ps of the base's; whole sign-off on its layout in eco-1
 signoff-4,2026-12-26,sign-off,1.400,0.000,0.080,0,0,475825,55.8,make signoff SIGNOFF_FLAGS=--record on a clean clone of 5c8a793: SIGNOFF PASS with 30 checks passed and the extra DRC rules left out as at a release; project checks pass but fill-timing; 28407 placed cells; 30.81 mW; drop 0.048 %; 66 min
 release-3,2026-12-26,release,1.400,0.000,0.080,0,0,475825,55.8,release 1.2 (commit d8fb4fd): make signoff with --release on a clean clone; SIGNOFF PASS with 31 checks; every project check and the views check pass but fill-timing (open as listed); 79 min beside other runs
+eco-2,2026-12-26,metal-only change of function,1.400,0.000,0.080,0,0,475825,55.8,release 1.3 monitor mode on release 1.2's rebuilt base from eco/changes.txt: 11 spare cells (2 flops spliced into chains 0 and 2; 9 gates) in clusters 12 14 16 18 19; 39 nets routed again; frozen table and base layers equal; patched RTL equivalent to the changed netlist and the held netlist to release 1.2's; scan 443/447/452/440/437/439/443/452; spare reach within every bar; spread 250 ps; power 30.18 mW at typical; fill 66.1 ps (open)
