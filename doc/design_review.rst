@@ -5,7 +5,9 @@ The plan was reviewed before design work by reviewers who had no part in it and 
 the requirements and the plan. Each finding below was worked as a concrete case, and the
 specification carries the fix. A second set of cases, found later by reading the plan and the
 requirements, follows in the same form (R-1 to R-4), a third for the clock schedule of release
-1.1 (C-1 to C-3), and a fourth for the layout changes of release 1.2 (E-1 to E-10). The test
+1.1 (C-1 to C-3), a fourth for the layout changes of release 1.2 (E-1 to E-10), and a fifth
+for monitor mode, release 1.3's metal-only change (M-1 to M-5 from the change's review, and
+M-6 to M-13 for the cases of the change's specification). The test
 column names the bench run (``+test=NAME`` of the top-level bench) or the script that covers
 the case.
 
@@ -361,3 +363,116 @@ break. Figures are from run route-4.
      - Sites at the least count that puts every occupied 20 um bin within 150 um of a cluster.
      - ``make spare-cells``: every placed cell within 142 um of a complete cluster, against its
        limit of 160 um. A cluster with a used spare no longer counts as complete.
+
+Release 1.3: monitor mode in metal
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M-1
+     - A MONITOR register whose ``RESET_B`` is driven by the unit's reset register has an
+       asynchronous reset where the RTL has a synchronous one, and in scan shift every 1 shifted
+       through the reset register clears it. A clock from a gated leaf is closed in reset and
+       between configuration words, so a CONTROL write can be lost.
+     - high
+     - ``RESET_B`` stays on its tie-high and the reset enters through a NOR2 in ``D``. Each
+       register is clocked from an ungated leaf of the register tree (leaves 130 and 138).
+     - ``make eco-equivalence``: EQUIVALENT (registers and resets). ``make eco-scan-sim``:
+       every chain shifts, the spliced ones included. Bench ``monitor`` and sign-off's bench,
+       gatesim and coverage on the patched design (run eco-2).
+   * - M-2
+     - With CONTROL = 2 and a complete frame, the patched RTL reports the peak and release
+       1.2's netlist reports 15, so an equivalence run through the base's netlists fails by
+       construction, and the used spare flops have no partner.
+     - high
+     - The patched RTL is proved directly against the changed netlist in function mode, the
+       used spares kept. The ECO's configuration takes the patched RTL's synthesis as
+       ``files.synth``.
+     - ``make eco-equivalence`` (patched, copies and frozen proofs: EQUIVALENT), and seen to
+       fail on a change list with one gate input wrong (``make eco-trials``). Sign-off's
+       ``equiv`` and ``rtl`` on the ECO's configuration: PASS.
+   * - M-3
+     - With the patched RTL in ``rtl/``, release 1.2's base can come only from a committed
+       netlist or from a second copy of the sources through the shared scripts, and any edit of
+       those scripts moves the rebuilt base. A digest taken from the rebuild proves nothing.
+     - high
+     - ``rtl/``, the bench, the model and the scripts stay release 1.2's and rebuild its base;
+       the change's sources are patches in ``eco/`` applied to a copy; the digest of the layers
+       outside the metal stack was taken once from the clean-clone release run of d8fb4fd.
+     - Sign-off's ``frozen`` check (base layers, placement, pins, pin order, outline, ports,
+       clock tree with the two spare flops excepted): PASS. ``make eco-base-layers``: 9 layers
+       equal. ``make eco-base-digest``: the rebuilt base equals the digest.
+   * - M-4
+     - A pattern through a chain with a spliced spare reaches ``scan_out`` one cycle later than
+       in release 1.2, so identity with release 1.2 cannot hold in scan mode. The random run
+       sets MONITOR in about a quarter of its writes and is no evidence of identity.
+     - medium
+     - Identity is stated for function mode only, on ``out_valid``, ``out_data``,
+       ``out_stat_valid`` and ``out_stat_data``.
+     - ``make eco-equivalence``, frozen proof: the changed netlist with both MONITOR registers
+       held at 0 equals release 1.2's, register by register. ``make eco-identity-bench``: the
+       frozen bench and model on the patched RTL, and the patched random run with bit 1 of
+       every CONTROL write cleared.
+   * - M-5
+     - The frozen scan check takes its lengths from the stitcher's log and leaves spare flops
+       out by name, so it fails on a correct change, and it simulates the flow's netlist.
+     - medium
+     - ``make eco-scan-sim`` traces each chain of the changed netlist through the scan inputs,
+       spare flops included, and holds the lengths to the change list's ``chain`` lines.
+     - ``make eco-scan-sim``: 443, 447, 452, 440, 437, 439, 443 and 452 flops, as stated, and
+       every chain shifts. ``make eco-trials``: fails with one splice missing.
+   * - M-6
+     - MONITOR set, cleared and toggled between consecutive frames takes effect one frame
+       late or leaks into the next frame.
+     - medium
+     - MONITOR is a pending value that a frame takes at its accepted start.
+     - bench ``monitor``: coverage points MONITOR set, cleared and toggled between frames
+   * - M-7
+     - A SHIFT_X or SHIFT_Y write in the gap after a monitor frame is lost or replaced by a
+       tracker update.
+     - medium
+     - A monitor frame's shift is that of a frame that doesn't update, so the write takes
+       precedence.
+     - bench ``monitor``: SHIFT_X and SHIFT_Y in the gap after a monitor frame
+   * - M-8
+     - A short or FRAMING frame with MONITOR 1 starts the tracker and reports a peak.
+     - medium
+     - Only a complete frame without FRAMING is a monitor frame.
+     - bench ``monitor``: short frame and FRAMING frame with MONITOR
+   * - M-9
+     - A CONTROL write discarded by the guard still changes MONITOR.
+     - medium
+     - MONITOR is written with CONTROL's other bit through the same guarded entry.
+     - bench ``monitor``: the guard discards CONTROL with and without MONITOR
+   * - M-10
+     - ``rst_n`` falling while the tracker works on a monitor frame leaves a status word or
+       the MONITOR state behind.
+     - medium
+     - Reset clears the phase counter and both MONITOR registers.
+     - bench ``monitor``: reset while the tracker works on a monitor frame, and a monitor frame
+       right after a reset
+   * - M-11
+     - Ties between lanes in a monitor frame report another peak than an updating frame would.
+     - low
+     - The peak search is the updating frame's own.
+     - bench ``monitor``: a tie with the centre among the largest, and a tie of two off-centre
+       lanes
+   * - M-12
+     - With tracker enable 1, MONITOR changes the update or the report.
+     - medium
+     - The monitor terms require tracker enable 0.
+     - bench ``monitor``: tracker enable with MONITOR, against the same frames with the tracker
+       enable alone
+   * - M-13
+     - With LANES = 5 the monitor frame's peak numbering or fit differs.
+     - low
+     - The lane geometry is LANES's own, as for an updating frame.
+     - ``make eco-bench-lanes5`` (run ``monitor``) and ``make eco-lanes5``
+

@@ -5,10 +5,13 @@ Crepe-TIP is delivered as one hard macro, ``crepe_tip``, for a single instance b
 sensor receiver (north) and the laser controller interface (south). The block is a 4:1 strip of
 3,552.48 x 895.86 um with seven SRAMs, one clock, one supply pair on TopMetal1, and nothing on
 TopMetal2. These notes give what the chip level must provide and what it can rely on. Figures
-name the run that gave them (runs/ holds the records). Release 1.2 changes only the layout: it
-adds spare cells, routing rules on the clock nets and a new place for the reset synchronizer,
-and run route-4 is its layout (commit d8fb4fd, signed off in runs signoff-4 and release-3). The
-RTL, the testbench and the model are those of release 1.1.
+name the run that gave them (runs/ holds the records). Release 1.2 changed only the layout: it
+added spare cells, routing rules on the clock nets and a new place for the reset synchronizer,
+and run route-4 is its layout (commit d8fb4fd, signed off in runs signoff-4 and release-3).
+Release 1.3 adds monitor mode (CONTROL [1], interface specification, Tracker) as a change in the
+metal layers alone on release 1.2's layout (run eco-2): its layers below Metal1, its pins and its
+outline are release 1.2's. Its views are in ``eco/views`` and ``build/eco/views``, and section
+Release 1.3 lists what the chip must redo.
 
 Pins
 ----
@@ -308,9 +311,11 @@ Reset, scan and test
      - ``scan_in[7]``, ``scan_out[7]``
      - 452
 
-Every flip-flop of the design is on a chain (3,551 with the register copies), and no chain ends
-on a synchronizer stage. The 39 spare flip-flops are not on the chains (section Spare cells), so
-the chains are those of release 1.1. ``scan_en`` opens every clock gate, so every register
+These are release 1.2's chains. In release 1.3 chain 0 holds 443 flops and chain 2 holds 452,
+because the two spare flip-flops that hold MONITOR are spliced into them (section Release 1.3).
+Every flip-flop of the design is on a chain (3,551 with the register copies, 3,553 in release
+1.3), and no chain ends on a synchronizer stage. The unused spare flip-flops are not on the
+chains (section Spare cells). ``scan_en`` opens every clock gate, so every register
 shifts. The SRAMs are not on the chains, and their BIST pins are tied off.
 
 Stream
@@ -513,6 +518,27 @@ After a metal ECO of the block the chip must:
 - Rerun its own DRC, LVS and antenna checks on the merged layout.
 - Rerun its timing with the block's views rebuilt from the changed layout (netlist, Liberty and
   SPEF).
+
+Release 1.3
+-----------
+
+Monitor mode uses 11 of the 741 spare cells: two flip-flops, two MUX2, three NOR2, a NAND2, an
+AND-OR, an OR-AND-invert and an inverter, in clusters 12, 14, 16, 18 and 19 (the metal-only ECO
+notes list each). No cell was added, moved or resized, and the fill is unchanged. Release 1.2's
+GDS and release 1.3's differ only on Metal1 to Metal5 and their vias (``make eco-base-layers``,
+run eco-2). For the chip this means:
+
+- The block's GDS, netlist, abstract, Liberty and SPEF are replaced by release 1.3's. The
+  abstract's pins and outline are unchanged.
+- The chip's metal fill over the block must be redone, because 39 nets were routed again, two
+  clock leaves among them.
+- The chip's timing must be rerun with release 1.3's views. Monitor mode adds two registers on
+  the register tree (leaves 130 and 138 of the trunk) and takes the register spread at slow
+  from 252 to 250 ps.
+- The test patterns must be regenerated: chains 0 and 2 are one flop longer (443 and 452).
+  The longest chain is still 452 flops, so the shift time is unchanged.
+- With CONTROL [1] never written with 1, the function outputs are release 1.2's (interface
+  specification, Status word).
 
 Not checked
 -----------
