@@ -87,7 +87,10 @@ Checks
      - 488 cells in both GDS, and the 9 layers outside the metal stack equal (Activ, GatPoly,
        Cont, pSD, DigiBnd, SRAM, NWell, Recog.diode, prBoundary)
    * - ``make eco-base-digest``
-     - the rebuilt base's 9 layers equal the digest of release-3's GDS
+     - the rebuilt base's 9 layers equal the digest of release-3's GDS (``base_digest: 9 layers
+       of build/flow/final.gds against eco/base_digest.txt, 0 failures``). Checked against
+       release 1.1's GDS, which has no spare cells, it failed on 6 of the 9 layers (Activ,
+       GatPoly, Cont, pSD, NWell, Recog.diode)
    * - ``make eco-equivalence``
      - frozen, patched and copies EQUIVALENT, in 50 s
    * - sign-off's ``equiv`` and ``rtl`` on the ECO's configuration
@@ -97,7 +100,11 @@ Checks
        and 37 unused spare flops off them; every chain shifts 516 bits with none wrong
    * - ``make eco-spare-cells``
      - 11 of 11 functions within their bars; tightest oai21 at 192.5 um (bar 200), mux2 at
-       211.1 um (bar 280); 34 of 39 clusters complete
+       211.1 um (bar 280); 34 of 39 clusters complete. It failed on the first mapping (above),
+       with the oai21 bar set to 150 um on release 1.2's layout (``FAIL
+       clkbuf_9_16__f_clknet_trunk_5 lies 193 um from the nearest free oai21 spare, over 150
+       um``), and on a scratch copy of that database with 30 oai21 spares given output nets and
+       one input left open
    * - ``make eco-trials``
      - the phase start's AND-OR on ``complete_q``: frozen NOT-EQUIVALENT; the pending flop's
        splice left out: ``FAIL spare_c14_dff_0 is in no chain``, ``FAIL chain 2: 451 flops
