@@ -9,8 +9,8 @@ crepe_tip,exceptions,8
 crepe_tip,hold_slack_ns,0.08019
 crepe_tip,max_delays_ns,10
 crepe_tip,period_ns,10
-crepe_tip,power_mw,30.8073
-crepe_tip,setup_slack_ns,1.39987
-crepe_tip,synth_cells,22296
-crepe_tip,timed_endpoints,15793
-crepe_tip,wire_length_um,1.67631e+06
+crepe_tip,power_mw,30.8188
+crepe_tip,setup_slack_ns,1.39988
+crepe_tip,synth_cells,22321
+crepe_tip,timed_endpoints,15801
+crepe_tip,wire_length_um,1.67908e+06
