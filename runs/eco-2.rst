@@ -160,6 +160,46 @@ the frame flop's scan input. No hold buffer was needed. Register spread at slow 
 (``u_config.reset`` copy 1, which feeds both new NOR2), against 20 before. Power on the workload
 is 30.18 mW at typical (30.17 before), and the clock network 4.96 mW as before.
 
-Not run here: the kit's extra DRC rules on this GDS, which started at 22:19 and run for hours
-(section Extra DRC rules of the release record), and nothing of the next base spin beyond
-placement.
+Extra DRC rules
+---------------
+
+``make eco-drc-full`` runs sign-off's DRC with the kit's extra rules on a copy of this GDS, which
+equals the release run's GDS record by record but for the time stamps (release-4). Beside it,
+sign-off's DRC ran with the configuration that ``make drc-full`` writes at d8fb4fd on release
+1.2's GDS from run release-3, whose layers outside the metal stack are the digest's. Sign-off runs the deck in parts; the table gives the error count
+that each part's own log states, for the parts that had ended when release 1.3 landed.
+
+.. list-table:: Parts of the extra DRC rules, errors in each part's log
+   :header-rows: 1
+
+   * - part
+     - release 1.3's GDS
+     - release 1.2's GDS
+   * - main deck (front, back, wells)
+     - 0
+     - 0
+   * - well rules (179, NW and the rest)
+     - 0, after 2 h 43 min
+     - 0, after 3 h 1 min
+   * - LU.a, LU.d, LU.d1
+     - 0 each
+     - 0 each
+   * - metal rules (88)
+     - 0
+     - 0
+   * - LU.c and LU.c1
+     - running at landing
+     - 0 each, after 4 h 16 min
+   * - sign-off's verdict
+     - not in at landing
+     - ``PASS  drc  3 of 3 items passed, 16325 s``
+
+LU.c and LU.c1 read only layers outside the metal stack: Activ, GatPoly, Cont, nSD, pSD, NWell
+and the PWell block, through the tie and device layers that the deck derives from them. Those
+layers are equal in release 1.2's and release 1.3's GDS (digest and XOR above, and sign-off's
+frozen base layers), so the run on release 1.2's GDS, which sign-off passed whole, stands for
+release 1.3 in LU.c and LU.c1. Every other part ended on release 1.3's own GDS with 0 errors in
+its log, but sign-off's verdict of that run, which needs its LU.c and LU.c1 too, was not in when
+release 1.3 landed.
+
+Not run here: nothing of the next base spin beyond placement.
