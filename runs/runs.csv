@@ -17,3 +17,5 @@ eco-1,2026-12-26,metal-only ECO trial,1.400,0.000,0.080,0,0,,,two spare inverter
 signoff-4,2026-12-26,sign-off,1.400,0.000,0.080,0,0,475825,55.8,make signoff SIGNOFF_FLAGS=--record on a clean clone of 5c8a793: SIGNOFF PASS with 30 checks passed and the extra DRC rules left out as at a release; project checks pass but fill-timing; 28407 placed cells; 30.81 mW; drop 0.048 %; 66 min
 release-3,2026-12-26,release,1.400,0.000,0.080,0,0,475825,55.8,release 1.2 (commit d8fb4fd): make signoff with --release on a clean clone; SIGNOFF PASS with 31 checks; every project check and the views check pass but fill-timing (open as listed); 79 min beside other runs
 eco-2,2026-12-26,metal-only change of function,1.400,0.000,0.080,0,0,475825,55.8,release 1.3 monitor mode on release 1.2's rebuilt base from eco/changes.txt: 11 spare cells (2 flops spliced into chains 0 and 2; 9 gates) in clusters 12 14 16 18 19; 39 nets routed again; frozen table and base layers equal; patched RTL equivalent to the changed netlist and the held netlist to release 1.2's; scan 443/447/452/440/437/439/443/452; spare reach within every bar; spread 250 ps; power 30.18 mW at typical; fill 66.1 ps (open)
+signoff-5,2026-12-27,sign-off,1.400,0.000,0.080,0,0,475825,55.8,make signoff SIGNOFF_FLAGS=--record on the changed layout of release 1.3 (eco/crepe_tip.toml; the base rebuilt earlier in the same build): SIGNOFF PASS with 31 checks; frozen table passed with 0 cells added moved resized or removed and 39 nets rerouted; project checks pass but eco-fill-timing (open as listed); 30.82 mW; drop 0.048 %; 86 min
+release-4,2026-12-27,release,1.400,0.000,0.080,0,0,475825,55.8,release 1.3 (commit dc384ac): make signoff on a clean clone rebuilt release 1.2's base (digest equal) and made the change; SIGNOFF PASS with --release on eco/crepe_tip.toml (32 checks; record 17 of 17); every project check passes but eco-fill-timing (open as listed); GDS equal to eco-2's record by record but for the time stamps; 91 min beside two DRC runs

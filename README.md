@@ -10,140 +10,155 @@ time plus 20 cycles after its pixel arrived. The block has seven SRAMs, 22,296 s
 cells and 28,407 placed, with the clock tree, repair and hold buffers, antenna diodes and
 741 spare cells.
 
-![Routed layout, cells and macros](runs/route-4.png)
+![Release 1.3's layout, with the spares that its change uses and the nets that it routed again](runs/eco-2.png)
 
-**Release 1.2** is commit d8fb4fd. It readies the block for changes in metal only, with the
-layout alone (run route-4):
+**Release 1.3** is commit dc384ac. It adds a tracker monitor mode (CONTROL [1]: with the
+tracker disabled, a frame still finds its peak and reports it in the status word while the shift
+stays fixed) as a change in the metal layers alone. Its layers below Metal1, pins and outline are
+release 1.2's, and its figures are release 1.2's except where the runs below say otherwise.
 
-- 39 clusters of spare cells over the standard-cell area, each a scan flop with reset, two NAND2,
-  two NOR2, two inverters, a MUX2, an XOR2, an XNOR2, an AND-OR, an OR-AND-invert and buffers of
-  two sizes, with their tie cells: 9,624 um2 and 0.12 uW of leakage at typical. Every placed cell
-  has a complete cluster within 142 um. They are fixed and dont_touch, their inputs tied, their
-  outputs open, and the flops' clocks tied and off the scan chains (`doc/integration.rst`,
-  Spare cells).
-- A scripted metal-only ECO stage (`make metal-eco`, the metal-only ECO notes in
-  `doc/metal_eco.rst`): a change list is mapped onto the nearest free spares and only the touched
-  nets are routed again. Its trial on this layout (run eco-1, two spare inverters on a net of
-  about 480 um) kept every layer below Metal1 equal to the base's (`make base-layers`), was proved
-  equivalent to the RTL, and gave `SIGNOFF PASS` in a whole sign-off run of its own. The release
-  is the layout with every spare unused.
-- A routing rule on every clock net: twice the width and spacing on the clock pin's net and the
-  trunk, twice the spacing on the SRAM spine and taps, the branches and the leaves (`make
-  clock-rules` lists each net with its rule).
-- An ECO that times each mode under its own constraints behind the routed parasitics, aims hold
-  at the 50 ps margin, and agrees with the final report to 1 ps in every mode and corner (`make
-  eco-agreement`). Hold is no longer repaired after the tree, so no delay cell sits at an SRAM
-  pin.
-- The reset synchronizer sits beside the rst_n pin, which took the shift mode's worst path, the
-  10 ns bound from rst_n, from 5.29 to 6.03 ns of slack.
+- Release 1.2 is the frozen design. `rtl/`, `model/`, `tb/`, the constraints and the flow scripts
+  are release 1.2's, and `make final` rebuilds release 1.2's database. `make eco-base-digest`
+  compares the rebuilt base with a digest of release 1.2's layers outside the metal stack, taken
+  once from the GDS of release 1.2's clean-clone sign-off (`eco/base_digest.txt`).
+- The change of function is a set of patches in `eco/` (RTL, model, bench, survivor proofs, the
+  interface and block specifications, the design description), which `make eco-tree` applies to
+  a copy in `build/eco/src`. The bench gains a `monitor` run; every run of release 1.2's bench
+  stays.
+- The layout change is the change list `eco/changes.txt`, which the metal-only ECO stage makes on
+  the rebuilt base with 11 of release 1.2's 741 spare cells: two spare scan flops for the pending
+  and frame MONITOR registers, with a synchronous reset in their D logic, on ungated clock leaves
+  and spliced into scan chains 0 and 2, and nine spare gates (run eco-2; the metal-only ECO notes
+  in `doc/metal_eco.rst` give the mapping). 39 nets were routed again; no cell was added, moved or
+  resized.
+- `eco/crepe_tip.toml` is the release's own sign-off configuration: the locked limits, a
+  `[frozen]` table that starts from the rebuilt base and keeps its base layers, placement, pins,
+  pin order, outline, ports and clock tree (the two spare flops excepted), and the patched RTL's
+  synthesis as the netlist that the change is compared with.
+- `make eco-equivalence` proves the patched RTL against the changed netlist in function mode,
+  and the changed netlist, with both MONITOR registers held at 0, against release 1.2's, register
+  by register: an input that never sets MONITOR sees release 1.2's function. `make eco-scan-sim`
+  traces every chain through the scan inputs, spare flops included, against the lengths that the
+  change list states, and shifts a pattern through each.
 
-`make signoff` on a clean clone of it built the layout and the hand-off views, ran every check of
-the project's, with the fill-timing check open as listed (see Open), and then gave `SIGNOFF PASS`
-with `--release` (run release-3). The hand-off views are in `views/` (abstract and Liberty) and
-`build/views/` (GDS, netlist, SPEF, SDC). Later commits change only the run records and the
-documents.
+`make signoff` on a clean clone of it rebuilt release 1.2's base, made the change, ran the
+project's checks on the changed layout, built and checked its views, and gave `SIGNOFF PASS`
+with `--release` on the ECO's configuration (run release-4). The hand-off views of release
+1.3 are in `eco/views/` (abstract and Liberty) and `build/eco/views/` (GDS, netlist, SPEF, SDC).
 
-**Release 1.1** is commit be12031 (run release-2): the SRAMs clocked ahead of the registers from
-a spine of their own and the register tree at the end of a trunk, for 151 hold buffers instead of
-release 1.0's 1,694. **Release 1.0** is commit 51f0c37 (run release-1). Releases are named by
-their commit; the repository holds no tag. A clean clone checked out at a release's commit
-rebuilds it with `make signoff`. All three have the same RTL, bench, synthesized netlist and
-floorplan; release 1.2 places spare cells and the reset synchronizer, and its tree, routing, ECO
-and views differ.
+**Release 1.2** is commit d8fb4fd (runs route-4, signoff-4 and release-3): 39 clusters of spare
+cells, a metal-only ECO stage, routing rules on every clock net, an ECO that times each mode under
+its own constraints, and the reset synchronizer beside its pin. **Release 1.1** is commit be12031
+(run release-2): the SRAMs clocked ahead of the registers from a spine of their own and the
+register tree at the end of a trunk, for 151 hold buffers instead of release 1.0's 1,694.
+**Release 1.0** is commit 51f0c37 (run release-1). Releases are named by their commit; the
+repository holds no tag. A clean clone checked out at release 1.0's, 1.1's or 1.2's commit
+rebuilds that release with `make signoff`; on this commit, `make base-signoff` runs release 1.2's
+sign-off on the rebuilt base with `signoff/crepe_tip.toml` and the views in `views/`. Releases
+1.0 to 1.2 have the same RTL, bench, synthesized netlist and floorplan.
 
 ## Targets
 
-Figures are those of release 1.2 (runs route-4, signoff-4 and release-3, the same layout).
+Figures are those of release 1.3 (runs eco-2, signoff-5 and release-4, the same layout).
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| 100 MHz at slow 1.08 V, 125 C, 5 % OCV, setup uncertainty 300 ps | setup slack +1.400 ns (func, slow, maximum RC) | route-4, release-3 |
-| Hold closed at slow and fast, uncertainty 50 ps | hold slack +0.080 ns fast (minimum RC), +0.277 ns slow | route-4, release-3 |
-| Scan shift at 25 MHz | setup slack +6.029 ns slow, hold as func | route-4, release-3 |
-| Input delay 4.0 ns, output delay 4.5 ns | met in both modes at every corner | route-4, release-3 |
-| Starting utilisation 54 % | 54.0 % at the floorplan, 55.8 % after spares, tree and repair | place-1, signoff-4 |
-| Outline 4:1, fixed at RTL freeze | die 3,552.48 x 895.86 um (3,182,525 um2), core 3,533.28 x 880.74 um | place-1, release-3 |
-| Static IR drop 3 % per rail | 0.048 % (0.57 mV) at 30.81 mW (sign-off, typical); 0.046 to 0.047 % at every corner | signoff-4, route-4 |
-| Latency one line time plus at most 21 cycles | W + 20 for every pixel | bench-2, release-3 |
-| Frame at most 4,352 cycles | 4,131 (first pixel to status word) | bench-2, release-3 |
-| No register over 24 loads | 20 on the routed layout | route-4 |
-| Output bit-exact against the reference model | 10 bench runs on RTL and, in gate simulation, on both netlists; LANES = 5 too | bench-2, release-3 |
-| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, no TopMetal2 | wires on Metal2 to Metal5, no TopMetal2 shape in the GDS or the abstract | route-4, release-3 |
-| About 31,000 cells as placed, LANES 9 or 5 | 28,407 placed with the 741 spare cells, 22,296 synthesized, LANES = 9 | signoff-4 |
+| 100 MHz at slow 1.08 V, 125 C, 5 % OCV, setup uncertainty 300 ps | setup slack +1.400 ns (func, slow, maximum RC) | eco-2, release-4 |
+| Hold closed at slow and fast, uncertainty 50 ps | hold slack +0.080 ns fast (minimum RC), +0.278 ns slow | eco-2, release-4 |
+| Scan shift at 25 MHz | setup slack +6.029 ns slow, hold as func | eco-2, release-4 |
+| Input delay 4.0 ns, output delay 4.5 ns | met in both modes at every corner | eco-2, release-4 |
+| Starting utilisation 54 % | 54.0 % at the floorplan, 55.8 % after spares, tree and repair | place-1, signoff-5 |
+| Outline 4:1, fixed at RTL freeze | die 3,552.48 x 895.86 um (3,182,525 um2), core 3,533.28 x 880.74 um | place-1, release-4 |
+| Static IR drop 3 % per rail | 0.048 % (0.57 mV) at 30.82 mW (sign-off, typical); 0.046 to 0.047 % at every corner | signoff-5, eco-2 |
+| Latency one line time plus at most 21 cycles | W + 20 for every pixel, monitor frames included | release-4 |
+| Frame at most 4,352 cycles | 4,131 (first pixel to status word) | release-4 |
+| No register over 24 loads | 21 on the changed layout | eco-2 |
+| Output bit-exact against the reference model | 11 bench runs on the patched RTL and, in gate simulation, on both netlists; LANES = 5 too | release-4 |
+| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, no TopMetal2 | wires on Metal2 to Metal5, no TopMetal2 shape in the GDS or the abstract | eco-2, release-4 |
+| About 31,000 cells as placed, LANES 9 or 5 | 28,407 placed with the 741 spare cells, LANES = 9; the patched RTL synthesizes to 22,321 cells (release 1.2's RTL 22,296) | signoff-5 |
 
-Release 1.2's own targets, against release 1.1 (whose figures are from runs route-3 and
-release-2):
+Release 1.3's own targets, against release 1.2 (runs route-4 and release-3):
 
-| Target of release 1.2 | Release 1.1 | Release 1.2 | Run |
+| Target of release 1.3 | Release 1.2 | Release 1.3 | Run |
 |---|---|---|---|
-| Hold buffers, at most 300 (`make hold-buffers`) | 151 | 22 | route-4 |
-| Standard-cell area without the spare cells, at most 475,000 um2 (sign-off's cell_area_um2) | 465,444 | 466,201 (475,825 with the spares' 9,624) | signoff-4 |
-| Power on the workload at typical, at most 31.0 mW (sign-off's power_mw) | 30.70 | 30.81 (spares' leakage 0.12 uW) | signoff-4 |
-| Clock network at typical, at most 4.83 mW, the spare flops being off the tree (`make power-corners`) | 4.83 | **missed**: 4.96 | route-4 |
-| Setup at slow, function, at least 1.33 ns | 1.392 | 1.400 | route-4, release-3 |
-| Shift setup at slow, at least 5.6 ns | 5.801 | 6.029 | route-4, release-3 |
-| Hold at fast, both modes, at least 50 ps, met by the ECO at its 50 ps aim | 0.090 (aim 60 ps) | 0.080 | route-4, release-3 |
-| Register spread at slow, at most 266 ps (`make clock-tree`) | 266 | 252 | route-4 |
-| Register loads, at most 24 | 20 | 20 | route-4 |
-| ECO's worst setup and hold equal to the final report's within 1 ps (`make eco-agreement`) | 483 ps apart (setup) | 8 of 8 within 1 ps | route-4 |
-| Every clock net above the register pins with a rule (`make clock-rules`) | 12 of 900 nets | 931 of 931, leaves included | route-4 |
-| Timing with the chip's fill inside the hold margin (`make fill-timing`) | missed: 64 ps | **missed** after a fourth layout: 66.2 ps at slow from SRAM read paths that keep 4.87 ns; at most 19 ps where hold is under 0.25 ns | route-4 |
+| Setup at slow, function, at least 1.33 ns | 1.400 | 1.400 | eco-2, release-4 |
+| Shift setup at slow, at least 5.6 ns | 6.029 | 6.029 | eco-2, release-4 |
+| Hold at fast, both modes, at least 50 ps | 0.080 | 0.080 | eco-2, release-4 |
+| Register spread at slow, at most 266 ps, the new flops included (`make eco-clock-tree`) | 252 | 250 | eco-2 |
+| Register loads, at most 24 | 20 | 21 | eco-2 |
+| Power on the workload at typical, at most 31.0 mW (sign-off's power_mw) | 30.81 | 30.82 | signoff-5 |
+| Clock network at typical, stated (`make eco-power-corners`) | 4.96 (its target of 4.83 missed) | 4.96, listed for the next full implementation | eco-2 |
+| Cells and area as release 1.2's: no cell added | 28,407 placed, 475,825 um2 | 28,407 placed, 475,825 um2 | signoff-5 |
+| Timing with the chip's fill (`make eco-fill-timing`) | missed: 66.2 ps | **missed**, open: 66.1 ps at slow, the same SRAM read path | eco-2 |
+| Kit's whole DRC deck, extra rules included (`make drc-full`, `make eco-drc-full`) | LU.c and LU.c1 unfinished | release 1.2's GDS: sign-off's drc PASS, LU.c and LU.c1 included (4 h 32 min), which stands for release 1.3's equal base layers; release 1.3's GDS: every part but LU.c and LU.c1 ended with 0 errors, and those two were still running at landing | eco-2 |
 
-Power on the workload is 30.17, 24.41 and 38.17 mW at typical, slow and fast by the project's own
-report, every corner's clock network by part in `build/power/power_corners.txt` (route-4). The
-register tree has 2.261 to 2.514 ns of insertion delay and 252 ps of spread at slow, 0.967 to
-1.068 ns and 101 ps at fast; the SRAMs lead the register mean by 1.20 to 1.98 ns at slow and 0.48
-to 0.85 ns at fast. The flow's final slack equals sign-off's at every corner and mode, and the
-ECO's own figures equal the final report's.
+Power on the workload is 30.18, 24.42 and 38.19 mW at typical, slow and fast by the project's own
+report, every corner's clock network by part in `build/eco/power/power_corners.txt` (eco-2). The
+register tree has 2.264 to 2.514 ns of insertion delay and 250 ps of spread at slow, 0.968 to
+1.068 ns and 100 ps at fast; the SRAMs lead the register mean by 1.20 to 1.98 ns at slow and 0.48
+to 0.85 ns at fast. The paths through the used spares keep 3.832 ns of setup at slow and 0.162 ns
+of hold at fast (`make eco-paths`).
 
 ## Status
 
-Closed: every check of sign-off, with `--release`, and every project check but one (the fill
-timing, below). The flow extracts the routed layout as sign-off does, with maximum RC at slow
-and minimum at fast, and its slack agrees with sign-off's; the ECO's own figures agree with it to
-1 ps in each mode and corner. The clock-tree report gives insertion and skew for the registers,
-the gates and each SRAM at every corner and mode, and flags skew that the schedule does not
-intend; it flags none. Every mutant survivor that no test kills is proved equal to the design at
-every output by machine-checked lemmas, joined by a written argument (run bench-2). The
-five-lane tracker passes the bench. The Liberty views agree with flat timing of the layout within
-2.5 ps.
+Closed: every check of sign-off on release 1.3's configuration, with `--release` (run
+release-4), and every project check but one (the fill timing, below). Release 1.3's layers
+below Metal1, its placement, pins and outline are release 1.2's (sign-off's frozen check, `make
+eco-base-layers`), and the rebuilt base equals release 1.2's own by its digest (`make
+eco-base-digest`). The patched RTL is proved equal to the changed netlist, and the changed
+netlist with MONITOR held at 0 to release 1.2's (`make eco-equivalence`). The scan chains of the
+changed netlist have the lengths that the change list states and shift (`make eco-scan-sim`). The
+bench, coverage and mutants pass on the patched design at LANES = 9 and 5, and the survivor
+proofs passed again on the patched RTL ("23 passed, 0 failed", 4,204 s with 6 solver runs side
+by side, by hand). The views were built from the changed layout and agree with its flat timing
+within 2.4 ps.
 
 Open:
 
-- Fill timing (`make fill-timing`, listed in `signoff/pending`): the project's check holds every
-  endpoint to the ECO's 50 ps hold margin, and at slow the chip's fill takes 66.2 ps from the
-  map's SRAM read paths, which keep 4.87 ns. The SRAMs' clock comes from a short spine and the
-  registers' from about 2.4 ns of trunk and tree, so fill slows the two networks apart. At
-  endpoints with under 0.25 ns of hold, fill takes at most 19 ps. Routing rules on every clock
-  level were the fourth layout tried, after the three spines of release 1.1; across this
-  release's layouts the figure ran from 60 to 131 ps with the tree that the builder made
-  (route-4, Fill timing).
-- The clock network takes 4.96 mW at typical, over release 1.1's 4.83 mW, which this release was
-  to hold. The spare flops are off the tree; the tree builder's single-fanout repeaters grew from
-  74 to 120, and a layout of this release with the same settings took 4.78 mW (route-4). No layout
-  was made for it alone, because that would have voided the run of the kit's extra DRC rules on
-  the release GDS.
-- The kit's extra DRC rules on release 1.2's GDS (`make drc-full`, route-4): every part passed
-  with no marker but LU.c and LU.c1, which had not finished after 3 h when this release was
-  recorded (they took 3 h 27 min alone on release 1.0's GDS, route-2). The latch-up rules LU.c
-  and LU.c1 are therefore not checked on release 1.2.
-- A spare flop that an ECO uses is not scannable (its scan enable stays tied low), and no ECO that
-  uses a spare flop was tried. The trial (eco-1) used two spare inverters.
-- Mutant survivors: the proof of the fourth survivor, the ingress slot-valid input of the line
-  buffer stuck at 1 (seed 4), splits its induction step into 41 groups, and each passed. That
-  the groups together make the step is argued, not machine-checked. All the survivor proofs
-  took 43 minutes with 10 solver runs side by side, so `tb/mutant_proofs/run_proofs.sh` runs by
-  hand and not in CI (run bench-2).
+- Fill timing (`make eco-fill-timing` and, for the frozen design, `make fill-timing`, listed in
+  `signoff/pending`): the project's check holds every endpoint to the ECO's 50 ps hold margin,
+  and at slow the chip's fill takes 66.1 ps from the map's SRAM read paths, which keep 4.87 ns.
+  The SRAMs' clock comes from a short spine and the registers' from about 2.4 ns of trunk and
+  tree, so fill slows the two networks apart. At endpoints with under 0.25 ns of hold, fill takes
+  at most 18 ps. A metal-only release can't change the tree, so the item stays for the next full
+  implementation, as in release 1.2 (route-4, Fill timing).
+- The clock network takes 4.96 mW at typical, over release 1.1's 4.83 mW, which release 1.2 was
+  to hold with fewer than three attempts (route-4). Release 1.3 can't change the tree's cells, so
+  the figure stands, listed for the next full implementation.
+- The kit's extra DRC rules on release 1.3's own GDS (`make eco-drc-full`, eco-2, section Extra
+  DRC rules): every part but LU.c and LU.c1 ended with 0 errors in its log, and those two were
+  still running at landing, so sign-off's verdict of that run is not in. The same deck on release
+  1.2's GDS (release-3's, with the configuration that `make drc-full` writes at d8fb4fd, in a run
+  of its own) passed whole, LU.c and LU.c1 with 0
+  errors after 4 h 16 min. Those two rules read only layers outside the metal stack (Activ,
+  GatPoly, Cont, nSD, pSD, NWell and the PWell block), which are equal in the two GDS by the
+  digest, the XOR and sign-off's frozen check, so that result stands for release 1.3 in them.
+- `make eco-equivalence` refuted the kept trial fault (the phase start on the wrong net) in
+  seconds through its register-by-register proof. A fault in the pending MONITOR register's data
+  logic, which that proof can't see because it holds the register at 0, left the proof of the
+  patched RTL undecided after 1,958 s: the target failed, but the fault was not refuted (eco-2).
+- Of 15 mutants made by hand in the new logic, 4 survive every run, and none of them can show at
+  the pins: the tracker-enable term of the ingress's monitor end and the MONITOR term of the
+  report hold are redundant with other terms, and the resets of both MONITOR registers are not
+  seen, since after a reset the tracker enable is 1 and any CONTROL write sets both bits. No
+  proof was made of them. Sign-off's own mutant draws have no survivor in the new logic.
+- The coverage points of the monitor cases are pass or fail checks of the bench (a run fails when
+  one is not reached), because sign-off's coverage counts RTL lines and branches (100 % of both).
+  The random run sets MONITOR in 6 and 12 of its writes (seeds 1 and 2) but makes one monitor frame
+  a seed, so the directed `monitor` run carries the cases.
+- Mutant survivors of release 1.2's RTL: as there, the proof of the slot-valid survivor splits its
+  induction step into 41 groups, and that the groups together make the step is argued, not
+  machine-checked (run bench-2). The proofs run by hand, not in CI.
 - Metal density is not checked on the block, which is delivered without fill. The kit's density
   rules are global and windowed rules of the chip, and TM2.c (at least 25 % TopMetal2) can't hold
   inside a block that leaves TopMetal2 to the chip, so `[decks] density` stays off. The chip's
   fill runs over the merged GDS, this outline included; the integration notes give its rule.
 - The five-lane bench runs on a sign-off configuration of its own, which differs from the main
-  one only by the define that picks LANES = 5 (`make signoff-lanes5`). It can't be an extra bench
-  of the main configuration, because sign-off's mutants check builds every bench around the
-  nine-lane design and a five-lane bench then fails with no mutant on.
+  one only by the define that picks LANES = 5 (`make signoff-lanes5`, `make eco-lanes5`). It can't
+  be an extra bench of the main configuration, because sign-off's mutants check builds every
+  bench around the nine-lane design and a five-lane bench then fails with no mutant on.
 
-`signoff/pending` holds the one row of the fill timing, above, and `tb/pending` none.
+`signoff/pending` holds the two rows of the fill timing, above, and `tb/pending` none.
 
 ## Running it
 
@@ -151,58 +166,73 @@ The test command, which CI runs, is
 
     make ci
 
-It runs sign-off's bench groups (lock, design, bench, mutants, coverage) for LANES = 9 and for
-LANES = 5, the five-lane bench in the four-state simulator, synthesis and the flow through
-placement with its checks (constraints against the layout, the floorplan and scan check,
-equivalence of the placed netlist to the RTL, sign-off's early checks), the four-state reset
-check and the scan shift simulation. `make signoff` rebuilds everything from a clean checkout to
-GDS, runs the project's own checks on the final layout, builds and checks the views, and then
-runs the whole sign-off as a release (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`
-instead, in a run of its own). `make drc-full` runs the kit's whole DRC deck, extra rules
-included, on the final GDS. `make metal-eco ECO_CHANGES=FILE` makes a metal-only change from the
-spare cells of the final layout, and `make base-layers`, `make eco-equivalence` and `make
-eco-signoff` check it (the metal-only ECO notes). Stages are redone when the content of their inputs changes; results
-go to `build/`.
+It runs the frozen design's checks: sign-off's bench groups (lock, design, bench, mutants,
+coverage) for LANES = 9 and for LANES = 5, the five-lane bench in the four-state simulator,
+synthesis and the flow through placement with its checks (constraints against the layout, the
+floorplan and scan check, equivalence of the placed netlist to the RTL, sign-off's early checks),
+the four-state reset check and the scan shift simulation. It then runs the same bench groups, the
+five-lane runs, the reset check and the identity runs on the patched copy (`eco/bench.mk`), and
+the patched RTL's synthesis and flow through placement with the same checks (`make eco-ci-flow`,
+in `build/eco/next`), so that the next base-layer spin starts from a tried netlist. That spin
+synthesizes to 22,321 cells (release 1.2's RTL: 22,296) and places 26,625 instances with 42
+spare clusters of 798 cells (release 1.2's placement: 26,349 with 741), and passes the placed
+checks, the floorplan and scan check, the equivalence run and the early sign-off.
+
+`make signoff` rebuilds release 1.2's base from a clean checkout to GDS, makes release 1.3's
+change on it, runs the project's own checks on the changed layout, builds and checks its views,
+and then runs the whole sign-off with `eco/crepe_tip.toml` as a release (`SIGNOFF_FLAGS=--record`
+renews `runs/signoff.csv` instead, in a run of its own). `make base-signoff` is release 1.2's
+sign-off of the rebuilt base. `make drc-full` and `make eco-drc-full` run the kit's whole DRC
+deck, extra rules included, on the base's and the changed GDS. `make eco-layout` makes the change
+alone, and `make eco-trials` shows the change's equivalence and scan checks failing on a change
+list with one fault each. Stages are redone when the content of their inputs changes; results go
+to `build/`.
 
 The project needs the installed `signoff` command (the sign-off), OpenROAD-flow-scripts, the IHP
-SG13G2 kit, OpenROAD, Verilator, Yosys, KLayout, and the synthesis, place-and-route, simulation
-and equivalence tools that `tools/README.rst` names with their versions and the steps they run.
-The survivor proofs (`tb/mutant_proofs/run_proofs.sh`, run by hand) need SymbiYosys with Yosys's
+SG13G2 kit, OpenROAD, Verilator, Yosys, KLayout, GNU patch, and the synthesis, place-and-route,
+simulation and equivalence tools that `tools/README.rst` names with their versions and the steps
+they run. The survivor proofs (`tb/mutant_proofs/run_proofs.sh`, and on the patched copy
+`build/eco/src/tb/mutant_proofs/run_proofs.sh`, run by hand) need SymbiYosys with Yosys's
 read_slang and Yices 2; they were run with SBY 0.68, Yosys 0.69 and Yices 2.7.0.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `doc/` | block specification, interface specification, design review, integration notes, metal-only ECO notes, spare cell map |
-| `rtl/` | SystemVerilog, one module per file |
-| `model/` | untimed bit-exact reference model, the bench's scoreboard |
-| `tb/` | top-level bench, reset X check, scan shift check, survivor proofs |
+| `doc/` | block specification, interface specification, design review, integration notes, metal-only ECO notes, spare cell map (release 1.2's specifications; release 1.3's are patched in `eco/`) |
+| `rtl/` | SystemVerilog, one module per file (release 1.2, frozen) |
+| `model/` | untimed bit-exact reference model, the bench's scoreboard (release 1.2, frozen) |
+| `tb/` | top-level bench, reset X check, scan shift check, survivor proofs (release 1.2, frozen) |
+| `eco/` | release 1.3: patches, change list, sign-off configuration, base digest, views and make targets |
 | `constraints/` | one SDC per mode (`func`, `shift`) |
 | `flow/` | flow configuration and the team's floorplan, grid, scan, cloning, spare cell, clock, ECO and metal-only ECO scripts |
-| `scripts/` | project checks and reports (extraction at the sign-off corners, slack, ECO agreement, clock tree, clock rules, SRAM ports, fanout, hold buffers, spare cells, power, fill timing, views, base layers) |
-| `views/` | the committed hand-off abstract and Liberty (generated by `make views`) |
+| `scripts/` | project checks and reports (extraction at the sign-off corners, slack, ECO agreement, clock tree, clock rules, SRAM ports, fanout, hold buffers, spare cells, power, fill timing, views, base layers and digest, scan trace, spare paths) |
+| `views/` | release 1.2's committed hand-off abstract and Liberty (generated by `make views`) |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
-| `signoff/` | sign-off configuration and locked limits |
+| `signoff/` | release 1.2's sign-off configuration, the locked limits and the open items |
 | `runs/` | run table (`runs.csv`), `signoff.csv`, and a record of each run that decided something |
 
 ## What was run and what was not
 
-- Run on release 1.2 (release-3, the same figures in signoff-4): the whole sign-off with
-  `--release`, both modes at the slow, typical and fast corners with sign-off's RC (timing,
-  electrical, clocks, constraints, placement, routing, antennas, grid, power, IR drop, DRC
-  without the extra rules, LVS, equivalence to the synthesized netlist and to the RTL, gate
-  simulation, coverage, mutants, crossings, the rebuilt views, the outline goal); the project's
-  clock-tree (by sink group), clock-rules, final-slack, ECO agreement, SRAM-port, fanout,
-  hold-buffer and spare-cell reports, power and drop at every corner with the clock network by
-  part, the timing with the chip's fill (open, above), the scan shift simulation through all
-  eight chains, the four-state reset check of the RTL and the final netlist, the check that the
-  GDS has no TopMetal2, the views and their check, and the bench groups at LANES = 5.
-- Run on the release 1.2 layout in runs of their own: the metal-only ECO trial (eco-1: base-layer
-  XOR, equivalence, final slack and the whole sign-off on its layout) and the kit's whole DRC deck
-  with the extra rules (every part but LU.c and LU.c1 finished, with no marker; route-4).
-- Run on earlier layouts: three mutant draws and the survivor proofs (bench-2), which concern the
-  RTL and the bench that release 1.2 keeps.
+- Run on release 1.3 (release-4, the same figures in signoff-5): the whole sign-off with
+  `--release` on `eco/crepe_tip.toml`, both modes at the slow, typical and fast corners with
+  sign-off's RC (timing, electrical, clocks, constraints, placement, routing, antennas, grid,
+  power, IR drop, DRC without the extra rules, LVS, the frozen table against the rebuilt base,
+  equivalence to the patched RTL's synthesis and to the patched RTL, gate simulation, coverage,
+  mutants, crossings, the rebuilt views, the outline goal); the project's base digest and
+  base-layer XOR, the change's equivalence, scan trace and shift, spare reading for a changed
+  layout, clock-tree, clock-rules, final-slack, SRAM-port, fanout, hold-buffer and spare-path
+  reports, power and drop at every corner, the timing with the chip's fill (open, above), the
+  four-state reset check of the patched RTL and the changed netlist, the identity runs on the
+  patched RTL and the changed netlist, the check that the GDS has no TopMetal2, the views and
+  their check, and the bench groups at LANES = 5.
+- Run on release 1.3's layout in runs of their own: the trials of `make eco-trials` (eco-2), and
+  the kit's whole DRC deck with the extra rules, on release 1.3's GDS (not ended at landing, see
+  Open) and on release 1.2's (passed whole).
+- Run by hand on the patched RTL: the survivor proofs (23 passed).
+- The ECO timer's agreement with the final report (`make eco-agreement`) is not a part of release
+  1.3's sign-off: the metal-only stage repairs nothing, and the changed layout's slack is read by
+  the final report and by sign-off.
 - Not run: metal density (see Open), crosstalk, simulation with back-annotated delays, reset
   edges inside a flip-flop's setup or recovery window, the Liberty at other slews and loads than
   the SDC's. The integration notes list what was not checked for the chip.
