@@ -386,7 +386,7 @@ Release 1.3: monitor mode in metal
        register is clocked from an ungated leaf of the register tree (leaves 130 and 138).
      - ``make eco-equivalence``: EQUIVALENT (registers and resets). ``make eco-scan-sim``:
        every chain shifts, the spliced ones included. Bench ``monitor`` and sign-off's bench,
-       gatesim and coverage on the patched design (run eco-2).
+       gatesim and coverage on the patched design (runs eco-2 and release-4).
    * - M-2
      - With CONTROL = 2 and a complete frame, the patched RTL reports the peak and release
        1.2's netlist reports 15, so an equivalence run through the base's netlists fails by
