@@ -45,6 +45,7 @@ release 1.2's, and its figures are release 1.2's except where the runs below say
 project's checks on the changed layout, built and checked its views, and gave `SIGNOFF PASS`
 with `--release` on the ECO's configuration (run release-4). The hand-off views of release
 1.3 are in `eco/views/` (abstract and Liberty) and `build/eco/views/` (GDS, netlist, SPEF, SDC).
+Later commits change only the run records and the documents.
 
 **Release 1.2** is commit d8fb4fd (runs route-4, signoff-4 and release-3): 39 clusters of spare
 cells, a metal-only ECO stage, routing rules on every clock net, an ECO that times each mode under
@@ -54,7 +55,8 @@ register tree at the end of a trunk, for 151 hold buffers instead of release 1.0
 **Release 1.0** is commit 51f0c37 (run release-1). Releases are named by their commit; the
 repository holds no tag. A clean clone checked out at release 1.0's, 1.1's or 1.2's commit
 rebuilds that release with `make signoff`; on this commit, `make base-signoff` runs release 1.2's
-sign-off on the rebuilt base with `signoff/crepe_tip.toml` and the views in `views/`. Releases
+sign-off on the rebuilt base with `signoff/crepe_tip.toml` and the views in `views/` (not run for
+this release, whose base is shown to be release 1.2's by its digest). Releases
 1.0 to 1.2 have the same RTL, bench, synthesized netlist and floorplan.
 
 ## Targets
