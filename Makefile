@@ -14,6 +14,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abs
 FLOW_SETTINGS := flow/config.mk flow/flow.sdc constraints/func.sdc
 MODE_SDCS := constraints/func.sdc constraints/shift.sdc
 SIGNOFF_CONFIG := signoff/crepe_tip.toml
+# The 125 MHz grade: its own design description, constraints and sign-off configuration.
+SIGNOFF_CONFIG_125 := signoff/crepe_tip_125.toml
 
 # Settings of the project's own checks, taken from the flow's configuration.
 flow_setting = $(shell sed -n 's/^export $(1) = //p' flow/config.mk)
@@ -38,8 +40,8 @@ export_layout = LAYOUT_DB=$(1) LAYOUT_DEF=$(2) $(if $(3),LAYOUT_NETLIST=$(3)) \
 
 .PHONY: views ci synth floorplan place cts grt route eco final equivalence early check-floorplan check-placed picture \
         fanout stage-slack ci-flow bench clean-flow gds-layers clock-tree final-slack final-fanout \
-        final-picture signoff base-signoff drc-full hold-buffers signoff-lanes5 sram-paths eco-agreement spare-cells clock-rules \
-        metal-eco base-layers eco-signoff
+        final-picture signoff drc-full hold-buffers bench-125 signoff-lanes5 sram-paths eco-agreement spare-cells clock-rules \
+        metal-eco base-layers eco-equivalence eco-signoff eco-paths eco-map eco-scan-sim eco-spare-cells
 
 # SYNTHESIS
 SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl constraints/func.sdc
@@ -137,6 +139,14 @@ ECO_GDS ?= $(METAL_ECO)/final.gds
 base-layers:
 	@$${PYTHON_EXE:-python3} scripts/base_layers.py $(ECO_GDS) $(METAL_ECO)/base.gds $(KIT_LAYERS)
 
+# The ECO's netlist against the RTL that the change describes (RTL_FILES, the project's for a
+# change that keeps the function), through the base's stitched netlist before cloning. The
+# netlist is the final report's, without the physical-only cells: the equivalence checker finds
+# no partner for the routing's antenna diodes and stops undecided.
+ECO_UNCLONED ?= $(dir $(ECO_BASE_DB))3_1_uncloned.v
+eco-equivalence:
+	@$(call equivalence,$(METAL_ECO)/equivalence,$(METAL_ECO_RESULTS)/6_final.v,$(ECO_UNCLONED),$(SYNTH_DIR)/stages,$(RTL_FILES))
+
 # Sign-off on the ECO's layout, by a configuration that differs from the project's only in the
 # layout's files, with a run folder of its own.
 ECO_SIGNOFF_CHECKS ?= routing,antenna,drc,lvs
@@ -145,6 +155,53 @@ eco-signoff:
 	  $(SIGNOFF_CONFIG) > $(METAL_ECO)/crepe_tip.toml
 	@grep -q '^def = "$(METAL_ECO)/final.def"$$' $(METAL_ECO)/crepe_tip.toml && grep -q '^gds = "$(METAL_ECO)/final.gds"$$' $(METAL_ECO)/crepe_tip.toml
 	signoff run $(METAL_ECO)/crepe_tip.toml --only $(ECO_SIGNOFF_CHECKS) --out build/signoff/metal_eco
+
+# Slack through the spare cells that the change uses, in every mode at slow and fast.
+eco-paths:
+	@status=0; for corner in slow fast; do for sdc in $(MODE_SDCS); do \
+	  mode=$$(basename $$sdc .sdc); log=$(METAL_ECO)/eco_paths.$$mode.$$corner.log; \
+	  LAYOUT_DEF=$(METAL_ECO)/final.def LAYOUT_SDC=$$sdc LAYOUT_CORNER=$$corner ECO_REPORT=$(METAL_ECO)/metal_eco.rpt \
+	  REPORT=$(METAL_ECO)/eco_paths.$$mode.$$corner.txt $(call timing_script,$$log,scripts/eco_paths.tcl) > /dev/null || status=1; \
+	  grep "^eco_paths" $$log || { tail -5 $$log; status=1; }; done; done; exit $$status
+
+# The changed layout's picture with the used spares and the nets routed again highlighted.
+eco-map:
+	@rm -f $(METAL_ECO)/eco_map.png && LAYOUT_DEF=$(METAL_ECO)/final.def ECO_REPORT=$(METAL_ECO)/metal_eco.rpt \
+	  PICTURE=$(METAL_ECO)/eco_map.png PICTURE_WIDTH=1600 \
+	  $(picture_exe) -gui scripts/eco_map.tcl > $(METAL_ECO)/eco_map.log 2>&1 \
+	  || { grep -i "error" $(METAL_ECO)/eco_map.log | head -5; exit 1; }; grep "^eco_map" $(METAL_ECO)/eco_map.log
+
+# Scan of a changed netlist: the chains are traced from scan_out back to scan_in, spare flops
+# included, held to the lengths that the change list states (or SCAN_LENGTHS=stitcher, the
+# stitcher's), and then shifted as scan-sim shifts the base.
+ECO_NETSIM := $(METAL_ECO)/netsim
+ECO_NETSIM_MODELS = $(ECO_NETSIM)/cells.v tb/models/sg13g2_slgcp_1.v $(KIT_SRAM_MODELS)
+SCAN_LIBERTIES = $(CELL_LIBERTY) '$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_*_typ_1p20V_25C.lib'
+SCAN_LENGTHS ?=
+stitched_lengths = $(shell sed -n 's/^scan: chains of \(.*\) flops *$$/\1/p' $(STITCH_LOG) | tail -n 1 | tr -d ' ')
+scan_stated = $(if $(SCAN_LENGTHS),--lengths $(if $(filter stitcher,$(SCAN_LENGTHS)),$(stitched_lengths),$(SCAN_LENGTHS)),--changes $(ECO_CHANGES))
+ECO_SCAN_NETLIST ?= $(METAL_ECO)/final.v
+eco-scan-sim:
+	@mkdir -p $(ECO_NETSIM) && rm -f $(ECO_NETSIM)/chains.txt $(ECO_NETSIM)/scan.log
+	@$(call cell_models,$(CELL_LIBERTY),$(ECO_NETSIM)/cells.v)
+	@python3 scripts/scan_trace.py --netlist $(ECO_SCAN_NETLIST) --liberty $(SCAN_LIBERTIES) $(scan_stated) --out $(ECO_NETSIM)/chains.txt
+	@$(call sim_netlist,$(ECO_NETSIM)/scan.log,scan_shift_tb,$(ECO_NETSIM_MODELS) $(ECO_SCAN_NETLIST) tb/scan_shift_tb.sv,\
+	  +chains=$(ECO_NETSIM)/chains.txt +seed=$(SCAN_SEED)) || { tail -20 $(ECO_NETSIM)/scan.log; exit 1; }
+	@grep "^SCAN chain" $(ECO_NETSIM)/scan.log
+	@grep -q "^SCAN PASS" $(ECO_NETSIM)/scan.log && ! grep -q "SCAN FAIL" $(ECO_NETSIM)/scan.log \
+	  || { grep "SCAN FAIL" $(ECO_NETSIM)/scan.log | head -20; exit 1; }
+	@echo "eco-scan-sim: every chain of $(ECO_SCAN_NETLIST) shifts"
+
+# Spare cells of a changed layout: every placed cell within its function's bar (um) of a free
+# spare of each function, and the used spares' inputs. The block specification derives the bars.
+SPARE_FREE_LIMITS ?= dff=450 nand2=240 nor2=220 inv=280 mux2=280 xor2=210 xnor2=210 ao21=290 oai21=200 buf2=350 buf8=380
+eco-spare-cells: private FLOW_THREADS = 4
+eco-spare-cells:
+	@test -f $(METAL_ECO)/final.odb || { echo "eco-spare-cells: no database at $(METAL_ECO)/final.odb"; exit 1; }
+	@LAYOUT_DB=$(METAL_ECO)/final.odb REPORT=$(METAL_ECO)/spare_cells.txt SPARE_READING=changed SPARE_FREE_LIMITS='$(SPARE_FREE_LIMITS)' \
+	  SPARE_REACH_LIMIT=$(SPARE_REACH_LIMIT) $(call pnr_script,$(METAL_ECO)/spare_cells.log,scripts/spare_cells.tcl) > /dev/null \
+	  || { grep -E "^FAIL|rror" $(METAL_ECO)/spare_cells.log | head -10; exit 1; }
+	@grep "^spare_cells" $(METAL_ECO)/spare_cells.log
 
 # EQUIVALENCE
 # The last netlist of the flow against the RTL, with scan held off.
@@ -372,20 +429,26 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out build/signoff/bench
 	@$(MAKE) --no-print-directory signoff-lanes5
 
+# The bench under the 125 MHz grade's configuration, with the clock at 8 ns.
+bench-125:
+	signoff run $(SIGNOFF_CONFIG_125) --only lock,design,bench --out build/signoff/bench_125
+
+# The monitor run joins the five-lane runs of the simulator.
+LANES5_RUNS += monitor
+
 signoff-lanes5:
 	@mkdir -p $(LANES5) && python3 scripts/lanes5_config.py $(SIGNOFF_CONFIG) design.json $(LANES5)
 	signoff run $(LANES5)/crepe_tip.toml --only design,bench,coverage,mutants --out build/signoff/lanes5
 
 # SIGN-OFF
-# Release 1.2's sign-off: every step from the RTL to the GDS, the project's own checks on the
-# final layout, and then the sign-off run, as a release by default: every check, nothing open. A
-# check of the project's that fails is open, not failed, where signoff/pending lists it under its
-# target's name, a key without a colon. SIGNOFF_FLAGS=--record renews runs/signoff.csv, in a run
-# of its own. make signoff signs off the current release (eco/eco.mk).
+# Every step from the RTL to the GDS, the project's own checks on the final layout, and then the
+# sign-off run, as a release by default: every check, nothing open. A check of the project's that
+# fails is open, not failed, where signoff/pending lists it under its target's name, a key without
+# a colon. SIGNOFF_FLAGS=--record renews runs/signoff.csv, in a run of its own.
 SIGNOFF_PARTS = gds-layers clock-tree clock-rules final-slack eco-agreement sram-paths final-fanout hold-buffers spare-cells power-corners fill-timing xcheck scan-sim \
                 xcheck-netlist views signoff-lanes5 bench-lanes5
 SIGNOFF_FLAGS ?= --release
-base-signoff: final
+signoff: final
 	@failed=0; \
 	  for part in $(SIGNOFF_PARTS); do \
 	    if $(MAKE) --no-print-directory $$part; then continue; fi; \
@@ -399,10 +462,7 @@ ci-flow: place
 	$(MAKE) --no-print-directory check-placed check-floorplan equivalence early
 
 # The test command of the project: everything that CI runs, each part even if another failed.
-# The frozen design's checks come first, then the patched copy's bench groups and its synthesis
-# and flow to placement (eco/eco.mk).
-CI_PARTS = bench bench-lanes5 ci-flow xcheck scan-sim xcheck-netlist \
-           eco-bench eco-lanes5 eco-bench-lanes5 eco-xcheck eco-identity-bench eco-ci-flow
+CI_PARTS = bench bench-125 bench-lanes5 ci-flow xcheck scan-sim xcheck-netlist
 ci:
 	@passed=0; failed=0; for part in $(CI_PARTS); do \
 	  if $(MAKE) --no-print-directory $$part; then passed=$$((passed + 1)); \
@@ -412,4 +472,3 @@ ci:
 clean-flow:
 	rm -rf $(OUT)
 
-include eco/eco.mk

@@ -10,8 +10,9 @@ added spare cells, routing rules on the clock nets and a new place for the reset
 and run route-4 is its layout (commit d8fb4fd, signed off in runs signoff-4 and release-3).
 Release 1.3 adds monitor mode (CONTROL [1], interface specification, Tracker) as a change in the
 metal layers alone on release 1.2's layout (run eco-2): its layers below Metal1, its pins and its
-outline are release 1.2's. Its views are in ``eco/views`` and ``build/eco/views``, and section
-Release 1.3 lists what the chip must redo.
+outline are release 1.2's. Its views are in its commit (dc384ac), and section Release 1.3 lists
+what the chip must redo. Release 2.0 is a new layout of the same block, with monitor mode in its
+RTL and a 125 MHz grade beside the 100 MHz one; it is in progress.
 
 Pins
 ----

@@ -6,7 +6,8 @@ everything that can be seen at its ports: the words it accepts, the exact arithm
 cycle of every output, and the outcome wherever two requests meet on one resource. The
 bench and the reference model are written from it. Cycle numbers count rising edges of
 ``clk``; "cycle t" is the clock period in which a word is presented at the pins and at whose
-end it is sampled.
+end it is sampled. Monitor mode (CONTROL [1]) came with release 1.3, and from release 2.0
+it is part of the RTL; both speed grades of release 2.0 behave alike in every cycle.
 
 Ports
 -----
@@ -170,7 +171,7 @@ samples that are still to be used. The sensor receiver only starts a frame early
 fault is then lost as well.
 
 At an accepted start the frame takes the pending per-frame values: W, H, the emissivity
-factor, the tracker enable and the shift (see Tracker). Each unit copies the frame's
+factor, the tracker enable, MONITOR and the shift (see Tracker). Each unit copies the frame's
 values when the frame's first pixel reaches it, so a value changes exactly at a frame
 boundary everywhere.
 
@@ -252,6 +253,11 @@ Registers
      - [0]
      - 1
      - tracker enable
+   * - 5
+     - CONTROL
+     - [1]
+     - 0
+     - MONITOR: with the tracker disabled, report the peak without updating the shift
 
 The registers are pending values, which a frame takes at its start. SHIFT_X and SHIFT_Y
 are commands: a value written replaces, at the next frame start, the shift that the tracker
@@ -399,6 +405,15 @@ enable is 1. Its update is computed after its last pixel:
 The update is done by cycle tl + 34, where tl is the frame's last pixel, well before the
 next frame can start.
 
+A monitor frame is a complete frame, not flagged FRAMING, whose tracker enable is 0 and
+whose MONITOR is 1. Its peak is found by the rule above and reported in the status word,
+but its shift is not updated: the status word's shift fields and the next frame's shift are
+those of a frame that doesn't update, and a SHIFT_X or SHIFT_Y write in the gap takes
+precedence as it does after any frame. With tracker enable 1, MONITOR has no effect. A
+frame takes MONITOR at its accepted start, as it takes the tracker enable, so a CONTROL
+write in the gap applies to the next frame and one discarded by the guard changes neither.
+Monitor mode lets the registration be watched before the laser loop is closed.
+
 s_new becomes the shift of the next frame (a SHIFT_X or SHIFT_Y write in the gap takes
 precedence for its axis). A frame that doesn't update leaves s unchanged. Reset sets s to
 (0, 0) and clears a pending SHIFT_X or SHIFT_Y value.
@@ -454,7 +469,7 @@ and is 0 after reset.
    * - [19:10]
      - s_y after the frame's update
    * - [23:20]
-     - peak lane, 15 when the frame doesn't update
+     - peak lane of a frame that updates or of a monitor frame, 15 for any other frame
    * - [24]
      - SHORT: fewer than W x H pixels
    * - [25]
@@ -474,7 +489,13 @@ frame start and the pixels after it). The shift fields hold the
 s that the next frame will take if no SHIFT write intervenes.
 
 A complete frame's status word leaves W x H + 35 cycles after its first pixel, 4,131
-cycles for every frame of 4,096 pixels, within the frame period of 4,352 cycles.
+cycles for every frame of 4,096 pixels, within the frame period of 4,352 cycles. A monitor
+frame's status word leaves at the same cycle as any other frame's.
+
+Where CONTROL [1] is never written with 1, ``out_valid``, ``out_data``, ``out_stat_valid``
+and ``out_stat_data`` are those of release 1.2 in every cycle, with ``test_mode`` and
+``scan_en`` at 0. Each layout stitches its own scan chains, so the ``scan_out`` sequences of
+one release differ from another's.
 
 Reset
 -----

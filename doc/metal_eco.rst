@@ -6,8 +6,9 @@ metal layers alone. ``make metal-eco`` takes a routed database with spares and a
 connects the spares that the list asks for, routes again only the nets whose pins changed and
 writes a new final layout. No cell is placed, moved, resized or removed, the fill cells stay
 where they are, and every layer below Metal1 keeps the base's shapes. The change list is a small
-text file, ``flow/eco_trial.txt`` by default. Release 1.3 is the first change of function made
-this way: its change list, ``eco/changes.txt``, is the worked example at the end of these notes.
+text file, ``flow/eco_trial.txt`` by default. Release 1.3 (commit dc384ac) is the first change of
+function made this way, and its change list is the worked example at the end of these notes. From
+release 2.0 that function is part of the RTL.
 
 Spare cells
 -----------
@@ -158,23 +159,15 @@ Checks
        present in one only, or Activ, GatPoly or Cont missing. The metal stack is taken from the
        kit's layer properties, so Cont and every layer below Metal1 are compared, and marker
        layers too.
-   * - ``make eco-base-digest``
-     - the rebuilt base's GDS against ``eco/base_digest.txt``: for every layer outside the metal
-       stack, the SHA-256 of its merged polygons over the whole hierarchy. The digest was taken
-       once (``scripts/base_digest.py write``) from the final GDS of run release-3, release
-       1.2's sign-off on a clean clone of d8fb4fd, so the base that make rebuilds is shown to be
-       release 1.2's own.
    * - ``make eco-equivalence``
-     - three proofs, in function mode (``scan_en`` and ``test_mode`` at 0, ``scan_out`` left
-       out, used spares kept). The patched RTL against the changed netlist with its register
-       copies taken out, with the patched RTL's synthesis as hints. The changed netlist against
-       that copy-free netlist, whose copies must act as their sources. And the changed
-       netlist, with the change's spare flops taken out and their outputs tied to the reset
-       value, against the frozen design's netlist, register by register. The netlists are the
-       final report's, without fill and antenna diodes.
+     - the changed netlist against the RTL that the change describes (the project's own for a
+       change that keeps the function), in function mode, through the base's stitched netlist
+       before cloning. The netlist is the final report's, without fill and antenna diodes.
+       Release 1.3's change of function was proved in three steps of its own, described below.
    * - ``make eco-scan-sim``
      - every chain traced from ``scan_out`` back through the scan inputs to ``scan_in``, spare
-       flops included, and held to the lengths of the change list's ``chain`` lines. A scan
+       flops included, and held to the lengths of the change list's ``chain`` lines
+       (``SCAN_LENGTHS=stitcher`` holds them to the stitcher's). A scan
        flop that drives logic off the chains, a dead end, a loop or a scan enable that is not
        ``scan_en`` fails. A random pattern is then shifted through every chain of the changed
        netlist.
@@ -182,29 +175,26 @@ Checks
      - for each function, spares used and left, and the farthest placed cell from a free spare
        of that function against the bar that the block specification derives (section
        Floorplan). A used spare may leave no input open.
-   * - ``make eco-trials``
-     - the release's change list with one fault each, made into layouts of their own, on which
-       ``eco-equivalence`` and ``eco-scan-sim`` must fail: one gate input on the wrong net, and
-       one missing splice.
    * - ``make eco-signoff``
      - sign-off's checks ``ECO_SIGNOFF_CHECKS`` (``routing,antenna,drc,lvs`` by default) on
        the trial layout, into ``build/signoff/metal_eco``. The configuration is the project's
        with only ``def`` and ``gds`` of ``[files]`` changed, written to ``build/metal_eco``.
-       Release 1.3 has a configuration of its own instead (``eco/crepe_tip.toml``).
+       Release 1.3 had a configuration of its own instead.
 
 Release 1.3
 -----------
 
-Release 1.2 is the frozen design. Its RTL, bench, model and scripts are unchanged, so make
-rebuilds its final database (``make final``), and ``make eco-base-digest`` shows that the rebuilt
-base is release 1.2's own. Monitor mode is described in the patched interface and block
-specifications. Those patches, and the ones for the RTL, the model, the bench, the survivor
-proofs and the design description, are in ``eco/``. ``make eco-tree`` applies them to a copy in
-``build/eco/src``. ``make eco-layout`` makes the change on the rebuilt base from
-``eco/changes.txt`` into ``build/eco/layout``, and ``make signoff`` runs the project's checks and
-sign-off on it with ``eco/crepe_tip.toml``. That configuration has the project's locked limits, a
-``[frozen]`` table whose start is the rebuilt base, and the patched RTL's synthesis
-(``build/eco/next``) as ``files.synth``.
+This section records how release 1.3 was made; its commit, dc384ac, holds every file named here.
+Release 1.2 was the frozen design. Its RTL, bench, model and scripts were unchanged, so make
+rebuilt its final database, and a digest of release 1.2's own layers outside the metal stack
+(``make eco-base-digest``) showed that the rebuilt base was release 1.2's. Monitor mode was
+described in patches of the interface and block specifications, and those patches, with the ones
+for the RTL, the model, the bench, the survivor proofs and the design description, were applied
+to a copy of the sources. ``make eco-layout`` made the change on the rebuilt base from the change
+list, and ``make signoff`` ran the project's checks and sign-off on it with a configuration of
+the release's own. That configuration had the project's locked limits, a ``[frozen]`` table whose
+start was the rebuilt base, and the patched RTL's synthesis as ``files.synth``. Release 2.0 takes
+the patches into its sources.
 
 The change needs two registers and nine gates. The gates were found by hand in the cones of the
 registers that the patched RTL changes, in release 1.2's final netlist:
@@ -277,7 +267,7 @@ Open points
 -----------
 
 - The stage repairs no timing. The changed layout's slack is read by ``make final-slack`` on it
-  (``make eco-final-slack``) and by sign-off. Hold, if it were short, would be mended only with
+  (``FINAL_DEF`` naming the changed layout), by ``make eco-paths`` and by sign-off. Hold, if it were short, would be mended only with
   spare buffers in the change list.
 - ``disconnect`` leaves a pin open, and a spare input freed by it is not tied again.
 - A net that the list touches loses all its wires and is routed again, so a clock leaf or a long

@@ -123,11 +123,31 @@ Per-frame values
 ~~~~~~~~~~~~~~~~
 
 At an accepted frame start the ingress takes W and H, the configuration unit copies
-the emissivity factor and the tracker enable into frame registers, and the tracker
+the emissivity factor, the tracker enable and MONITOR into frame registers, and the tracker
 sets the frame's shift. Each stage that uses a per-frame value copies it from the frame
 register when the frame's first pixel (or first output pixel) reaches it. A frame
 register changes only at the next accepted start, at least W + 24 cycles later, after
 the previous frame's first output pixel has passed every stage.
+
+Monitor mode
+~~~~~~~~~~~~
+
+Monitor mode came with release 1.3 as a metal-only change and is part of the RTL from
+release 2.0. The configuration unit holds MONITOR in a pending register
+(``pending_monitor``), written with CONTROL, and a frame register (``frame_monitor``), loaded at
+the accepted start. Both reset to 0 through their D logic, as every register of the unit
+does.
+
+- The ingress gives ``frame_monitor_end`` at the end of a complete frame that is not flagged
+  FRAMING, with tracker enable 0 and MONITOR 1. The tracker's phases then start as they do
+  for ``frame_update``, so the peak is known once the lanes are scanned (phase 15 with nine
+  lanes) and the report comes at tl + 31.
+- The report registers keep the shift (``report_hold``) at the end of every frame that
+  doesn't update and at the update phase of a monitor frame. The second report of a monitor
+  frame carries its peak lane, and the egress still issues the status word at tl + 36.
+- The update phase tells a monitor frame from an updating one by the frame's tracker enable.
+  That register changes only at the next accepted start, no earlier than tl + 257, while the
+  update phase is tl + 30, so the two never overlap.
 
 Line buffers
 ~~~~~~~~~~~~
@@ -145,7 +165,8 @@ Status word
 
 The ingress closes a frame's record (SHORT, FRAMING, GAP, DROP, frame number) at its end,
 at tl + 2, and the tracker reports the update (or the unchanged shift and peak lane 15) by
-tl + 34. The egress issues the status word at tl + 36, a fixed time after the last pixel,
+tl + 34. A monitor frame is reported twice, with peak lane 15 at its end and with its peak at
+tl + 31, both times with the unchanged shift. The egress issues the status word at tl + 36, a fixed time after the last pixel,
 so one record is enough: the next frame cannot end before tl + 258. Because the status no
 longer waits for the last line's results, a frame's status word always leaves within
 W x H + 35 cycles of its first pixel, 4,131 cycles at 4,096 pixels, whatever the width.
@@ -290,7 +311,8 @@ Scan: after the floorplan every flip-flop becomes sg13g2_sdfrbp_1, and eight cha
 about equal length are stitched by placement from ``scan_in`` to ``scan_out`` on the west
 edge. No chain ends on a synchronizer stage. Shift runs at 25 MHz. Since only the
 synchronizer has an asynchronous reset, no shifted value can reset another register. The spare
-flip-flops are added after the chains are stitched and stay off them (section Floorplan).
+flip-flops are added after the chains are stitched and stay off them (section Floorplan). A
+metal-only change that uses one splices it into a chain.
 
 Registers with high fanout (the unit reset registers, the frame's shift weights, the
 emissivity factor, the stream valid, the tracker's centre sample and the map bank select)

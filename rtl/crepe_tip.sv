@@ -59,6 +59,8 @@ module crepe_tip (
   logic [9:0] override_y;
   logic [15:0] frame_emissivity;
   logic frame_tracker_enable;
+  logic frame_monitor;
+  logic frame_monitor_end;
 
   // map and corrections
   logic [11:0] dark_a;
@@ -122,6 +124,7 @@ module crepe_tip (
     .pending_width        (pending_width),
     .pending_height       (pending_height),
     .frame_tracker_enable (frame_tracker_enable),
+    .frame_monitor        (frame_monitor),
     .config_drop          (config_drop),
     .cfg_valid            (cfg_valid),
     .cfg_tag              (cfg_tag),
@@ -137,6 +140,7 @@ module crepe_tip (
     .raw_b                (raw_b),
     .frame_end            (frame_end),
     .frame_update         (frame_update),
+    .frame_monitor_end    (frame_monitor_end),
     .rec_short            (rec_short),
     .rec_framing          (rec_framing),
     .rec_gap              (rec_gap),
@@ -171,7 +175,8 @@ module crepe_tip (
     .override_y_valid     (override_y_valid),
     .override_y           (override_y),
     .frame_emissivity     (frame_emissivity),
-    .frame_tracker_enable (frame_tracker_enable)
+    .frame_tracker_enable (frame_tracker_enable),
+    .frame_monitor        (frame_monitor)
   );
 
   // MAP AND CORRECTION
@@ -261,6 +266,9 @@ module crepe_tip (
     .override_y       (override_y),
     .frame_end        (frame_end),
     .frame_update     (frame_update),
+    .frame_monitor_end (frame_monitor_end),
+    .frame_tracker_enable (frame_tracker_enable),
+    .frame_monitor    (frame_monitor),
     .shift_x          (shift_x),
     .shift_y          (shift_y),
     .report_valid     (report_valid),

@@ -40,7 +40,8 @@ module tip_config
 
   // frame registers
   output logic [15:0] frame_emissivity,
-  output logic frame_tracker_enable
+  output logic frame_tracker_enable,
+  output logic frame_monitor
 );
 
   logic reset;
@@ -57,6 +58,7 @@ module tip_config
 
   logic [15:0] pending_emissivity;
   logic pending_tracker_enable;
+  logic pending_monitor;
   logic [8:0] window_count_q;
 
   logic entry;
@@ -200,6 +202,25 @@ module tip_config
         REG_CONTROL: pending_tracker_enable <= value[0];
         default: ;
       endcase
+    end
+  end
+
+  // MONITOR
+  // Kept apart from the other pending and frame registers, because it was added in metal: its
+  // flops are spare cells on the free-running clock with a synchronous reset in their D logic.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pending_monitor <= 1'b0;
+    end else if (register_write && address_q == REG_CONTROL) begin
+      pending_monitor <= value[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      frame_monitor <= 1'b0;
+    end else if (frame_start) begin
+      frame_monitor <= pending_monitor;
     end
   end
 

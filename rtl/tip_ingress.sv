@@ -13,6 +13,7 @@ module tip_ingress
   input  logic [8:0] pending_width,
   input  logic [8:0] pending_height,
   input  logic frame_tracker_enable,
+  input  logic frame_monitor,
   input  logic config_drop,
   output logic cfg_valid,
   output logic [5:0] cfg_tag,
@@ -34,6 +35,7 @@ module tip_ingress
   // frame end, tl + 2
   output logic frame_end,
   output logic frame_update,
+  output logic frame_monitor_end,
 
   // frame record
   output logic rec_short,
@@ -114,6 +116,7 @@ module tip_ingress
   assign end_short = in_frame_q && !continue_pixel;
   assign frame_end = complete_q || end_short;
   assign frame_update = complete_q && !framing_q && frame_tracker_enable;
+  assign frame_monitor_end = complete_q && !framing_q && !frame_tracker_enable && frame_monitor;
 
   assign pix_index = frame_start ? 12'd0 : sigma_q;
 

@@ -17,6 +17,9 @@ module tip_tracker #(
   input  logic signed [9:0] override_y,
   input  logic frame_end,
   input  logic frame_update,
+  input  logic frame_monitor_end,
+  input  logic frame_tracker_enable,
+  input  logic frame_monitor,
   output logic signed [9:0] shift_x,
   output logic signed [9:0] shift_y,
   output logic report_valid,
@@ -89,6 +92,7 @@ module tip_tracker #(
   logic fit_x;
   logic fit_y;
   logic updating;
+  logic report_hold;
   logic update_clock;
   logic [3:0] scan_lane;
   logic [35:0] scan_sum;
@@ -161,7 +165,7 @@ module tip_tracker #(
   always_ff @(posedge clk) begin
     if (reset) begin
       phase <= 5'd0;
-    end else if (frame_end & frame_update) begin
+    end else if (frame_end & (frame_update | frame_monitor_end)) begin
       phase <= 5'd1;
     end else if (phase == 5'(PHASE_UPDATE)) begin
       phase <= 5'd0;
@@ -274,14 +278,19 @@ module tip_tracker #(
   assign next_y = approach(shift_y, target_y);
 
   // The report carries the shift that the next frame takes unless a SHIFT write overrides it.
+  // A monitor frame reports at its end and again with its peak, and keeps its shift both times.
+  // Its frame registers tell its update phase from an updating frame's, since they change only at
+  // the next accepted start, no earlier than tl + 257.
+  assign report_hold = (frame_end & ~frame_update) | (updating & frame_monitor & ~frame_tracker_enable);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       report_x <= 10'sd0;
       report_y <= 10'sd0;
       report_valid <= 1'b0;
     end else begin
-      report_valid <= (frame_end & ~frame_update) | updating;
-      if (frame_end & ~frame_update) begin
+      report_valid <= report_hold | updating;
+      if (report_hold) begin
         report_x <= shift_x;
         report_y <= shift_y;
       end else if (updating) begin

@@ -42,7 +42,8 @@ module config_geometry_range_lemma (
     .override_y_valid     (),
     .override_y           (),
     .frame_emissivity     (),
-    .frame_tracker_enable ()
+    .frame_tracker_enable (),
+    .frame_monitor        ()
   );
 
   // START IN RESET

@@ -7,6 +7,7 @@ module config_tracker_enable_reset_lemma (
   input  logic [8:0] pending_width,
   input  logic [8:0] pending_height,
   input  logic frame_tracker_enable,
+  input  logic frame_monitor,
   input  logic config_drop
 );
 
@@ -21,6 +22,7 @@ module config_tracker_enable_reset_lemma (
     .pending_width        (pending_width),
     .pending_height       (pending_height),
     .frame_tracker_enable (frame_tracker_enable),
+    .frame_monitor        (frame_monitor),
     .config_drop          (config_drop),
     .cfg_valid            (),
     .cfg_tag              (),
@@ -36,6 +38,7 @@ module config_tracker_enable_reset_lemma (
     .raw_b                (),
     .frame_end            (),
     .frame_update         (),
+    .frame_monitor_end    (),
     .rec_short            (),
     .rec_framing          (),
     .rec_gap              (),

@@ -10,6 +10,7 @@ module ingress_slot_valid_always_lemma (
   input  logic [8:0] free_width,
   input  logic [8:0] free_height,
   input  logic free_enable,
+  input  logic free_monitor,
   input  logic free_drop,
   input  logic [5:0] check_group
 );
@@ -63,6 +64,7 @@ module ingress_slot_valid_always_lemma (
     .pending_width        (free_width),
     .pending_height       (free_height),
     .frame_tracker_enable (free_enable),
+    .frame_monitor        (free_monitor),
     .config_drop          (free_drop),
     .cfg_valid            (),
     .cfg_tag              (),
@@ -78,6 +80,7 @@ module ingress_slot_valid_always_lemma (
     .raw_b                (),
     .frame_end            (),
     .frame_update         (),
+    .frame_monitor_end    (),
     .rec_short            (),
     .rec_framing          (),
     .rec_gap              (),

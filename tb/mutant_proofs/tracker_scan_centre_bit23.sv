@@ -13,7 +13,10 @@ module tracker_scan_centre_bit23_lemma (
   input  logic override_y_valid,
   input  logic [9:0] override_y,
   input  logic frame_end,
-  input  logic frame_update
+  input  logic frame_update,
+  input  logic frame_monitor_end,
+  input  logic frame_tracker_enable,
+  input  logic frame_monitor
 );
 
 `ifndef BAD
@@ -23,7 +26,7 @@ module tracker_scan_centre_bit23_lemma (
 `endif
 
   logic first = 1'b1;
-  logic [10:1] trigger_q;                 // an update started this many cycles ago
+  logic [10:1] trigger_q;                 // the phases started this many cycles ago
   logic [35:0] scan_sum_mutant;
   logic load;
   logic load_mutant;
@@ -44,6 +47,9 @@ module tracker_scan_centre_bit23_lemma (
     .override_y       (override_y),
     .frame_end        (frame_end),
     .frame_update     (frame_update),
+    .frame_monitor_end (frame_monitor_end),
+    .frame_tracker_enable (frame_tracker_enable),
+    .frame_monitor    (frame_monitor),
     .shift_x          (),
     .shift_y          (),
     .report_valid     (),
@@ -60,14 +66,15 @@ module tracker_scan_centre_bit23_lemma (
   end
 
   // INPUT CONTRACT
-  // After a frame end with an update, and while the reset stays low, no window reaches the
-  // lanes in its cycles 3 to 7 and no other frame end follows within 10 cycles.
+  // After a frame end that starts the phases (an update or a monitor frame), and while the reset
+  // stays low, no window reaches the lanes in its cycles 3 to 7 and no other frame end follows
+  // within 10 cycles.
   always_ff @(posedge clk) begin
     first <= 1'b0;
     if (u_tracker.reset) begin
       trigger_q <= '0;
     end else begin
-      trigger_q <= {trigger_q[9:1], frame_end && frame_update};
+      trigger_q <= {trigger_q[9:1], frame_end && (frame_update || frame_monitor_end)};
     end
   end
 

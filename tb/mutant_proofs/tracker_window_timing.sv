@@ -10,6 +10,7 @@ module tracker_window_timing_lemma (
   input  logic [8:0] pending_width,
   input  logic [8:0] pending_height,
   input  logic frame_tracker_enable,
+  input  logic frame_monitor,
   input  logic config_drop
 );
 
@@ -37,6 +38,7 @@ module tracker_window_timing_lemma (
     .pending_width        (pending_width),
     .pending_height       (pending_height),
     .frame_tracker_enable (frame_tracker_enable),
+    .frame_monitor        (frame_monitor),
     .config_drop          (config_drop),
     .cfg_valid            (),
     .cfg_tag              (),
@@ -52,6 +54,7 @@ module tracker_window_timing_lemma (
     .raw_b                (),
     .frame_end            (frame_end),
     .frame_update         (),
+    .frame_monitor_end    (),
     .rec_short            (),
     .rec_framing          (),
     .rec_gap              (),

@@ -1,63 +1,46 @@
 # Crepe-TIP
 
 Crepe-TIP is the two-colour ratio thermal imaging pipeline of a melt-pool camera SoC, built as
-one hard macro (`crepe_tip`) in IHP SG13G2 at 100 MHz. It takes a dual-band pixel stream from
-the sensor receiver on its north edge, corrects both bands for dark level and gain, registers
-band B to band A by bilinear interpolation at a shift that a correlation tracker updates every
-frame, divides A by B, scales by emissivity and inverts the Planck relation through a table. A
-temperature for each pixel leaves on the south edge, towards the laser controller, one line
-time plus 20 cycles after its pixel arrived. The block has seven SRAMs, 22,296 synthesized
-cells and 28,407 placed, with the clock tree, repair and hold buffers, antenna diodes and
-741 spare cells.
+one hard macro (`crepe_tip`) in IHP SG13G2. It takes a dual-band pixel stream from the sensor
+receiver on its north edge, corrects both bands for dark level and gain, registers band B to band
+A by bilinear interpolation at a shift that a correlation tracker updates every frame, divides A
+by B, scales by emissivity and inverts the Planck relation through a table. A temperature for
+each pixel leaves on the south edge, towards the laser controller, one line time plus 20 cycles
+after its pixel arrived. The block has seven SRAMs. Releases 1.0 to 1.3 run at 100 MHz;
+release 2.0 adds a 125 MHz grade of the same block.
 
 ![Release 1.3's layout, with the spares that its change uses and the nets that it routed again](runs/eco-2.png)
 
-**Release 1.3** is commit dc384ac. It adds a tracker monitor mode (CONTROL [1]: with the
-tracker disabled, a frame still finds its peak and reports it in the status word while the shift
-stays fixed) as a change in the metal layers alone. Its layers below Metal1, pins and outline are
-release 1.2's, and its figures are release 1.2's except where the runs below say otherwise.
+**Release 2.0** is in progress and not signed off. It is a new layout of the same block, with
+the same pins, outline and behaviour in cycles, closed at 125 MHz (8 ns) and signed off at both
+speed grades on that one layout:
 
-- Release 1.2 is the frozen design. `rtl/`, `model/`, `tb/`, the constraints and the flow scripts
-  are release 1.2's, and `make final` rebuilds release 1.2's database. `make eco-base-digest`
-  compares the rebuilt base with a digest of release 1.2's layers outside the metal stack, taken
-  once from the GDS of release 1.2's clean-clone sign-off (`eco/base_digest.txt`).
-- The change of function is a set of patches in `eco/` (RTL, model, bench, survivor proofs, the
-  interface and block specifications, the design description), which `make eco-tree` applies to
-  a copy in `build/eco/src`. The bench gains a `monitor` run; every run of release 1.2's bench
-  stays.
-- The layout change is the change list `eco/changes.txt`, which the metal-only ECO stage makes on
-  the rebuilt base with 11 of release 1.2's 741 spare cells: two spare scan flops for the pending
-  and frame MONITOR registers, with a synchronous reset in their D logic, on ungated clock leaves
-  and spliced into scan chains 0 and 2, and nine spare gates (run eco-2; the metal-only ECO notes
-  in `doc/metal_eco.rst` give the mapping). 39 nets were routed again; no cell was added, moved or
-  resized.
-- `eco/crepe_tip.toml` is the release's own sign-off configuration: the locked limits, a
-  `[frozen]` table that starts from the rebuilt base and keeps its base layers, placement, pins,
-  pin order, outline, ports and clock tree (the two spare flops excepted), and the patched RTL's
-  synthesis as the netlist that the change is compared with.
-- `make eco-equivalence` proves the patched RTL against the changed netlist in function mode,
-  and the changed netlist, with both MONITOR registers held at 0, against release 1.2's, register
-  by register: an input that never sets MONITOR sees release 1.2's function. `make eco-scan-sim`
-  traces every chain through the scan inputs, spare flops included, against the lengths that the
-  change list states, and shifts a pattern through each.
+| Grade | Sign-off configuration | Design description | Constraints |
+|---|---|---|---|
+| 100 MHz | `signoff/crepe_tip.toml` | `design.json` | `constraints/func.sdc`, `constraints/shift.sdc` |
+| 125 MHz | `signoff/crepe_tip_125.toml` | `design_125.json` | `constraints/125/func.sdc`, `constraints/125/shift.sdc` |
 
-`make signoff` on a clean clone of it rebuilt release 1.2's base, made the change, ran the
-project's checks on the changed layout, built and checked its views, and gave `SIGNOFF PASS`
-with `--release` on the ECO's configuration (run release-4). The hand-off views of release
-1.3 are in `eco/views/` (abstract and Liberty) and `build/eco/views/` (GDS, netlist, SPEF, SDC).
-Later commits change only the run records and the documents.
+Both grades share the corners, OCV, uncertainty and the port budgets in ns. The 125 MHz grade has
+`clk` at 8 ns in `func` (40 ns in `shift`) and `rst_n` bounded at 8 ns, and its bench runs the
+clock at 8 ns, so that its power is measured at its own period. Release 1.3's tracker monitor
+(CONTROL [1]), which release 1.3 made in metal on release 1.2, is part of the RTL, the model, the
+bench, the survivor proofs and the specifications. So far only that has been done: the layout
+that `make final` builds from this commit is the folded RTL through release 1.2's flow at 10 ns,
+and no figure below belongs to it.
 
-**Release 1.2** is commit d8fb4fd (runs route-4, signoff-4 and release-3): 39 clusters of spare
-cells, a metal-only ECO stage, routing rules on every clock net, an ECO that times each mode under
-its own constraints, and the reset synchronizer beside its pin. **Release 1.1** is commit be12031
-(run release-2): the SRAMs clocked ahead of the registers from a spine of their own and the
-register tree at the end of a trunk, for 151 hold buffers instead of release 1.0's 1,694.
+**Release 1.3** is commit dc384ac (runs eco-2, signoff-5 and release-4). It added the tracker
+monitor mode as a change in the metal layers alone on release 1.2's layout, with 11 spare cells,
+and gave `SIGNOFF PASS` with `--release` on its own configuration from a clean clone. The kit's
+whole DRC deck, LU.c and LU.c1 included, passed on its GDS (run eco-2). **Release 1.2** is commit
+d8fb4fd (runs route-4, signoff-4 and release-3): spare cells, a metal-only ECO stage, routing
+rules on every clock net, an ECO that times each mode under its own constraints, and the reset
+synchronizer beside its pin. **Release 1.1** is commit be12031 (run release-2): the SRAMs clocked
+ahead of the registers from a spine of their own and the register tree at the end of a trunk.
 **Release 1.0** is commit 51f0c37 (run release-1). Releases are named by their commit; the
-repository holds no tag. A clean clone checked out at release 1.0's, 1.1's or 1.2's commit
-rebuilds that release with `make signoff`; on this commit, `make base-signoff` runs release 1.2's
-sign-off on the rebuilt base with `signoff/crepe_tip.toml` and the views in `views/` (not run for
-this release, whose base is shown to be release 1.2's by its digest). Releases
-1.0 to 1.2 have the same RTL, bench, synthesized netlist and floorplan.
+repository holds no tag. A clean clone checked out at a release's commit rebuilds that release
+with `make signoff`. The sign-off's lock check compares a project with the lock of the current
+job, which is release 2.0's bench and model, so an older release rebuilt beside that lock fails
+its lock check alone; without the lock every release rebuilds as before.
 
 ## Targets
 
@@ -71,7 +54,7 @@ Figures are those of release 1.3 (runs eco-2, signoff-5 and release-4, the same 
 | Input delay 4.0 ns, output delay 4.5 ns | met in both modes at every corner | eco-2, release-4 |
 | Starting utilisation 54 % | 54.0 % at the floorplan, 55.8 % after spares, tree and repair | place-1, signoff-5 |
 | Outline 4:1, fixed at RTL freeze | die 3,552.48 x 895.86 um (3,182,525 um2), core 3,533.28 x 880.74 um | place-1, release-4 |
-| Static IR drop 3 % per rail | 0.048 % (0.57 mV) at 30.82 mW (sign-off, typical); 0.046 to 0.047 % at every corner | signoff-5, eco-2 |
+| Static IR drop 3 % per rail | 0.048 % (0.57 mV) at 30.82 mW (sign-off, typical) | signoff-5 |
 | Latency one line time plus at most 21 cycles | W + 20 for every pixel, monitor frames included | release-4 |
 | Frame at most 4,352 cycles | 4,131 (first pixel to status word) | release-4 |
 | No register over 24 loads | 21 on the changed layout | eco-2 |
@@ -103,31 +86,29 @@ of hold at fast (`make eco-paths`).
 
 ## Status
 
-Closed: every check of sign-off on release 1.3's configuration, with `--release` (run
-release-4), and every project check but one (the fill timing, below). Release 1.3's layers
-below Metal1, its placement, pins and outline are release 1.2's (sign-off's frozen check, `make
-eco-base-layers`), and the rebuilt base equals release 1.2's own by its digest (`make
-eco-base-digest`). The patched RTL is proved equal to the changed netlist, and the changed
-netlist with MONITOR held at 0 to release 1.2's (`make eco-equivalence`). The scan chains of the
-changed netlist have the lengths that the change list states and shift (`make eco-scan-sim`). The
-bench, coverage and mutants pass on the patched design at LANES = 9 and 5, and the survivor
-proofs passed again on the patched RTL ("23 passed, 0 failed", 4,204 s with 6 solver runs side
-by side, by hand). The views were built from the changed layout and agree with its flat timing
-within 2.4 ps.
+Release 2.0 is not signed off, and its layout at 8 ns is not made yet. The rest of this section
+is release 1.3's.
+
+Closed on release 1.3: every check of sign-off on its configuration, with `--release` (run
+release-4), and every project check but one (the fill timing, below). Its layers below Metal1,
+placement, pins and outline were release 1.2's (sign-off's frozen check and the base-layer XOR),
+the patched RTL was proved equal to the changed netlist, and the changed netlist with MONITOR
+held at 0 to release 1.2's. The bench, coverage and mutants passed on the patched design at
+LANES = 9 and 5, and the survivor proofs passed again on the patched RTL ("23 passed, 0 failed",
+4,204 s with 6 solver runs side by side, by hand).
 
 Open:
 
-- Fill timing (`make eco-fill-timing` and, for the frozen design, `make fill-timing`, listed in
-  `signoff/pending`): the project's check holds every endpoint to the ECO's 50 ps hold margin,
+- Fill timing (`make fill-timing`, listed in `signoff/pending`): the project's check holds every endpoint to the ECO's 50 ps hold margin,
   and at slow the chip's fill takes 66.1 ps from the map's SRAM read paths, which keep 4.87 ns.
   The SRAMs' clock comes from a short spine and the registers' from about 2.4 ns of trunk and
   tree, so fill slows the two networks apart. At endpoints with under 0.25 ns of hold, fill takes
-  at most 18 ps. A metal-only release can't change the tree, so the item stays for the next full
-  implementation, as in release 1.2 (route-4, Fill timing).
+  at most 18 ps. A metal-only release can't change the tree, so the item stays for release 2.0's
+  new tree, as in release 1.2 (route-4, Fill timing).
 - The clock network takes 4.96 mW at typical, over release 1.1's 4.83 mW, which release 1.2 was
   to hold with fewer than three attempts (route-4). Release 1.3 can't change the tree's cells, so
-  the figure stands, listed for the next full implementation.
-- `make eco-equivalence` refuted the kept trial fault (the phase start on the wrong net) in
+  the figure stands, listed for release 2.0's new tree.
+- Release 1.3's change equivalence refuted the kept trial fault (the phase start on the wrong net) in
   seconds through its register-by-register proof. A fault in the pending MONITOR register's data
   logic, which that proof can't see because it holds the register at 0, left the proof of the
   patched RTL undecided after 1,958 s: the target failed, but the fault was not refuted (eco-2).
@@ -138,6 +119,7 @@ Open:
   proof was made of them. Sign-off's own mutant draws have no survivor in the new logic.
 - The coverage points of the monitor cases are pass or fail checks of the bench (a run fails when
   one is not reached), because sign-off's coverage counts RTL lines and branches (100 % of both).
+  In release 2.0 the monitor logic is RTL, so these survivors are to get a better test or a proof.
   The random run sets MONITOR in 6 and 12 of its writes (seeds 1 and 2) but makes one monitor frame
   a seed, so the directed `monitor` run carries the cases.
 - Mutant survivors of release 1.2's RTL: as there, the proof of the slot-valid survivor splits its
@@ -148,11 +130,11 @@ Open:
   inside a block that leaves TopMetal2 to the chip, so `[decks] density` stays off. The chip's
   fill runs over the merged GDS, this outline included; the integration notes give its rule.
 - The five-lane bench runs on a sign-off configuration of its own, which differs from the main
-  one only by the define that picks LANES = 5 (`make signoff-lanes5`, `make eco-lanes5`). It can't
+  one only by the define that picks LANES = 5 (`make signoff-lanes5`). It can't
   be an extra bench of the main configuration, because sign-off's mutants check builds every
   bench around the nine-lane design and a five-lane bench then fails with no mutant on.
 
-`signoff/pending` holds the two rows of the fill timing, above, and `tb/pending` none.
+`signoff/pending` holds the row of the fill timing, above, and `tb/pending` none.
 
 ## Running it
 
@@ -160,54 +142,47 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the frozen design's checks: sign-off's bench groups (lock, design, bench, mutants,
-coverage) for LANES = 9 and for LANES = 5, the five-lane bench in the four-state simulator,
-synthesis and the flow through placement with its checks (constraints against the layout, the
-floorplan and scan check, equivalence of the placed netlist to the RTL, sign-off's early checks),
-the four-state reset check and the scan shift simulation. It then runs the same bench groups, the
-five-lane runs, the reset check and the identity runs on the patched copy (`eco/bench.mk`), and
-the patched RTL's synthesis and flow through placement with the same checks (`make eco-ci-flow`,
-in `build/eco/next`), so that the next base-layer spin starts from a tried netlist. That spin
-synthesizes to 22,321 cells (release 1.2's RTL: 22,296) and places 26,625 instances with 42
-spare clusters of 798 cells (release 1.2's placement: 26,349 with 741), and passes the placed
-checks, the floorplan and scan check, the equivalence run and the early sign-off.
+It runs sign-off's bench groups (lock, design, bench, mutants, coverage) for LANES = 9 and for
+LANES = 5 on the 100 MHz configuration, the bench on the 125 MHz configuration (`make
+bench-125`), the five-lane bench in the four-state simulator with the monitor run, synthesis and
+the flow through placement with its checks (constraints against the layout, the floorplan and
+scan check, equivalence of the placed netlist to the RTL, sign-off's early checks), the
+four-state reset check and the scan shift simulation.
 
-`make signoff` rebuilds release 1.2's base from a clean checkout to GDS, makes release 1.3's
-change on it, runs the project's own checks on the changed layout, builds and checks its views,
-and then runs the whole sign-off with `eco/crepe_tip.toml` as a release (`SIGNOFF_FLAGS=--record`
-renews `runs/signoff.csv` instead, in a run of its own). `make base-signoff` is release 1.2's
-sign-off of the rebuilt base. `make drc-full` and `make eco-drc-full` run the kit's whole DRC
-deck, extra rules included, on the base's and the changed GDS. `make eco-layout` makes the change
-alone, and `make eco-trials` shows the change's equivalence and scan checks failing on a change
-list with one fault each. Stages are redone when the content of their inputs changes; results go
-to `build/`.
+`make signoff` rebuilds the block from a clean checkout to GDS, runs the project's own checks on
+the final layout, builds and checks the views, and then runs the whole sign-off with
+`signoff/crepe_tip.toml` as a release (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`
+instead, in a run of its own). `make drc-full` runs the kit's whole DRC deck, extra rules
+included, on the final GDS. `make metal-eco` makes a metal-only change on the final database
+(`doc/metal_eco.rst`). Stages are redone when the content of their inputs changes; results go to
+`build/`.
 
 The project needs the installed `signoff` command (the sign-off), OpenROAD-flow-scripts, the IHP
-SG13G2 kit, OpenROAD, Verilator, Yosys, KLayout, GNU patch, and the synthesis, place-and-route,
-simulation and equivalence tools that `tools/README.rst` names with their versions and the steps
-they run. The survivor proofs (`tb/mutant_proofs/run_proofs.sh`, and on the patched copy
-`build/eco/src/tb/mutant_proofs/run_proofs.sh`, run by hand) need SymbiYosys with Yosys's
+SG13G2 kit, OpenROAD, Verilator, Yosys, KLayout, and the synthesis, place-and-route, simulation
+and equivalence tools that `tools/README.rst` names with their versions and the steps they run.
+The survivor proofs (`tb/mutant_proofs/run_proofs.sh`, run by hand) need SymbiYosys with Yosys's
 read_slang and Yices 2; they were run with SBY 0.68, Yosys 0.69 and Yices 2.7.0.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `doc/` | block specification, interface specification, design review, integration notes, metal-only ECO notes, spare cell map (release 1.2's specifications; release 1.3's are patched in `eco/`) |
-| `rtl/` | SystemVerilog, one module per file (release 1.2, frozen) |
-| `model/` | untimed bit-exact reference model, the bench's scoreboard (release 1.2, frozen) |
-| `tb/` | top-level bench, reset X check, scan shift check, survivor proofs (release 1.2, frozen) |
-| `eco/` | release 1.3: patches, change list, sign-off configuration, base digest, views and make targets |
-| `constraints/` | one SDC per mode (`func`, `shift`) |
+| `doc/` | block specification, interface specification, design review, integration notes, metal-only ECO notes, spare cell map |
+| `rtl/` | SystemVerilog, one module per file |
+| `model/` | untimed bit-exact reference model, the bench's scoreboard |
+| `tb/` | top-level bench, reset X check, scan shift check, survivor proofs |
+| `constraints/` | one SDC per mode (`func`, `shift`) for the 100 MHz grade, and in `125/` for the 125 MHz grade |
 | `flow/` | flow configuration and the team's floorplan, grid, scan, cloning, spare cell, clock, ECO and metal-only ECO scripts |
-| `scripts/` | project checks and reports (extraction at the sign-off corners, slack, ECO agreement, clock tree, clock rules, SRAM ports, fanout, hold buffers, spare cells, power, fill timing, views, base layers and digest, scan trace, spare paths) |
-| `views/` | release 1.2's committed hand-off abstract and Liberty (generated by `make views`) |
+| `scripts/` | project checks and reports (extraction at the sign-off corners, slack, ECO agreement, clock tree, clock rules, SRAM ports, fanout, hold buffers, spare cells, power, fill timing, views, base layers, scan trace, spare paths) |
+| `views/` | release 1.2's committed hand-off abstract and Liberty (generated by `make views`), and release 1.3's abstract in `release_1.3/` |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
-| `signoff/` | release 1.2's sign-off configuration, the locked limits and the open items |
+| `signoff/` | both grades' sign-off configurations, the locked limits and the open items |
 | `runs/` | run table (`runs.csv`), `signoff.csv`, and a record of each run that decided something |
 
 ## What was run and what was not
 
+- Run on this commit: `make bench-125` (lock, design and bench under the 125 MHz configuration,
+  all passed). The rest below is release 1.3's.
 - Run on release 1.3 (release-4, the same figures in signoff-5): the whole sign-off with
   `--release` on `eco/crepe_tip.toml`, both modes at the slow, typical and fast corners with
   sign-off's RC (timing, electrical, clocks, constraints, placement, routing, antennas, grid,
@@ -232,7 +207,7 @@ read_slang and Yices 2; they were run with SBY 0.68, Yosys 0.69 and Yices 2.7.0.
   the SDC's. The integration notes list what was not checked for the chip.
 - The TopMetal2 spacing rule (TM2.bR) has nothing to judge: the block draws no TopMetal2.
 - The design has one level, so flat timing across a hierarchy does not apply, and the block's
-  0.041 % drop leaves nearly all of the 3 % to the chip's grid above it.
+  0.048 % drop (signoff-5) leaves nearly all of the 3 % to the chip's grid above it.
 - The tracker uses plain correlation sums, as the requirements define them; on scenes with a
   strong brightness gradient its shift runs to the clamp (block specification, Units and
   pipeline). The model and the RTL agree on this.
