@@ -11,18 +11,24 @@ RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/crepe_tip/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
        WORK_HOME=$(ORFS_WORK) NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(PNR_EXE) \
        SYNTH_NETLIST_FILES=$(abspath $(NETLIST))
-FLOW_SETTINGS := flow/config.mk flow/flow.sdc constraints/func.sdc
-MODE_SDCS := constraints/func.sdc constraints/shift.sdc
-SIGNOFF_CONFIG := signoff/crepe_tip.toml
-# The 125 MHz grade: its own design description, constraints and sign-off configuration.
-SIGNOFF_CONFIG_125 := signoff/crepe_tip_125.toml
+# SPEED GRADES
+# One layout serves both grades. It is closed at 8 ns under the 125 MHz grade's constraints and
+# configuration, which the flow and the layout's reports read; the 100 MHz grade is signed off
+# on the same layout with its own.
+GRADE_SDC_DIR := constraints/125
+MODE_SDCS := $(GRADE_SDC_DIR)/func.sdc $(GRADE_SDC_DIR)/shift.sdc
+SIGNOFF_CONFIG := signoff/crepe_tip_125.toml
+DESIGN_JSON := design_125.json
+MODE_SDCS_100 := constraints/func.sdc constraints/shift.sdc
+SIGNOFF_CONFIG_100 := signoff/crepe_tip.toml
+FLOW_SETTINGS := flow/config.mk flow/flow.sdc $(GRADE_SDC_DIR)/func.sdc
 
 # Settings of the project's own checks, taken from the flow's configuration.
 flow_setting = $(shell sed -n 's/^export $(1) = //p' flow/config.mk)
 CHECK_ENV = MACRO_HALO=$(call flow_setting,MACRO_HALO) MACRO_PIN_HALO=$(call flow_setting,MACRO_PIN_HALO) \
             SCAN_CHAINS=$(call flow_setting,SCAN_CHAINS) SYNCHRONIZER_STAGES='$(call flow_setting,SYNCHRONIZER_STAGES)' \
             MAX_REGISTER_LOADS=$(call flow_setting,MAX_REGISTER_LOADS) UTILISATION_MIN=50 UTILISATION_MAX=65 \
-            FUNC_SDC=constraints/func.sdc
+            FUNC_SDC=$(GRADE_SDC_DIR)/func.sdc
 LAYOUT ?= $(OUT)/placed.def
 # The stage that the reports on the final layout wait for; a changed layout names its own.
 FINAL_STAGE ?= final
@@ -39,15 +45,15 @@ export_layout = LAYOUT_DB=$(1) LAYOUT_DEF=$(2) $(if $(3),LAYOUT_NETLIST=$(3)) \
                 $(call pnr_script,$(basename $(2)).export.log,scripts/export.tcl)
 
 .PHONY: views ci synth floorplan place cts grt route eco final equivalence early check-floorplan check-placed picture \
-        fanout stage-slack ci-flow bench clean-flow gds-layers clock-tree final-slack final-fanout \
-        final-picture signoff drc-full hold-buffers bench-125 signoff-lanes5 sram-paths eco-agreement spare-cells clock-rules \
+        fanout stage-slack test-pin-paths ci-flow bench clean-flow gds-layers clock-tree final-slack final-fanout \
+        final-picture signoff drc-full hold-buffers bench-100 signoff-lanes5 sram-paths eco-agreement spare-cells clock-rules \
         metal-eco base-layers eco-equivalence eco-signoff eco-paths eco-map eco-scan-sim eco-spare-cells
 
 # SYNTHESIS
-SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl constraints/func.sdc
+SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl $(GRADE_SDC_DIR)/func.sdc
 synth:
 	@$(call stage,synth,$(SYNTH_INPUTS),mkdir -p $(SYNTH_DIR) && \
-	  $(call synthesize,$(SYNTH_DIR),constraints/func.sdc,$(RTL_FILES)) && \
+	  $(call synthesize,$(SYNTH_DIR),$(GRADE_SDC_DIR)/func.sdc,$(RTL_FILES)) && \
 	  python3 scripts/cell_count.py $(SYNTH_DIR)/cell_usage.txt | tee $(SYNTH_DIR)/cell_count.txt)
 
 # FLOORPLAN, SCAN REPLACEMENT AND POWER GRID
@@ -234,6 +240,13 @@ stage-slack: place
 	  $(call pnr_script,$(OUT)/stage_slack.$$mode.log,scripts/stage_slack.tcl) > /dev/null \
 	  || { tail -5 $(OUT)/stage_slack.$$mode.log; exit 1; }; \
 	  echo "$$mode: $$(grep '^stage_slack' $(OUT)/stage_slack.$$mode.log)"; done
+
+# Setup paths from scan_en and test_mode under the flow's own constraints (TEST_PIN_SDC).
+TEST_PIN_SDC ?= flow/flow.sdc
+test-pin-paths: place
+	@FUNC_SDC=$(GRADE_SDC_DIR)/func.sdc LAYOUT_DEF=$(LAYOUT) LAYOUT_SDC=$(TEST_PIN_SDC) REPORT=$(OUT)/test_pin_paths.txt \
+	  $(call pnr_script,$(OUT)/test_pin_paths.log,scripts/test_pin_paths.tcl) > /dev/null \
+	  || { tail -5 $(OUT)/test_pin_paths.log; exit 1; }; cat $(OUT)/test_pin_paths.txt
 
 picture: $(PLACE_STAGE)
 	@LAYOUT_DEF=$(LAYOUT) PICTURE=$(basename $(LAYOUT)).png PICTURE_WIDTH=$(PICTURE_WIDTH) \
@@ -429,15 +442,15 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out build/signoff/bench
 	@$(MAKE) --no-print-directory signoff-lanes5
 
-# The bench under the 125 MHz grade's configuration, with the clock at 8 ns.
-bench-125:
-	signoff run $(SIGNOFF_CONFIG_125) --only lock,design,bench --out build/signoff/bench_125
+# The bench under the 100 MHz grade's configuration, with the clock at 10 ns.
+bench-100:
+	signoff run $(SIGNOFF_CONFIG_100) --only lock,design,bench --out build/signoff/bench_100
 
 # The monitor run joins the five-lane runs of the simulator.
 LANES5_RUNS += monitor
 
 signoff-lanes5:
-	@mkdir -p $(LANES5) && python3 scripts/lanes5_config.py $(SIGNOFF_CONFIG) design.json $(LANES5)
+	@mkdir -p $(LANES5) && python3 scripts/lanes5_config.py $(SIGNOFF_CONFIG) $(DESIGN_JSON) $(LANES5)
 	signoff run $(LANES5)/crepe_tip.toml --only design,bench,coverage,mutants --out build/signoff/lanes5
 
 # SIGN-OFF
@@ -462,7 +475,7 @@ ci-flow: place
 	$(MAKE) --no-print-directory check-placed check-floorplan equivalence early
 
 # The test command of the project: everything that CI runs, each part even if another failed.
-CI_PARTS = bench bench-125 bench-lanes5 ci-flow xcheck scan-sim xcheck-netlist
+CI_PARTS = bench bench-100 bench-lanes5 ci-flow xcheck scan-sim xcheck-netlist
 ci:
 	@passed=0; failed=0; for part in $(CI_PARTS); do \
 	  if $(MAKE) --no-print-directory $$part; then passed=$$((passed + 1)); \

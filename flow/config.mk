@@ -13,7 +13,10 @@ SRAMS = RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist \
 export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/flow/synth/crepe_tip.v
 export SDC_FILE = $(FLOW_DIR)/flow.sdc
 export FLOW_SDC = $(FLOW_DIR)/flow.sdc
-export FUNC_SDC = $(PROJECT_DIR)/constraints/func.sdc
+# The layout is closed at 8 ns under the 125 MHz grade's constraints; the 100 MHz grade is
+# signed off on the same layout.
+export GRADE_SDC_DIR = $(PROJECT_DIR)/constraints/125
+export FUNC_SDC = $(GRADE_SDC_DIR)/func.sdc
 
 # MACROS
 export ADDITIONAL_LEFS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
@@ -91,9 +94,10 @@ export CLOCK_BRANCH_RULE = CLOCK_SPACED
 export CLOCK_LEAF_RULE = CLOCK_SPACED
 
 # ECO
-# Setup aims in the ECO, above the release's bars of 1.33 ns in function and 5.6 ns in shift.
-export ECO_SETUP_MARGIN_FUNC = 1.40
-export ECO_SETUP_MARGIN_SHIFT = 5.70
+# Setup aims in the ECO at 8 ns. Function aims 50 ps above the bar of 0. Shift's worst path is
+# rst_n's bound of 8 ns, which placement puts at 5.4 ns of slack; its aim stays below that.
+export ECO_SETUP_MARGIN_FUNC = 0.05
+export ECO_SETUP_MARGIN_SHIFT = 3.70
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2

@@ -73,7 +73,7 @@ proc signoff_slack {label} {
 }
 
 # RESET INPUT
-# rst_n's bound of 10 ns runs from the west pin to the synchronizer, 1.7 mm east, through the
+# rst_n's bound of 8 ns runs from the west pin to the synchronizer, 1.7 mm east, through the
 # repeaters that repair placed for slew, and it is the worst path of shift mode. Its repeaters
 # under sg13g2_buf_8 are sized up to it, so that shift keeps its slack (run record route-3).
 proc reset_repeaters {} {
@@ -143,7 +143,7 @@ if {[file exists $before_file]} {
 # MODE CONSTRAINTS ON THE ROUTED TREE
 extract
 set ::clock_tree_built 1
-read_sdc $::project_dir/constraints/$mode.sdc
+read_sdc $::env(GRADE_SDC_DIR)/$mode.sdc
 set_propagated_clock [all_clocks]
 set before [violations]
 puts "eco: $mode before $before"

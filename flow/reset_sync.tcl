@@ -2,7 +2,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # RESET SYNCHRONIZER BESIDE ITS PIN
-# rst_n is bounded at 10 ns from the west pin to the synchronizer, counted from the registers' mean
+# rst_n is bounded at 8 ns from the west pin to the synchronizer, counted from the registers' mean
 # clock arrival. Placed by its loads, the synchronizer sat 1.7 mm east of the pin, and the bound's
 # path took 2 ns of repeaters after 2.4 ns of clock, the worst path of shift mode. The synchronizer
 # and the gates in front of its flops are moved beside the pin, and its one registered output is

@@ -24,9 +24,10 @@ Both grades share the corners, OCV, uncertainty and the port budgets in ns. The 
 `clk` at 8 ns in `func` (40 ns in `shift`) and `rst_n` bounded at 8 ns, and its bench runs the
 clock at 8 ns, so that its power is measured at its own period. Release 1.3's tracker monitor
 (CONTROL [1]), which release 1.3 made in metal on release 1.2, is part of the RTL, the model, the
-bench, the survivor proofs and the specifications. So far only that has been done: the layout
-that `make final` builds from this commit is the folded RTL through release 1.2's flow at 10 ns,
-and no figure below belongs to it.
+bench, the survivor proofs and the specifications. The flow now closes the layout at 8 ns under
+the 125 MHz grade's constraints, and its own constraints give `scan_en` and `test_mode` the shift
+mode's budget. The layout and its figures are not done, so no figure below belongs to release
+2.0.
 
 **Release 1.3** is commit dc384ac (runs eco-2, signoff-5 and release-4). It added the tracker
 monitor mode as a change in the metal layers alone on release 1.2's layout, with 11 spare cells,
@@ -143,15 +144,15 @@ The test command, which CI runs, is
     make ci
 
 It runs sign-off's bench groups (lock, design, bench, mutants, coverage) for LANES = 9 and for
-LANES = 5 on the 100 MHz configuration, the bench on the 125 MHz configuration (`make
-bench-125`), the five-lane bench in the four-state simulator with the monitor run, synthesis and
+LANES = 5 on the 125 MHz configuration, the bench on the 100 MHz configuration (`make
+bench-100`), the five-lane bench in the four-state simulator with the monitor run, synthesis and
 the flow through placement with its checks (constraints against the layout, the floorplan and
 scan check, equivalence of the placed netlist to the RTL, sign-off's early checks), the
 four-state reset check and the scan shift simulation.
 
 `make signoff` rebuilds the block from a clean checkout to GDS, runs the project's own checks on
 the final layout, builds and checks the views, and then runs the whole sign-off with
-`signoff/crepe_tip.toml` as a release (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`
+`signoff/crepe_tip_125.toml` as a release (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`
 instead, in a run of its own). `make drc-full` runs the kit's whole DRC deck, extra rules
 included, on the final GDS. `make metal-eco` makes a metal-only change on the final database
 (`doc/metal_eco.rst`). Stages are redone when the content of their inputs changes; results go to
@@ -181,8 +182,7 @@ read_slang and Yices 2; they were run with SBY 0.68, Yosys 0.69 and Yices 2.7.0.
 
 ## What was run and what was not
 
-- Run on this commit: `make bench-125` (lock, design and bench under the 125 MHz configuration,
-  all passed). The rest below is release 1.3's.
+- Release 2.0's runs are recorded in `runs/` as they are made. The rest below is release 1.3's.
 - Run on release 1.3 (release-4, the same figures in signoff-5): the whole sign-off with
   `--release` on `eco/crepe_tip.toml`, both modes at the slow, typical and fast corners with
   sign-off's RC (timing, electrical, clocks, constraints, placement, routing, antennas, grid,
