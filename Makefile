@@ -45,7 +45,7 @@ export_layout = LAYOUT_DB=$(1) LAYOUT_DEF=$(2) $(if $(3),LAYOUT_NETLIST=$(3)) \
                 $(call pnr_script,$(basename $(2)).export.log,scripts/export.tcl)
 
 .PHONY: views ci synth floorplan place cts grt route eco final equivalence early check-floorplan check-placed picture \
-        fanout stage-slack test-pin-paths ci-flow bench clean-flow gds-layers clock-tree final-slack final-fanout \
+        fanout stage-slack test-pin-paths pin-compare pin-compare-trial final-pin-compare ci-flow bench clean-flow gds-layers clock-tree final-slack final-fanout \
         final-picture signoff drc-full hold-buffers bench-100 signoff-lanes5 sram-paths eco-agreement spare-cells clock-rules \
         metal-eco base-layers eco-equivalence eco-signoff eco-paths eco-map eco-scan-sim eco-spare-cells
 
@@ -66,7 +66,7 @@ floorplan: synth
 	  $(call export_layout,$(RESULTS)/2_floorplan.odb,$(OUT)/floorplan.def))
 
 # PLACEMENT, CLONING AND SCAN STITCHING
-PLACE_INPUTS = $(STAMPS)/floorplan $(FLOW_SETTINGS) flow/clone_and_stitch.tcl flow/pins.tcl flow/spare_cells.tcl flow/reset_sync.tcl flow/global_place_post.tcl \
+PLACE_INPUTS = $(STAMPS)/floorplan $(FLOW_SETTINGS) views/release_1.3/crepe_tip.lef flow/clone_and_stitch.tcl flow/pins.tcl flow/spare_cells.tcl flow/reset_sync.tcl flow/global_place_post.tcl \
                scripts/register_loads.tcl
 place: floorplan
 	@$(call stage,place,$(PLACE_INPUTS),$(ORFS) do-place && \
@@ -240,6 +240,22 @@ stage-slack: place
 	  $(call pnr_script,$(OUT)/stage_slack.$$mode.log,scripts/stage_slack.tcl) > /dev/null \
 	  || { tail -5 $(OUT)/stage_slack.$$mode.log; exit 1; }; \
 	  echo "$$mode: $$(grep '^stage_slack' $(OUT)/stage_slack.$$mode.log)"; done
+
+# Outline, pins and pin order against release 1.3's abstract, and the same check on a copy with
+# in_data[5] moved east by one Metal2 track (0.48 um), on which it must fail.
+PIN_ABSTRACT := views/release_1.3/crepe_tip.lef
+pin-compare: $(PLACE_STAGE)
+	@python3 scripts/pin_compare.py --abstract $(PIN_ABSTRACT) --layout $(LAYOUT)
+
+pin-compare-trial: $(PLACE_STAGE)
+	@awk '/^ *- in_data\[5\] /{ moved = 1 } moved && /\+ (FIXED|PLACED) \(/{ $$4 = $$4 + 480; moved = 0 } { print }' $(LAYOUT) \
+	  > $(OUT)/pin_trial.def
+	@test "$$(diff $(LAYOUT) $(OUT)/pin_trial.def | grep -c '^>')" = 1 || { echo "pin-compare-trial: no pin moved"; exit 1; }
+	@if python3 scripts/pin_compare.py --abstract $(PIN_ABSTRACT) --layout $(OUT)/pin_trial.def; then \
+	  echo "pin-compare-trial: the moved pin passed"; exit 1; else echo "pin-compare-trial: fails on the moved pin, as it must"; fi
+
+final-pin-compare: $(FINAL_STAGE)
+	@$(MAKE) --no-print-directory pin-compare LAYOUT=$(FINAL_DEF)
 
 # Setup paths from scan_en and test_mode under the flow's own constraints (TEST_PIN_SDC).
 TEST_PIN_SDC ?= flow/flow.sdc
@@ -458,7 +474,7 @@ signoff-lanes5:
 # sign-off run, as a release by default: every check, nothing open. A check of the project's that
 # fails is open, not failed, where signoff/pending lists it under its target's name, a key without
 # a colon. SIGNOFF_FLAGS=--record renews runs/signoff.csv, in a run of its own.
-SIGNOFF_PARTS = gds-layers clock-tree clock-rules final-slack eco-agreement sram-paths final-fanout hold-buffers spare-cells power-corners fill-timing xcheck scan-sim \
+SIGNOFF_PARTS = final-pin-compare gds-layers clock-tree clock-rules final-slack eco-agreement sram-paths final-fanout hold-buffers spare-cells power-corners fill-timing xcheck scan-sim \
                 xcheck-netlist views signoff-lanes5 bench-lanes5
 SIGNOFF_FLAGS ?= --release
 signoff: final
@@ -472,7 +488,7 @@ signoff: final
 
 # CI: synthesis, the flow through placement, its checks, equivalence and the early sign-off.
 ci-flow: place
-	$(MAKE) --no-print-directory check-placed check-floorplan equivalence early
+	$(MAKE) --no-print-directory check-placed check-floorplan pin-compare equivalence early
 
 # The test command of the project: everything that CI runs, each part even if another failed.
 CI_PARTS = bench bench-100 bench-lanes5 ci-flow xcheck scan-sim xcheck-netlist

@@ -45,6 +45,7 @@ export MACRO_PIN_HALO = 40
 # PLACEMENT
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/clone_and_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export PIN_ABSTRACT = $(PROJECT_DIR)/views/release_1.3/crepe_tip.lef
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2
 export PLACE_DENSITY = 0.60
