@@ -344,12 +344,16 @@ spare-map: $(FINAL_STAGE)
 # POWER AND IR DROP
 # The workload runs on the routed netlist and its activity gives the power at every corner, on
 # wires extracted at the corner's sign-off RC, and the static drop of each supply at that power.
-.PHONY: power-corners
+# Each grade runs the workload at its own period, the 125 MHz grade by default and the 100 MHz
+# grade by make power-corners-100.
+.PHONY: power-corners power-corners-100
 POWER ?= build/power
+POWER_DESIGN ?= $(DESIGN_JSON)
+POWER_SDC ?= $(GRADE_SDC_DIR)/func.sdc
 POWER_THREADS ?= 4
 POWER_ACTIVITY ?= $(POWER)/workload.saif
 FINAL_NETLIST := $(OUT)/final.v
-BENCH_PERIOD_NS = $(shell python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
+BENCH_PERIOD_NS = $(shell python3 -c "import json; print(json.load(open('$(POWER_DESIGN)'))['clocks'][0]['period_ns'])")
 POWER_MODELS = $(POWER)/cells.v tb/models/sg13g2_slgcp_1.v $(addprefix $(POWER)/models/,$(notdir $(KIT_SRAM_MODELS)))
 
 $(POWER)/cells.v: $(CELL_LIBERTY) tools/tools.mk
@@ -361,7 +365,7 @@ $(POWER)/models/%.v: $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/%.v
 	@mkdir -p $(@D) && sed -e '/^`celldefine/d' -e '/^`endcelldefine/d' $< > $@
 
 $(POWER_ACTIVITY): private SIM_THREADS = $(POWER_THREADS)
-$(POWER_ACTIVITY): $(FINAL_NETLIST) $(POWER_MODELS) rtl/tip_pkg.sv $(BENCH_FILES) design.json tools/tools.mk
+$(POWER_ACTIVITY): $(FINAL_NETLIST) $(POWER_MODELS) rtl/tip_pkg.sv $(BENCH_FILES) $(POWER_DESIGN) tools/tools.mk
 	@rm -f $@ $@.part
 	@$(call sim_netlist,$(POWER)/workload.log,crepe_tip_tb,$(POWER_MODELS) $(FINAL_NETLIST) rtl/tip_pkg.sv $(BENCH_FILES),\
 	  +test=workload +period_ns=$(BENCH_PERIOD_NS) $(call sim_activity,$@.part,crepe_tip_tb.dut)) \
@@ -373,12 +377,15 @@ $(POWER_ACTIVITY): $(FINAL_NETLIST) $(POWER_MODELS) rtl/tip_pkg.sv $(BENCH_FILES
 power-corners: private FLOW_THREADS = $(POWER_THREADS)
 power-corners: $(FINAL_STAGE) $(POWER_ACTIVITY)
 	@status=0; for corner in $(SIGNOFF_CORNERS); do log=$(POWER)/power.$$corner.log; rm -f $(POWER)/power.$$corner.txt; \
-	  LAYOUT_DEF=$(FINAL_DEF) LAYOUT_SDC=constraints/func.sdc LAYOUT_CORNER=$$corner POWER_ACTIVITY=$(POWER_ACTIVITY) \
+	  LAYOUT_DEF=$(FINAL_DEF) LAYOUT_SDC=$(POWER_SDC) LAYOUT_CORNER=$$corner POWER_ACTIVITY=$(POWER_ACTIVITY) \
 	  POWER_SCOPE=crepe_tip_tb/dut REPORT=$(POWER)/power.$$corner.txt \
 	  $(call timing_script,$$log,scripts/power_corners.tcl) > /dev/null || status=1; \
 	  grep "^power_corners" $$log || { tail -5 $$log; status=1; }; done; \
 	  test $$status -eq 0 && python3 scripts/power_table.py --out $(POWER)/power_corners.txt --layout $(FINAL_DEF) \
 	  --activity $(POWER_ACTIVITY) --corners "$(SIGNOFF_CORNERS)" $(foreach c,$(SIGNOFF_CORNERS),$(POWER)/power.$(c).txt)
+
+power-corners-100:
+	@$(MAKE) --no-print-directory power-corners POWER=build/power_100 POWER_DESIGN=design.json POWER_SDC=constraints/func.sdc
 
 # CHIP FILL AND TIMING
 # The chip's metal fill over a copy of the final layout, Metal1 to TopMetal1, drawn as grounded
@@ -474,7 +481,7 @@ signoff-lanes5:
 # sign-off run, as a release by default: every check, nothing open. A check of the project's that
 # fails is open, not failed, where signoff/pending lists it under its target's name, a key without
 # a colon. SIGNOFF_FLAGS=--record renews runs/signoff.csv, in a run of its own.
-SIGNOFF_PARTS = final-pin-compare gds-layers clock-tree clock-rules final-slack eco-agreement sram-paths final-fanout hold-buffers spare-cells power-corners fill-timing xcheck scan-sim \
+SIGNOFF_PARTS = final-pin-compare gds-layers clock-tree clock-rules final-slack eco-agreement sram-paths final-fanout hold-buffers spare-cells power-corners power-corners-100 fill-timing xcheck scan-sim \
                 xcheck-netlist views signoff-lanes5 bench-lanes5
 SIGNOFF_FLAGS ?= --release
 signoff: final

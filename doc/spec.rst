@@ -207,6 +207,46 @@ and enables, ties the BIST pins off and A_DLY/B_DLY to 1. Field writes use the b
 no write reads the word first. The address and data registers have no reset; the enables
 are cleared by the synchronous reset.
 
+Speed grades
+------------
+
+From release 2.0 one layout serves two grades of the block. Each grade has its own sign-off
+configuration, design description and mode constraints, and both keep the corners, the 5 % OCV,
+the uncertainties (0.3 ns setup, 0.05 ns hold) and the port budgets in ns, since the neighbours'
+delays do not shrink with the clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - ``clk`` in func / shift
+     - ``rst_n`` bound
+     - power on the workload at typical
+     - clock network at typical
+   * - 100 MHz
+     - 10 ns / 40 ns
+     - 10 ns
+     - at most 32.0 mW
+     - at most 4.83 mW
+   * - 125 MHz
+     - 8 ns / 40 ns
+     - 8 ns
+     - at most 40.0 mW
+     - at most 6.04 mW
+
+The layout is closed at 8 ns under the 125 MHz grade's constraints. Hold does not depend on the
+period and the port budgets are the same in ns, so the 100 MHz grade is signed off on the same
+layout with its own constraints. Each grade's bench runs the clock at its own period, so each
+measures power at its own clock.
+
+No RTL change was needed for 8 ns (run place-2). Synthesized at 10 ns and timed at 8 ns, the
+tracker's lanes and divider, the ratio and registration missed by 0.3 to 0.42 ns at placement.
+Synthesized and placed at 8 ns, every stage but the map's SRAM read keeps at least 0.43 ns, and
+the read is met once the SRAMs' clock leads the registers (section Clocks, reset and test). No
+logic moved between stages and no stage was added. The tracker's frame-end budget is three
+cycles, from its report at tl + 31 to tl + 34, when the egress needs it for the status word at
+tl + 36. None of the three is spent, and all stay spare.
+
 Clocks, reset and test
 ----------------------
 
@@ -463,3 +503,8 @@ routed. The outline is fixed with it:
 The core is the 54 % starting utilisation of the first synthesis at 4:1 (section Floorplan);
 the die adds 9.60 um east and west and 7.56 um north and south. From here on an RTL change
 needs a reason from a report, a review or a failing test, recorded in runs/.
+
+Release 2.0's RTL is release 1.3's RTL with monitor mode in it, which release 1.3 made in metal.
+Placed at 8 ns, it met the freeze bar of -0.4 ns with -0.315 ns at the map's SRAM read, whose
+lead comes with the tree (run place-2). It is frozen for release 2.0 from the commit of that run
+record, with the outline above and release 1.3's pins and pin order.

@@ -19,3 +19,4 @@ release-3,2026-12-26,release,1.400,0.000,0.080,0,0,475825,55.8,release 1.2 (comm
 eco-2,2026-12-26,metal-only change of function,1.400,0.000,0.080,0,0,475825,55.8,release 1.3 monitor mode on release 1.2's rebuilt base from eco/changes.txt: 11 spare cells (2 flops spliced into chains 0 and 2; 9 gates) in clusters 12 14 16 18 19; 39 nets routed again; frozen table and base layers equal; patched RTL equivalent to the changed netlist and the held netlist to release 1.2's; scan 443/447/452/440/437/439/443/452; spare reach within every bar; spread 250 ps; power 30.18 mW at typical; fill 66.1 ps (open)
 signoff-5,2026-12-27,sign-off,1.400,0.000,0.080,0,0,475825,55.8,make signoff SIGNOFF_FLAGS=--record on the changed layout of release 1.3 (eco/crepe_tip.toml; the base rebuilt earlier in the same build): SIGNOFF PASS with 31 checks; frozen table passed with 0 cells added moved resized or removed and 39 nets rerouted; project checks pass but eco-fill-timing (open as listed); 30.82 mW; drop 0.048 %; 86 min
 release-4,2026-12-27,release,1.400,0.000,0.080,0,0,475825,55.8,release 1.3 (commit dc384ac): make signoff on a clean clone rebuilt release 1.2's base (digest equal) and made the change; SIGNOFF PASS with --release on eco/crepe_tip.toml (32 checks; record 17 of 17); every project check passes but eco-fill-timing (open as listed); GDS equal to eco-2's record by record but for the time stamps; 91 min beside two DRC runs
+place-2,2026-12-27,placement,-0.315,,,,,460245,55,release 2.0 RTL (monitor folded in) synthesized and placed at 8 ns under the 125 MHz grade's func constraints at ideal clocks: worst stage the map's SRAM read (no lead at ideal clocks); tracker +0.432 ratio +0.478 registration +0.466 egress +0.746; synthesized at 10 ns the same RTL placed at -0.519 (tracker -0.415 ratio -0.390); 22625 synthesized cells; RTL frozen for 2.0; scan_en paths under the flow's constraints -2.252 before and +17.748 after

@@ -24,9 +24,12 @@ Both grades share the corners, OCV, uncertainty and the port budgets in ns. The 
 `clk` at 8 ns in `func` (40 ns in `shift`) and `rst_n` bounded at 8 ns, and its bench runs the
 clock at 8 ns, so that its power is measured at its own period. Release 1.3's tracker monitor
 (CONTROL [1]), which release 1.3 made in metal on release 1.2, is part of the RTL, the model, the
-bench, the survivor proofs and the specifications. The flow now closes the layout at 8 ns under
+bench, the survivor proofs and the specifications. The flow closes the layout at 8 ns under
 the 125 MHz grade's constraints, and its own constraints give `scan_en` and `test_mode` the shift
-mode's budget. The layout and its figures are not done, so no figure below belongs to release
+mode's budget. The RTL is frozen for release 2.0 (run place-2): placed at 8 ns, its worst slack
+is -0.315 ns, at the map's SRAM read, which the SRAMs' clock lead takes up after the tree, within
+the bar of -0.4 ns, and no RTL change was needed for 8 ns. The pins come from release 1.3's
+abstract (`make pin-compare`). The layout is in progress, so no figure below belongs to release
 2.0.
 
 **Release 1.3** is commit dc384ac (runs eco-2, signoff-5 and release-4). It added the tracker
