@@ -206,8 +206,8 @@ module tip_config
   end
 
   // MONITOR
-  // Kept apart from the other pending and frame registers, because it was added in metal: its
-  // flops are spare cells on the free-running clock with a synchronous reset in their D logic.
+  // Kept on the free-running clock and apart from the other pending and frame registers, in the
+  // form that release 1.3 gave it in metal.
   always_ff @(posedge clk) begin
     if (reset) begin
       pending_monitor <= 1'b0;
