@@ -28,6 +28,17 @@ checks=(
   "ingress_slot_valid_always base PASS"
   "ingress_slot_valid_always bad FAIL"
   "ingress_slot_valid_always bad_window FAIL"
+  "ingress_monitor_end_enable proof PASS"
+  "ingress_monitor_end_enable reach PASS"
+  "ingress_monitor_end_enable bad FAIL"
+  "tracker_report_hold_monitor proof PASS"
+  "tracker_report_hold_monitor reach PASS"
+  "tracker_report_hold_monitor bad FAIL"
+  "config_monitor_reset proof PASS"
+  "config_monitor_reset reach PASS"
+  "config_monitor_reset bad FAIL"
+  "config_monitor_reset bad_frame FAIL"
+  "config_monitor_reset bad_hold FAIL"
 )
 
 passed=0
