@@ -46,8 +46,8 @@ export_layout = LAYOUT_DB=$(1) LAYOUT_DEF=$(2) $(if $(3),LAYOUT_NETLIST=$(3)) \
 
 .PHONY: views ci synth floorplan place cts grt route eco final equivalence early check-floorplan check-placed picture \
         fanout stage-slack test-pin-paths pin-compare pin-compare-trial final-pin-compare ci-flow bench clean-flow gds-layers clock-tree final-slack final-fanout \
-        final-picture signoff drc-full hold-buffers bench-100 signoff-lanes5 sram-paths eco-agreement spare-cells clock-rules \
-        metal-eco base-layers eco-equivalence eco-signoff eco-paths eco-map eco-scan-sim eco-spare-cells
+        final-picture signoff final-slack-100 drc-full hold-buffers bench-100 signoff-lanes5 sram-paths eco-agreement spare-cells clock-rules \
+        metal-eco base-layers eco-equivalence eco-signoff eco-paths eco-map eco-scan-sim eco-spare-cells spare-cells-trial
 
 # SYNTHESIS
 SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl $(GRADE_SDC_DIR)/func.sdc
@@ -200,7 +200,7 @@ eco-scan-sim:
 
 # Spare cells of a changed layout: every placed cell within its function's bar (um) of a free
 # spare of each function, and the used spares' inputs. The block specification derives the bars.
-SPARE_FREE_LIMITS ?= dff=450 nand2=240 nor2=220 inv=280 mux2=280 xor2=210 xnor2=210 ao21=290 oai21=200 buf2=350 buf8=380
+SPARE_FREE_LIMITS ?= $(SPARE_BARS)
 eco-spare-cells: private FLOW_THREADS = 4
 eco-spare-cells:
 	@test -f $(METAL_ECO)/final.odb || { echo "eco-spare-cells: no database at $(METAL_ECO)/final.odb"; exit 1; }
@@ -288,9 +288,9 @@ clock-tree: $(FINAL_STAGE)
 # with the worst paths in final_slack.MODE.CORNER.paths.
 final-slack: $(FINAL_STAGE)
 	@status=0; for corner in $(SIGNOFF_CORNERS); do for sdc in $(MODE_SDCS); do \
-	  mode=$$(basename $$sdc .sdc); log=$(OUT)/final_slack.$$mode.$$corner.log; \
+	  mode=$$(basename $$sdc .sdc); log=$(OUT)/final_slack$(FINAL_SLACK_TAG).$$mode.$$corner.log; \
 	  LAYOUT_DEF=$(FINAL_DEF) LAYOUT_SDC=$$sdc LAYOUT_CORNER=$$corner LAYOUT_EXTRACT=1 \
-	  REPORT=$(OUT)/final_slack.$$mode.$$corner.txt $(call timing_script,$$log,scripts/stage_slack.tcl) > /dev/null || status=1; \
+	  REPORT=$(OUT)/final_slack$(FINAL_SLACK_TAG).$$mode.$$corner.txt $(call timing_script,$$log,scripts/stage_slack.tcl) > /dev/null || status=1; \
 	  grep -q '^stage_slack' $$log || { tail -5 $$log; status=1; }; echo "$$mode: $$(grep '^stage_slack' $$log)"; \
 	  done; done; exit $$status
 
@@ -320,12 +320,23 @@ clock-rules: $(FINAL_STAGE)
 	@python3 scripts/clock_rules.py --def $(FINAL_DEF) --rules $(CLOCK_RULES) --out $(OUT)/clock_rules.txt
 
 # Spare cells of the final database by cluster, their ties, area and leakage, and the farthest
-# placed cell from a complete cluster.
+# placed cell from a complete cluster; then every placed cell against the reach bar of a free
+# spare of each function, which the block specification derives at 8 ns. spare-cells-trial runs
+# the bar reading with the o21ai's bar below what the layout reaches, and it must fail.
 SPARE_REACH_LIMIT ?= 160
+SPARE_BARS ?= dff=330 nand2=170 nor2=160 inv=200 mux2=190 xor2=150 xnor2=150 ao21=200 oai21=140 buf2=250 buf8=270
+spare_reading = LAYOUT_DB=$(RESULTS)/6_final.odb REPORT=$(OUT)/spare_$(1).txt SPARE_READING=$(if $(filter bars trial,$(1)),changed,released) \
+  SPARE_FREE_LIMITS='$(2)' SPARE_REACH_LIMIT=$(SPARE_REACH_LIMIT) $(call pnr_script,$(OUT)/spare_$(1).log,scripts/spare_cells.tcl) > /dev/null
 spare-cells: $(FINAL_STAGE)
-	@LAYOUT_DB=$(RESULTS)/6_final.odb REPORT=$(OUT)/spare_cells.txt SPARE_REACH_LIMIT=$(SPARE_REACH_LIMIT) \
-	  $(call pnr_script,$(OUT)/spare_cells.log,scripts/spare_cells.tcl) > /dev/null \
-	  || { grep -E "^FAIL|rror" $(OUT)/spare_cells.log | head -5; exit 1; }; grep "^spare_cells" $(OUT)/spare_cells.log
+	@$(call spare_reading,cells,) || { grep -E "^FAIL|rror" $(OUT)/spare_cells.log | head -5; exit 1; }; grep "^spare_cells" $(OUT)/spare_cells.log
+	@$(call spare_reading,bars,$(SPARE_BARS)) || { grep -E "^FAIL|rror" $(OUT)/spare_bars.log | head -12; exit 1; }; \
+	  grep "^spare_cells" $(OUT)/spare_bars.log
+
+spare-cells-trial: $(FINAL_STAGE)
+	@if $(call spare_reading,trial,$(filter-out oai21=%,$(SPARE_BARS)) oai21=60); then \
+	  echo "spare-cells-trial: a bar of 60 um for oai21 passed"; exit 1; fi; \
+	  grep -q "^FAIL .*free oai21 spare" $(OUT)/spare_trial.log || { echo "spare-cells-trial: stopped without the oai21 failure"; exit 1; }; \
+	  echo "spare-cells-trial: fails at an oai21 bar of 60 um, as it must:"; grep "^FAIL .*oai21" $(OUT)/spare_trial.log
 
 final-fanout: $(FINAL_STAGE)
 	@$(MAKE) --no-print-directory fanout LAYOUT=$(FINAL_DEF)
@@ -478,20 +489,28 @@ signoff-lanes5:
 
 # SIGN-OFF
 # Every step from the RTL to the GDS, the project's own checks on the final layout, and then the
-# sign-off run, as a release by default: every check, nothing open. A check of the project's that
-# fails is open, not failed, where signoff/pending lists it under its target's name, a key without
-# a colon. SIGNOFF_FLAGS=--record renews runs/signoff.csv, in a run of its own.
-SIGNOFF_PARTS = final-pin-compare gds-layers clock-tree clock-rules final-slack eco-agreement sram-paths final-fanout hold-buffers spare-cells power-corners power-corners-100 fill-timing xcheck scan-sim \
-                xcheck-netlist views signoff-lanes5 bench-lanes5
+# sign-off run of each grade on the one layout, as a release by default: every check, nothing
+# open. A check of the project's that fails is open, not failed, where signoff/pending lists it
+# under its target's name, a key without a colon. SIGNOFF_FLAGS=--record renews runs/signoff.csv;
+# give each grade a run of its own with SIGNOFF_GRADES=125 or 100.
+SIGNOFF_PARTS = final-pin-compare gds-layers clock-tree clock-rules final-slack final-slack-100 eco-agreement sram-paths \
+                final-fanout hold-buffers spare-cells spare-cells-trial power-corners power-corners-100 fill-timing xcheck \
+                scan-sim xcheck-netlist views signoff-lanes5 bench-lanes5
 SIGNOFF_FLAGS ?= --release
+SIGNOFF_GRADES ?= 125 100
+grade_config = $(if $(filter 100,$(1)),$(SIGNOFF_CONFIG_100),$(SIGNOFF_CONFIG))
 signoff: final
 	@failed=0; \
 	  for part in $(SIGNOFF_PARTS); do \
 	    if $(MAKE) --no-print-directory $$part; then continue; fi; \
 	    if grep -q "^$$part " signoff/pending 2>/dev/null; then echo "signoff: $$part open, as listed"; \
 	    else failed=$$((failed + 1)); echo "signoff: $$part failed"; fi; done; \
-	  signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
+	  $(foreach grade,$(SIGNOFF_GRADES),signoff run $(call grade_config,$(grade)) $(SIGNOFF_FLAGS) || failed=$$((failed + 1));) \
 	  echo "signoff: $$failed failed"; test $$failed -eq 0
+
+# The 100 MHz grade's setup and hold on the final layout, under its own constraints.
+final-slack-100: $(FINAL_STAGE)
+	@$(MAKE) --no-print-directory final-slack MODE_SDCS="$(MODE_SDCS_100)" FINAL_SLACK_TAG=.100
 
 # CI: synthesis, the flow through placement, its checks, equivalence and the early sign-off.
 ci-flow: place

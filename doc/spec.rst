@@ -394,31 +394,36 @@ output on the south edge. Figures are from the first placement (run place-1 in r
   clock is tied low and its reset held inactive. The integration notes give the mix and the
   map (section Spare cells).
 
-  A change leaves clusters with used spares, which no longer count as complete. On a changed
-  layout each function is therefore held to a bar of its own. Every placed cell must lie within
-  the bar of a free spare of that function, in Manhattan distance between cell centres, because
-  the wires run in x and y. The bars come from the setup that a later change can spend. Every
-  function path of the release keeps at least 1.33 ns of setup at slow, or 1.27 ns before the
-  SDC's late derate of 1.05. A spare d um from the change adds two wires of about d um, one from
-  the net's driver to the spare and one from the spare back to the loads.
+  A change leaves clusters with used spares, which no longer count as complete. Each function is
+  therefore held to a bar of its own: every placed cell must lie within the bar of a free spare
+  of that function, in Manhattan distance between cell centres, because the wires run in x and
+  y. The bars come from the setup that a later change can spend. A spare d um from the change
+  adds two wires of about d um, one from the net's driver to the spare and one from the spare
+  back to the loads.
+
+  At 8 ns the arithmetic of the pixel path and the tracker keeps little setup: the lanes'
+  products and sums, the registration's products, the ratio's divider and product, the
+  correction's multiply, the tracker's divider and comparisons and the egress's interpolation
+  sum keep 0.22 to 0.99 ns at slow (run route-5). A metal change inside such a stage is timed
+  on the changed layout and uses a spare of the nearest cluster; the bars do not cover it.
+  Every other stage (configuration, ingress, control and status, the frame registers, the
+  addressing of the map, line buffers and Planck table, the scan ports) keeps at least 1.0 ns,
+  or 0.95 ns before the late derate of 1.05, and the bars are read for 0.95 ns.
 
   We take the driver to be ``sg13g2_o21ai_1``, the weakest spare and the design's most used
   gate, with four loads (12 fF), a 0.17 ns slew at its input and the flow's signal wire of
-  2.07 ohm and 0.194 fF per um at slow (0.173 fF scaled by 1.12). In the kit's slow Liberty
-  (1.08 V, 125 C) its output rises at about 11.4 ps per fF, so at first order each um of detour
-  costs 2 x 11.4 kohm x 0.194 fF = 4.4 ps. The slower slews of long wires add to that, and the
-  bar is read from the Liberty's tables where the cost reaches 1.27 ns. For an ``o21ai_1``
-  spare 200 um away each wire holds 39 fF. The driver then takes 0.61 ns instead of 0.28 ns,
-  and the spare takes 0.93 ns with a 0.67 ns slew at its input, about 1.27 ns in all.
+  2.07 ohm and 0.194 fF per um at slow (0.173 fF scaled by 1.12). Each wire is an Elmore pi
+  load on the cell that drives it, and the slower slew at its far end is taken through the
+  next cell's tables, the worse of rise and fall at each stage. Each spare drives the wire back
+  with its own output, so the bar differs by function, and the stronger cells reach farther.
+  The flip-flop ends the path, so only the wire into ``D`` counts, with the setup time that its
+  slower slew adds; its clock joins the nearest leaf net of the tree, and that wire is timed
+  with the changed layout. ``scripts/spare_bars.py`` reads the cost from the kit's slow Liberty
+  and gives each bar, rounded down to 10 um. For 1.27 ns, the setup that every function path
+  kept at 10 ns, it gives release 1.3's bars exactly (200 um for ``oai21`` to 450 um for
+  ``dff``). Every slew stays under 1.2 ns, inside the Liberty's limit of 2.5 ns.
 
-  Each spare drives the wire back with its own output, so the bar differs by function, and the
-  stronger cells reach farther. The flip-flop ends the path, so only the wire into ``D``
-  counts, with the setup time that its slower slew adds. Its clock joins the nearest leaf net of
-  the tree, and that wire is timed with the changed layout rather than held to a bar. Every
-  slew stays under 1.3 ns, inside the Liberty's limit of 2.5 ns, so timing and not slew sets
-  the bars, which are rounded down to 10 um.
-
-  .. list-table:: Reach of a free spare on a changed layout
+  .. list-table:: Reach of a free spare at 8 ns (``scripts/spare_bars.py --budget 0.95``)
      :header-rows: 1
 
      * - function
@@ -426,31 +431,36 @@ output on the south edge. Figures are from the first placement (run place-1 in r
        - bar (um)
      * - ``oai21``
        - ``sg13g2_o21ai_1``
-       - 200
+       - 140
      * - ``xor2``, ``xnor2``
        - ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``
-       - 210
+       - 150
      * - ``nor2``
        - ``sg13g2_nor2_1``
-       - 220
+       - 160
      * - ``nand2``
        - ``sg13g2_nand2_1``
-       - 240
-     * - ``inv``, ``mux2``
-       - ``sg13g2_inv_1``, ``sg13g2_mux2_1``
-       - 280
-     * - ``ao21``
-       - ``sg13g2_a21o_1``
-       - 290
+       - 170
+     * - ``mux2``
+       - ``sg13g2_mux2_1``
+       - 190
+     * - ``inv``, ``ao21``
+       - ``sg13g2_inv_1``, ``sg13g2_a21o_1``
+       - 200
      * - ``buf2``
        - ``sg13g2_buf_2``
-       - 350
+       - 250
      * - ``buf8``
        - ``sg13g2_buf_8``
-       - 380
+       - 270
      * - ``dff``
        - ``sg13g2_sdfrbp_1``
-       - 450
+       - 330
+
+  The smallest bar, the o21ai's 140 um, sets the cluster spacing: every occupied bin of the
+  placed logic lies within 120 um (Manhattan) of a cluster's site, which leaves 20 um for the
+  cluster's own extent and legalisation. ``make spare-cells`` holds the final layout to the
+  bars, and ``make spare-cells-trial`` shows the reading failing with the o21ai's bar at 60 um.
 
   A used spare may leave no input open. An input that a change leaves on a tie is reported,
   because the change may mean it (a ``nor2`` with one input low is an inverter), and a used

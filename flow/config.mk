@@ -58,9 +58,11 @@ export MAX_REGISTER_LOADS = 24
 # Cloning aims below the limit, because repair later copies gates and so adds loads.
 export CLONE_REGISTER_LOADS = 20
 # Spare cells for metal-only changes, in clusters over the placed logic (spare_cells.tcl): every
-# placed cell is to have a cluster within about 150 um.
+# occupied bin is to have a cluster within 115 um, Manhattan, so that each cell has a spare of
+# every function within the smallest reach bar, the o21ai's 140 um, after the cluster's own
+# extent and legalisation (block specification, section Floorplan).
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
-export SPARE_REACH = 150
+export SPARE_REACH = 115
 
 # CLOCK TREE
 # The cells' fanout limit of 8 binds the tree too. The register tree hangs at the end of a trunk
@@ -70,7 +72,7 @@ export SPARE_REACH = 150
 # other settings, so they are repeated.
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_trunk.tcl
 export CLOCK_TRUNK_CELL = sg13g2_buf_16
-export CLOCK_TRUNK_PITCH = 300
+export CLOCK_TRUNK_PITCH = 200
 export SRAM_SPINE_CELL = sg13g2_buf_8
 export SRAM_SPINE_PITCH = 500
 export SRAM_TAP_CELL = sg13g2_buf_8

@@ -26,7 +26,8 @@ set tie_loads 8
 # CLUSTER SITES
 # The placed logic is binned on a 20 um grid. The sites are the centres of k-means clusters of the
 # occupied bins, each moved to its nearest occupied bin, for the least k at which every occupied
-# bin lies within SPARE_REACH of a site. The seeds are spread from the middle outwards.
+# bin lies within SPARE_REACH of a site. Distances are Manhattan, as the wires of a change run and
+# as the reach bars are read. The seeds are spread from the middle outwards.
 set bin [expr {round(20 * $dbu)}]
 set reach $::env(SPARE_REACH)
 set occupied {}
@@ -44,7 +45,7 @@ proc nearest {point centres} {
   set best_distance Inf
   set index 0
   foreach centre $centres {
-    set distance [expr {hypot($x - [lindex $centre 0], $y - [lindex $centre 1])}]
+    set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
     if {$distance < $best_distance} { set best $index; set best_distance $distance }
     incr index
   }
@@ -62,7 +63,7 @@ proc cluster_sites {points count} {
     set centre [lindex $points $far]
     lappend centres $centre
     set distances [lmap point $points distance $distances {
-      expr {min($distance, hypot([lindex $point 0] - [lindex $centre 0], [lindex $point 1] - [lindex $centre 1]))}
+      expr {min($distance, abs([lindex $point 0] - [lindex $centre 0]) + abs([lindex $point 1] - [lindex $centre 1]))}
     }]
   }
   for {set round 0} {$round < 30} {incr round} {
@@ -92,7 +93,7 @@ proc with_outliers {points sites reach} {
     lappend sites [lindex $points [lsearch -exact -real $distances $worst]]
   }
 }
-set first [expr {int(ceil([llength $points] * 400.0 / (2.6 * $reach * $reach)))}]
+set first [expr {int(ceil([llength $points] * 400.0 / (1.6 * $reach * $reach)))}]
 set best {}
 for {set count $first} {$count < $first + 20} {incr count} {
   lassign [with_outliers $points [lindex [cluster_sites $points $count] 0] $reach] found worst
