@@ -476,3 +476,75 @@ Release 1.3: monitor mode in metal
      - The lane geometry is LANES's own, as for an updating frame.
      - ``make eco-bench-lanes5`` (run ``monitor``) and ``make eco-lanes5``
 
+
+Release 2.0: the 125 MHz speed grade
+------------------------------------
+
+The speed grade's plan, its limits, the specifications, the monitor patches, the RTL of the
+tracker, map, correction, registration, ratio and egress, the constraints, the flow scripts and
+the run records of releases 1.0 to 1.3 were reviewed with concrete cases. Found sound: the map
+read at slow with release 1.2's lead, the line buffer and Planck reads, the port budgets at
+8 ns, the locked bench's cycle counts and the fit of the cells in the fixed outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S-1
+     - The tracker's report is ready at tl + 31 and needed by tl + 34, so the frame end has
+       three spare cycles, not five. Splitting the lane's multiply and registering both axes'
+       divider loads would use all three; one more cycle and the status word carries the
+       previous frame's shift and peak.
+     - high
+     - The budget is stated as three cycles. Synthesized at 8 ns the lanes and the divider keep
+       0.43 ns and more at placement, so none is spent and all three stay spare (block
+       specification, Speed grades).
+     - Run place-2 (per-stage slack before and after). Bench runs ``tracker``, ``monitor`` and
+       ``workload`` on the release 2.0 RTL against the locked model, the status word at
+       tl + 36 (``make bench``, ``make signoff-lanes5``, ``make bench-lanes5``).
+   * - S-2
+     - The flow's constraints freed ``scan_en`` and ``test_mode`` at the functional period: at
+       8 ns the 4.0 ns input delay puts a false -1.09 ns on every scan enable, which repair
+       would buffer for and the freeze gate would read.
+     - high
+     - The flow's constraints give both pins the shift budget (an input delay of 16 ns and five
+       cycles); the freeze gate and the per-stage slack read the function-mode constraints.
+     - ``make test-pin-paths`` on the placed 8 ns layout: ``scan_en`` at -2.252 ns with 1,463
+       failing ends under the old constraints, +17.748 ns and none under the new (run
+       place-2).
+   * - S-3
+     - A lead of 0.6 ns at slow, sized for the read, leaves about 0.25 ns at fast, and the hold
+       buffers return at every map input.
+     - medium
+     - The lead is a window: at least 0.85 ns at slow for the SRAM inputs' hold, about 0.6 ns
+       for the read, under 5 ns for input setup, no delay cell at an SRAM pin. On the tries of
+       route-5 the inputs needed about 0.45 ns at fast, above the 0.38 ns first read; the trunk's
+       repeaters at 200 um hold every lead above that.
+     - ``make clock-tree`` (leads at every corner), ``make sram-paths`` and ``make
+       hold-buffers`` on the layout (run route-5: no hold buffer at an SRAM pin).
+   * - S-4
+     - Caps of 38.75 mW at 125 MHz leave no room for the flops that 8 ns needs, and one
+       design description and SDC for both grades would time and measure one grade at the
+       other's period and reset bound.
+     - high
+     - Caps of 40.0 mW (125 MHz) and 32.0 mW (100 MHz) as goals in each configuration. Each
+       grade has its own design description and SDCs with its period and reset bound, and its
+       bench runs at its own period.
+     - ``make power-corners`` and ``make power-corners-100`` (run route-5); sign-off of both
+       configurations.
+   * - S-5
+     - The spare reach bars came from the 1.27 ns of setup kept at 10 ns, which 8 ns does not
+       keep, and nothing compared the new pins and pin order with release 1.3's.
+     - medium
+     - Bars derived again for 8 ns from the setup that every stage outside the arithmetic
+       keeps (0.95 ns), with the spares spread for them; the pins are placed from release 1.3's
+       committed abstract and compared with it.
+     - ``make spare-cells`` and ``make spare-cells-trial`` (fails at a bar the layout misses);
+       ``make pin-compare`` and ``make pin-compare-trial`` (fails with one pin moved by one
+       track). Sign-off's frozen table could not serve: it refuses a start without cells
+       ("start.v holds no cell in crepe_tip").
