@@ -35,8 +35,6 @@ SIMULATOR = poppy
 # $(call equivalence,WORK,NETLIST,UNCLONED_NETLIST,HINTS,SOURCES)
 equivalence = EQCHECK_THREADS=$(EQUIV_THREADS) tools/equivalence.sh $(1) $(2) $(3) $(4) $(5)
 EQUIV_SCRIPTS = tools/equivalence.sh tools/equivalence_rtl.job tools/equivalence_copies.job tools/equivalence_netlists.py
-# $(call equivalence_eco,WORK,CHANGED_NETLIST,FROZEN_NETLIST,HINTS,HELD_REGISTERS,PATCHED_SOURCES)
-equivalence_eco = EQCHECK_THREADS=$(EQUIV_THREADS) tools/equivalence_eco.sh $(1) $(2) $(3) $(4) $(5) $(6)
 
 # FOUR-STATE SIMULATION
 # $(call sim_four_state,LOG,TOP,FILES): compiles and runs at once; exit 1 on $error or a failed assertion.
