@@ -13,8 +13,11 @@ release 2.0 that function is part of the RTL.
 Spare cells
 -----------
 
-The stage finds spares by name, ``spare_cNN_FUNCTION_K`` (cluster ``NN``, index ``K``). A spare
-is free while none of its outputs has a net. Its inputs sit on the cluster's tie nets
+The stage finds spares by name, ``spare_cN_FUNCTION_K`` (cluster ``N``, two digits or more,
+index ``K``). A spare is free while none of its outputs has a net. Release 2.0 has 119 clusters;
+until then the stage read two-digit cluster numbers only and would have left clusters 100 to
+118 out. Every placed cell has a free spare of each function within the reach bars that the
+block specification derives at 8 ns (140 um for ``oai21`` to 330 um for ``dff``). Its inputs sit on the cluster's tie nets
 (``spare_cNN_lo_K``, ``spare_cNN_hi_K``), the flip-flop's clock included.
 
 A change that uses a spare flip-flop must also do the following:

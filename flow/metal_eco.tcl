@@ -13,7 +13,7 @@ set spare_masters {
 # A spare is free while none of its outputs has a net.
 set free_spares {}
 foreach inst [$block getInsts] {
-  if {![regexp {^spare_c\d\d_([a-z0-9]+)_\d+$} [$inst getName] -> function]} continue
+  if {![regexp {^spare_c\d+_([a-z0-9]+)_\d+$} [$inst getName] -> function]} continue
   if {![dict exists $spare_masters $function]} continue
   set master [[$inst getMaster] getName]
   if {$master ne [dict get $spare_masters $function]} {
