@@ -285,9 +285,11 @@ clock-tree: $(FINAL_STAGE)
 	  grep "^clock_tree" $$log || { tail -5 $$log; status=1; }; done; done; exit $$status
 
 # Setup and hold in every mode at every corner, on wires extracted at the corner's sign-off RC,
-# with the worst paths in final_slack.MODE.CORNER.paths.
+# with the worst paths in final_slack.MODE.CORNER.paths. SLACK_SDCS picks other constraints
+# without touching the layout stages' inputs.
+SLACK_SDCS ?= $(MODE_SDCS)
 final-slack: $(FINAL_STAGE)
-	@status=0; for corner in $(SIGNOFF_CORNERS); do for sdc in $(MODE_SDCS); do \
+	@status=0; for corner in $(SIGNOFF_CORNERS); do for sdc in $(SLACK_SDCS); do \
 	  mode=$$(basename $$sdc .sdc); log=$(OUT)/final_slack$(FINAL_SLACK_TAG).$$mode.$$corner.log; \
 	  LAYOUT_DEF=$(FINAL_DEF) LAYOUT_SDC=$$sdc LAYOUT_CORNER=$$corner LAYOUT_EXTRACT=1 \
 	  REPORT=$(OUT)/final_slack$(FINAL_SLACK_TAG).$$mode.$$corner.txt $(call timing_script,$$log,scripts/stage_slack.tcl) > /dev/null || status=1; \
@@ -510,7 +512,7 @@ signoff: final
 
 # The 100 MHz grade's setup and hold on the final layout, under its own constraints.
 final-slack-100: $(FINAL_STAGE)
-	@$(MAKE) --no-print-directory final-slack MODE_SDCS="$(MODE_SDCS_100)" FINAL_SLACK_TAG=.100
+	@$(MAKE) --no-print-directory final-slack SLACK_SDCS="$(MODE_SDCS_100)" FINAL_SLACK_TAG=.100
 
 # CI: synthesis, the flow through placement, its checks, equivalence and the early sign-off.
 ci-flow: place

@@ -12,7 +12,7 @@ Release 1.3 adds monitor mode (CONTROL [1], interface specification, Tracker) as
 metal layers alone on release 1.2's layout (run eco-2): its layers below Metal1, its pins and its
 outline are release 1.2's. Its views are in its commit (dc384ac), and section Release 1.3 lists
 what the chip must redo. Release 2.0 is a new layout of the same block, with monitor mode in its
-RTL and a 125 MHz grade beside the 100 MHz one; it is in progress.
+RTL and a 125 MHz grade beside the 100 MHz one; it is in progress (section Release 2.0).
 
 Pins
 ----
@@ -540,6 +540,28 @@ run eco-2). For the chip this means:
   The longest chain is still 452 flops, so the shift time is unchanged.
 - With CONTROL [1] never written with 1, the function outputs are release 1.2's (interface
   specification, Status word).
+
+Release 2.0
+-----------
+
+Release 2.0 is a new layout of the same block, with monitor mode in its RTL, closed at 8 ns and
+signed off in two grades, 100 MHz and 125 MHz. It is in progress; the figures below are run
+route-5's. Its outline, pins and pin order are release 1.3's (``make pin-compare`` against
+release 1.3's abstract). For the chip this means:
+
+- The block's GDS, netlist, abstract, Liberty and SPEF are all new. One set of views serves both
+  grades. They are not yet written from the release layout.
+- The chip times the block with the constraints of its grade: ``constraints/func.sdc`` and
+  ``constraints/shift.sdc`` at 100 MHz, ``constraints/125/func.sdc`` and
+  ``constraints/125/shift.sdc`` at 125 MHz. The port budgets are the same in ns (4.0 ns in,
+  4.5 ns out), and ``rst_n``'s bound is the grade's period.
+- The scan chains are stitched again: 441, 449, 450, 438, 439, 439, 446 and 451 flops, the
+  longest 451. The test patterns must be generated again.
+- The chip's metal fill over the block must be redone. Fill takes up to 85 ps of hold at slow
+  from the map's SRAM read paths, which keep about 5 ns (project's check open, run route-5).
+- The spare cells are 119 clusters of 19 cells, spread for the reach bars derived at 8 ns
+  (block specification, section Floorplan; metal-only ECO notes).
+- The function, the cycles and the status fields are release 1.3's.
 
 Not checked
 -----------

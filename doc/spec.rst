@@ -269,19 +269,28 @@ bypassed. The reset tree's depth (synchronizer 2, root 1, unit 1) sets the inter
 reset figures: outputs stop from the third cycle after the fall, and the first word is
 accepted four cycles after the cycle of the rise.
 
-Clock distribution: ``clk`` enters on the west edge. A trunk of six sg13g2_buf_16, 300 um
-apart along the map's channel, carries it to the centroid of the clock sinks (x = 1,583 um),
+Clock distribution: ``clk`` enters on the west edge. A trunk of nine sg13g2_buf_16, 200 um
+apart along the map's channel, carries it to the centroid of the clock sinks (x = 1,587 um),
 where the register tree starts; the tree balances every register and clock gate. The SRAMs are
-not in that tree. A spine of six sg13g2_buf_16, 500 um apart, runs from the clock pin along the
+not in that tree. A spine of six sg13g2_buf_8, 500 um apart, runs from the clock pin along the
 channel, and a sg13g2_buf_8 between the spine and each SRAM drives its clock pins (both ports
 of a two-port SRAM). The SRAMs therefore lead the registers on purpose, the map banks (west)
 most and the Planck table (east) least. Every SRAM input comes from a register clocked on the
 same edge, and with balanced clocks each input's hold time, less the data path's own delay and
 with the 50 ps hold uncertainty, leaves the deficit below (worst pin of each SRAM, placed design,
 ideal clocks). The lead must cover that deficit, the ECO's 50 ps margin and the 5 % derates on
-both clock paths (5 % of the two latencies added):
+both clock paths (5 % of the two latencies added). On the tries of route-5 the repair put hold
+buffers at the pins of every SRAM that led by less than about 0.45 ns at fast, so that figure,
+not the 0.29 to 0.38 ns below, is the working bar at fast.
 
-.. list-table:: Lead needed and lead built, ns (lead from run route-4)
+At 8 ns the trunk's repeaters stand 200 um apart, not 300 um. The three more repeaters delay
+every register alike, so they add no skew and, on the path that every register shares, no OCV,
+and they raise each SRAM's lead by about 0.25 ns at slow. The tree's own insertion moved by
+0.35 ns from one placement to the next, and with 300 um the Planck table and the line buffer led
+by only 0.37 and 0.42 ns at fast on one of them (run route-5). The spine takes buf_8 rather than
+buf_16, which saved 64 uW of clock power at 125 MHz.
+
+.. list-table:: Lead needed and lead built, ns (lead from run route-5)
    :header-rows: 1
 
    * - SRAM
@@ -291,27 +300,29 @@ both clock paths (5 % of the two latencies added):
    * - map banks 0 to 3
      - 0.28 / 0.67
      - 0.38 / 0.85
-     - 0.69 to 0.85 / 1.65 to 1.98
+     - 0.71 to 0.87 / 1.61 to 2.00
    * - line buffer (band B lines)
      - 0.24 / 0.59
      - 0.36 / 0.80
-     - 0.53 / 1.31
+     - 0.54 / 1.20
    * - band A delay
      - 0.17 / 0.36
      - 0.29 / 0.57
-     - 0.54 / 1.32
+     - 0.55 / 1.20
    * - Planck table
      - 0.22 / 0.50
      - 0.34 / 0.72
-     - 0.48 / 1.20
+     - 0.49 / 1.07
 
 The fast corner binds: the lead shrinks more from slow to fast than the hold times do. The lead
 costs only setup into the SRAM inputs, which keep over 5 ns, and the read paths gain it. No port
 path starts or ends at an SRAM, so the lead does not reach the port budgets, which count from the
 registers' mean clock arrival. The chip's metal fill slows every path a little. It slows the
-register tree more than the spine (up to 66 ps apart at slow, run route-4), so the paths between
-an SRAM and a register move most. Read paths lose up to that much hold and keep over 3.3 ns at
-slow, while paths into the SRAMs gain hold and lose setup (run route-3, section Fill).
+register tree more than the spine, so the paths between an SRAM and a register move most. Read
+paths lose up to 85 ps of hold at slow and keep about 5 ns, while paths into the SRAMs gain hold
+and lose setup (run route-5). Starting the spine on the trunk kept fill under 50 ps, but the
+lead then shrank with the tree, and the SRAM pins took hold buffers; run route-5 gives the
+tries.
 
 Clock routing rules: after the tree is built every clock net gets a non-default rule by its
 level.
@@ -342,10 +353,10 @@ integration notes give the net counts (section Clock).
 Repair and ECO: the repair after the tree mends setup only. Hold is repaired after global
 routing to a margin of 50 ps, and the ECO mends what routing leaves. The ECO times each mode
 under its own constraints, read after the routed parasitics so that the port budgets count from
-the routed tree, and aims at 50 ps of hold and at 1.40 ns (function) and 5.70 ns (shift) of
-setup. The setup aims lie above the release's bars so that the ECO also mends the tracker's
-paths, which reach the ECO at 1.25 ns (run route-4). No delay cell sits at an SRAM pin (release
-1.1 had 54 there), and the layout has 22 hold buffers (run route-4).
+the routed tree, and aims at 50 ps of hold and, at 8 ns, at 0.05 ns (function) and 3.70 ns
+(shift) of setup. Function mode reaches the ECO with 0.68 ns to spare. Shift mode's worst path is
+``rst_n``'s bound of 8 ns, at 4.8 ns, so its aim stays well below. No delay cell sits at an
+SRAM pin, and the layout has 21 hold buffers, 17 of them on scan data inputs (run route-5).
 
 Scan: after the floorplan every flip-flop becomes sg13g2_sdfrbp_1, and eight chains of
 about equal length are stitched by placement from ``scan_in`` to ``scan_out`` on the west
@@ -458,7 +469,7 @@ output on the south edge. Figures are from the first placement (run place-1 in r
        - 330
 
   The smallest bar, the o21ai's 140 um, sets the cluster spacing: every occupied bin of the
-  placed logic lies within 120 um (Manhattan) of a cluster's site, which leaves 20 um for the
+  placed logic lies within 115 um (Manhattan) of a cluster's site, which leaves 25 um for the
   cluster's own extent and legalisation. ``make spare-cells`` holds the final layout to the
   bars, and ``make spare-cells-trial`` shows the reading failing with the o21ai's bar at 60 um.
 
