@@ -414,9 +414,9 @@ the chip's cell derate must apply to them, or they read about 5 % short (about 1
 Spare cells
 -----------
 
-The block carries 39 clusters of spare cells, so that a later logic change can be made in the
-metal layers alone. A cluster holds 13 gates and a scan flip-flop, with the tie cells that hold
-their inputs: 19 cells, 741 in all. The mix follows the design's own cell use (counts from the
+The block carries 119 clusters of spare cells (run route-5; release 1.2 and 1.3 had 39), so that a
+later logic change can be made in the metal layers alone. A cluster holds 13 gates and a scan
+flip-flop, with the tie cells that hold their inputs: 19 cells, 2,261 in all. The mix follows the design's own cell use (counts from the
 final netlist of route-4, spares left out):
 
 .. list-table:: Spare cells of a cluster
@@ -472,8 +472,9 @@ final netlist of route-4, spares left out):
 
 The clusters are placed after global placement. The placed logic is binned on a 20 um grid, and
 the sites are the centres of k-means clusters of the occupied bins, with further sites for
-outlying bins, at the least count that puts every occupied bin within 150 um of a site. On
-route-4 that is 30 k-means sites and 9 more. The cells are legalised at once, then locked and
+outlying bins, at the least count that puts every occupied bin within 115 um of a site, in
+Manhattan distance, for the reach bars derived at 8 ns (block specification, section
+Floorplan). The cells are legalised at once, then locked and
 marked dont_touch with their nets, so no later legalisation or repair moves, sizes or removes them.
 
 Every input of a spare is tied and every output is left open. Four ``sg13g2_tielo`` a cluster
@@ -493,23 +494,25 @@ A change is made by the metal-only ECO stage, which maps the cells of a change l
 nearest free spares and routes only the nets that changed. The change list, the spare choice and
 the ECO's checks are in the Metal-only ECO notes (sections Change list, Spare choice and Checks).
 
-.. list-table:: Spare cells of route-4 (``make spare-cells``)
+.. list-table:: Spare cells of route-5 (``make spare-cells``)
    :header-rows: 1
 
    * - figure
      - value
    * - clusters, cells with their ties
-     - 39, 741
+     - 119, 2,261
    * - area
-     - 9,624 um2, 0.31 % of the core
+     - 29,364 um2, 0.94 % of the core
    * - leakage at typical
-     - 0.123 uW, about 1 % of the block's
+     - 0.376 uW
    * - farthest placed cell from a complete cluster
-     - 142 um (``clkbuf_9_21_0_clknet_trunk_5``)
+     - 102 um
+   * - farthest placed cell from a free ``oai21``, the function with the smallest bar
+     - 119 um, against 140 um
 
 ``make spare-cells`` fails on a missing spare, an unused spare's input off its cluster's tie nets,
-a spare that is not dont_touch or not fixed, or a placed cell over 160 um from a complete
-cluster. A cluster with a used spare is listed as used and no longer counts as complete.
+a spare that is not dont_touch or not fixed, a placed cell over 160 um from a complete
+cluster, or a placed cell farther from a free spare of some function than that function's bar. A cluster with a used spare is listed as used and no longer counts as complete.
 
 After a metal ECO of the block the chip must:
 

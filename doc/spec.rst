@@ -397,11 +397,11 @@ output on the south edge. Figures are from the first placement (run place-1 in r
   the root's output reaches the unit resets on a path of a whole period. The buffer that rst_n
   drives moves with them and is kept (sg13g2_buf_8, dont_touch), so the port keeps its input
   buffer through the repair after the tree.
-- Spare cells: 39 clusters, each of 13 gates and a scan flip-flop with five tie cells, are placed
-  after global placement and legalised at once. Their sites are k-means centres of the occupied
-  20 um bins of the placed logic, with more sites for outlying bins, so that every occupied bin
-  lies within 150 um of a cluster. They are locked and dont_touch, with their nets, and take
-  9,624 um2 (0.31 % of the core). Every input is tied, every output is open, and the flip-flop's
+- Spare cells: 119 clusters, each of 13 gates and a scan flip-flop with five tie cells, are
+  placed after global placement and legalised at once. Their sites are k-means centres of the
+  occupied 20 um bins of the placed logic, with more sites for outlying bins, so that every
+  occupied bin lies within 115 um (Manhattan) of a cluster. They are locked and dont_touch, with
+  their nets, and take 29,364 um2 (0.94 % of the core, run route-5). Every input is tied, every output is open, and the flip-flop's
   clock is tied low and its reset held inactive. The integration notes give the mix and the
   map (section Spare cells).
 
