@@ -266,6 +266,18 @@ into chain 0 ahead of ``u_ingress.flush_count_q[0]`` on leaf ``clknet_leaf_138_c
 so chains 0 and 2 hold 443 and 452 flops; the longest chain stays at 452. The stage routed 39
 nets again, ten of them the spares' tie nets that lost loads (run eco-2).
 
+Release 2.0 trial
+-----------------
+
+The stage was tried once on release 2.0's layout, timed at 8 ns, with the trial list of two
+inverters in series on ``u_config.write_payload_q[10]`` (run eco-3). It took both inverters of
+cluster 42, routed four nets again with no antenna violation, and left the base layers equal
+(``make base-layers``). The netlist was equivalent to the RTL, the paths through the spares kept
+5.425 ns of setup at slow and 0.286 ns of hold at fast under the 125 MHz grade's constraints,
+and the layout's worst slack stayed the base's (0.684 ns at slow, 0.071 ns of hold at fast). On
+the changed layout every placed cell still has a free spare of each function within its bar.
+Sign-off's checks on the changed layout were not run for this trial.
+
 Open points
 -----------
 
