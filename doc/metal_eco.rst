@@ -276,7 +276,8 @@ cluster 42, routed four nets again with no antenna violation, and left the base 
 5.425 ns of setup at slow and 0.286 ns of hold at fast under the 125 MHz grade's constraints,
 and the layout's worst slack stayed the base's (0.684 ns at slow, 0.071 ns of hold at fast). On
 the changed layout every placed cell still has a free spare of each function within its bar.
-Sign-off's checks on the changed layout were not run for this trial.
+Sign-off's routing, antenna, DRC and LVS checks passed on the changed layout (``make
+eco-signoff``); the rest of sign-off was not run on it.
 
 Open points
 -----------

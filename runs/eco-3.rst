@@ -32,5 +32,12 @@ takes any number, and the trial was made again.
    * - ``make eco-spare-cells`` (the changed reading with the 8 ns bars)
      - 118 of 119 clusters complete, every function within its bar of a free spare
 
-Not run: sign-off's checks on the changed layout (``make eco-signoff``), which eco-1 ran on
-release 1.2.
+``make eco-signoff`` then ran sign-off's routing, antenna, DRC (without the extra rules) and LVS
+checks on the changed layout::
+
+    PASS  antenna      1 of 1 items passed, 90 s
+    PASS  routing      6 of 6 items passed, 913 s
+    PASS  lvs          13 of 13 items passed, 1346 s
+    PASS  drc          3 of 3 items passed, 1547 s
+
+Not run on the changed layout: the rest of sign-off, which eco-1 ran on release 1.2.
