@@ -6,14 +6,15 @@ receiver on its north edge, corrects both bands for dark level and gain, registe
 A by bilinear interpolation at a shift that a correlation tracker updates every frame, divides A
 by B, scales by emissivity and inverts the Planck relation through a table. A temperature for
 each pixel leaves on the south edge, towards the laser controller, one line time plus 20 cycles
-after its pixel arrived. The block has seven SRAMs. Releases 1.0 to 1.3 run at 100 MHz;
-release 2.0 adds a 125 MHz grade of the same block.
+after its pixel arrived. The block has seven SRAMs, 22,625 synthesized cells and 29,992 placed,
+with the clock tree, repair and hold buffers, antenna diodes and 2,261 spare cells. Releases 1.0
+to 1.3 run at 100 MHz; release 2.0 is the same block closed at 125 MHz and signed off at both.
 
-![Release 1.3's layout, with the spares that its change uses and the nets that it routed again](runs/eco-2.png)
+![Release 2.0's layout (run route-5)](runs/route-5.png)
 
-**Release 2.0** is in progress and not signed off. It is a new layout of the same block, with
-the same pins, outline and behaviour in cycles, closed at 125 MHz (8 ns) and signed off at both
-speed grades on that one layout:
+**Release 2.0** is in progress and not released. It is a new layout of the same block, with the
+same pins, outline and behaviour in cycles, closed at 8 ns and signed off in two grades on that
+one layout:
 
 | Grade | Sign-off configuration | Design description | Constraints |
 |---|---|---|---|
@@ -21,16 +22,22 @@ speed grades on that one layout:
 | 125 MHz | `signoff/crepe_tip_125.toml` | `design_125.json` | `constraints/125/func.sdc`, `constraints/125/shift.sdc` |
 
 Both grades share the corners, OCV, uncertainty and the port budgets in ns. The 125 MHz grade has
-`clk` at 8 ns in `func` (40 ns in `shift`) and `rst_n` bounded at 8 ns, and its bench runs the
-clock at 8 ns, so that its power is measured at its own period. Release 1.3's tracker monitor
-(CONTROL [1]), which release 1.3 made in metal on release 1.2, is part of the RTL, the model, the
-bench, the survivor proofs and the specifications. The flow closes the layout at 8 ns under
-the 125 MHz grade's constraints, and its own constraints give `scan_en` and `test_mode` the shift
-mode's budget. The RTL is frozen for release 2.0 (run place-2): placed at 8 ns, its worst slack
-is -0.315 ns, at the map's SRAM read, which the SRAMs' clock lead takes up after the tree, within
-the bar of -0.4 ns, and no RTL change was needed for 8 ns. The pins come from release 1.3's
-abstract (`make pin-compare`). The layout is in progress, so no figure below belongs to release
-2.0.
+`clk` at 8 ns in `func` (40 ns in `shift`) and `rst_n` bounded at 8 ns, and each grade's bench
+runs the clock at its own period, so that its power is measured there.
+
+- Release 1.3's tracker monitor (CONTROL [1]), which release 1.3 made in metal on release 1.2,
+  is part of the RTL, the model, the bench, the survivor proofs and the specifications.
+- The RTL is frozen for release 2.0 (run place-2). Synthesized and placed at 8 ns, every stage
+  but the map's SRAM read keeps at least 0.43 ns at placement, and the read misses by 0.315 ns
+  only at ideal clocks, within the bar of -0.4 ns. No RTL change and no stage were needed; the
+  tracker's three spare frame-end cycles stay spare.
+- The layout (run route-5) has release 1.3's pins, placed from its committed abstract and
+  compared with it (`make pin-compare`). The trunk's repeaters stand 200 um apart so that every
+  SRAM leads the registers by at least 0.49 ns at fast, and the spare cells are 119 clusters
+  spread for reach bars derived at 8 ns.
+- The metal-only ECO stage was tried on it with a change that keeps the function (run eco-3).
+- Sign-off with `--record` passed on both grades (runs signoff-6 and signoff-7). Not yet done:
+  the kit's whole DRC deck with the extra rules, and the `--release` runs from a clean clone.
 
 **Release 1.3** is commit dc384ac (runs eco-2, signoff-5 and release-4). It added the tracker
 monitor mode as a change in the metal layers alone on release 1.2's layout, with 11 spare cells,
@@ -46,7 +53,33 @@ with `make signoff`. The sign-off's lock check compares a project with the lock 
 job, which is release 2.0's bench and model, so an older release rebuilt beside that lock fails
 its lock check alone; without the lock every release rebuilds as before.
 
-## Targets
+## Release 2.0 targets
+
+Figures of the layout of run route-5, from the project's reports and from sign-off's record runs
+on it (signoff-6 at 100 MHz and signoff-7 at 125 MHz, both SIGNOFF PASS).
+
+| Target | Bar | Measured | Run |
+|---|---|---|---|
+| Setup at slow, `func`, 125 MHz | at least 0 at every corner | +0.684 ns slow, +1.754 typical, +2.371 fast | route-5 |
+| Setup at slow, `func`, 100 MHz | at least 0 | +2.684 ns slow | route-5 |
+| Setup in `shift` | at least 0 | +4.578 ns slow (`rst_n`'s bound of 8 ns), +6.578 at 100 MHz | route-5 |
+| Hold at fast, both modes | at least 50 ps | +0.071 ns; +0.271 ns at slow | route-5 |
+| Latency | W + 20, status word at tl + 36 | W + 20 for every pixel, status word at tl + 36 | bench-3 |
+| Frame | at most 4,352 cycles | 4,131 | bench-3 |
+| Register loads | at most 24 | 20 | route-5 |
+| Static IR drop | at most 3 % per rail | 0.045 % at 125 MHz, 0.036 % at 100 MHz (sign-off) | route-5 |
+| Power on the workload at typical | at most 40.0 mW (125 MHz), 32.0 mW (100 MHz) | 38.19 and 30.56 mW (sign-off) | route-5 |
+| Clock network at typical | at most 6.04 mW (125 MHz), 4.83 mW (100 MHz) | 5.83 and 4.67 mW | route-5 |
+| Register spread at slow | at most 266 ps | 221 ps (insertion 2.317 to 2.539 ns) | route-5 |
+| Cell area with spares | at most 500,000 um2 | 497,608 um2 | route-5 |
+| Cells | stated, under the limit of 45,000 | 22,625 synthesized, 29,992 placed | place-2, route-5 |
+| Outline, pins, pin order | release 1.3's | equal (`make pin-compare`) | route-5 |
+| Hold buffers | stated, none at an SRAM pin | 21 (17 on scan data inputs), none at an SRAM pin | route-5 |
+| Fill timing | the project's check, or listed with the fifth attempt's figure | **open**: fill takes 79.0 ps of hold at slow | route-5 |
+| Kit's whole DRC deck | every part with 0 errors | not run on release 2.0's GDS; sign-off's DRC without the extra rules: 0 | route-5 |
+| Spares | at least 39 clusters, every reach within bars derived at 8 ns | 119 clusters, every function within its bar | route-5 |
+
+## Release 1.3 targets
 
 Figures are those of release 1.3 (runs eco-2, signoff-5 and release-4, the same layout).
 
@@ -90,53 +123,47 @@ of hold at fast (`make eco-paths`).
 
 ## Status
 
-Release 2.0 is not signed off, and its layout at 8 ns is not made yet. The rest of this section
-is release 1.3's.
-
-Closed on release 1.3: every check of sign-off on its configuration, with `--release` (run
-release-4), and every project check but one (the fill timing, below). Its layers below Metal1,
-placement, pins and outline were release 1.2's (sign-off's frozen check and the base-layer XOR),
-the patched RTL was proved equal to the changed netlist, and the changed netlist with MONITOR
-held at 0 to release 1.2's. The bench, coverage and mutants passed on the patched design at
-LANES = 9 and 5, and the survivor proofs passed again on the patched RTL ("23 passed, 0 failed",
-4,204 s with 6 solver runs side by side, by hand).
+Release 2.0 is not released. Closed on its layout (route-5): setup and hold in both modes at every
+corner for both grades, the clock network's power at both grades (release 1.2's and 1.3's miss
+of 4.96 mW is taken up: 4.67 mW at 100 MHz), the register spread, the SRAM leads with no hold
+buffer at an SRAM pin, the cell area with spares, the pins against release 1.3's abstract, the
+spare reach against the bars derived at 8 ns, and the views against the layout (within 2.9 ps).
+Sign-off with `--record` gave SIGNOFF PASS on both grades' configurations, 30 checks each (runs
+signoff-6 at 100 MHz and signoff-7 at 125 MHz, in the build that made the layout), and every
+project check of `make signoff` passed but the fill timing, which is open as listed.
 
 Open:
 
-- Fill timing (`make fill-timing`, listed in `signoff/pending`): the project's check holds every endpoint to the ECO's 50 ps hold margin,
-  and at slow the chip's fill takes 66.1 ps from the map's SRAM read paths, which keep 4.87 ns.
-  The SRAMs' clock comes from a short spine and the registers' from about 2.4 ns of trunk and
-  tree, so fill slows the two networks apart. At endpoints with under 0.25 ns of hold, fill takes
-  at most 18 ps. A metal-only release can't change the tree, so the item stays for release 2.0's
-  new tree, as in release 1.2 (route-4, Fill timing).
-- The clock network takes 4.96 mW at typical, over release 1.1's 4.83 mW, which release 1.2 was
-  to hold with fewer than three attempts (route-4). Release 1.3 can't change the tree's cells, so
-  the figure stands, listed for release 2.0's new tree.
-- Release 1.3's change equivalence refuted the kept trial fault (the phase start on the wrong net) in
-  seconds through its register-by-register proof. A fault in the pending MONITOR register's data
-  logic, which that proof can't see because it holds the register at 0, left the proof of the
-  patched RTL undecided after 1,958 s: the target failed, but the fault was not refuted (eco-2).
-- Of 15 mutants made by hand in the new logic, 4 survive every run, and none of them can show at
-  the pins: the tracker-enable term of the ingress's monitor end and the MONITOR term of the
-  report hold are redundant with other terms, and the resets of both MONITOR registers are not
-  seen, since after a reset the tracker enable is 1 and any CONTROL write sets both bits. No
-  proof was made of them. Sign-off's own mutant draws have no survivor in the new logic.
-- The coverage points of the monitor cases are pass or fail checks of the bench (a run fails when
-  one is not reached), because sign-off's coverage counts RTL lines and branches (100 % of both).
-  In release 2.0 the monitor logic is RTL, so these survivors are to get a better test or a proof.
-  The random run sets MONITOR in 6 and 12 of its writes (seeds 1 and 2) but makes one monitor frame
-  a seed, so the directed `monitor` run carries the cases.
-- Mutant survivors of release 1.2's RTL: as there, the proof of the slot-valid survivor splits its
-  induction step into 41 groups, and that the groups together make the step is argued, not
-  machine-checked (run bench-2). The proofs run by hand, not in CI.
+- Fill timing (`make fill-timing`, listed in `signoff/pending`): the check holds every endpoint to
+  the ECO's 50 ps hold margin, and at slow the chip's fill takes 79.0 ps from the map's SRAM read
+  paths, which keep 4.74 ns with fill. At endpoints with under 0.25 ns of hold, fill takes at most
+  19 ps. This was the fifth attempt (route-5, Fill timing): a spine started on the register trunk
+  passed the check (38.3 to 46.8 ps), but the SRAMs' lead then follows the tree's insertion,
+  which moved by 0.35 ns from one placement to the next, and the SRAM pins took 2 to 212 hold
+  buffers. The kept layout keeps the lead and no hold buffer at an SRAM pin. Setting each SRAM's
+  tap from the tree's measured insertion is the next step.
+- Not yet run on release 2.0: `make drc-full` (the kit's whole deck, LU.c and LU.c1 included, about
+  4.5 hours), `--release` sign-off of each grade from a clean clone, the views check under the
+  125 MHz grade's constraints (the Liberty was written and checked under the 100 MHz grade's
+  function-mode constraints).
+- The metal-only ECO stage can prove a change against the RTL that describes it; release 1.3's
+  proof of a change of function, and its limit (a wrong gate in a new register's D logic left it
+  undecided after 1,958 s, run eco-2), stay with release 1.3's commit.
+- Survivor proofs: the four monitor survivors of release 1.3 now have proofs (run bench-3). As
+  before, the slot-valid survivor's induction step is split into 41 groups, and that the groups
+  together make the step is argued, not machine-checked. The proofs run by hand, not in CI.
+- The coverage points of the monitor cases are pass or fail checks of the bench, because
+  sign-off's coverage counts RTL lines and branches (100 % of both).
 - Metal density is not checked on the block, which is delivered without fill. The kit's density
   rules are global and windowed rules of the chip, and TM2.c (at least 25 % TopMetal2) can't hold
-  inside a block that leaves TopMetal2 to the chip, so `[decks] density` stays off. The chip's
-  fill runs over the merged GDS, this outline included; the integration notes give its rule.
+  inside a block that leaves TopMetal2 to the chip, so `[decks] density` stays off.
+- Sign-off's frozen table could not compare the pins with release 1.3's abstract: it refuses a
+  start that holds no cell ("start.v holds no cell in crepe_tip"), so `make pin-compare` stands
+  in, seen to fail with one pin moved by one track.
 - The five-lane bench runs on a sign-off configuration of its own, which differs from the main
-  one only by the define that picks LANES = 5 (`make signoff-lanes5`). It can't
-  be an extra bench of the main configuration, because sign-off's mutants check builds every
-  bench around the nine-lane design and a five-lane bench then fails with no mutant on.
+  one only by the define that picks LANES = 5 (`make signoff-lanes5`). It can't be an extra bench
+  of the main configuration, because sign-off's mutants check builds every bench around the
+  nine-lane design and a five-lane bench then fails with no mutant on.
 
 `signoff/pending` holds the row of the fill timing, above, and `tb/pending` none.
 
@@ -154,9 +181,9 @@ scan check, equivalence of the placed netlist to the RTL, sign-off's early check
 four-state reset check and the scan shift simulation.
 
 `make signoff` rebuilds the block from a clean checkout to GDS, runs the project's own checks on
-the final layout, builds and checks the views, and then runs the whole sign-off with
-`signoff/crepe_tip_125.toml` as a release (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`
-instead, in a run of its own). `make drc-full` runs the kit's whole DRC deck, extra rules
+the final layout, builds and checks the views, and then runs the whole sign-off of both grades,
+`signoff/crepe_tip_125.toml` and `signoff/crepe_tip.toml`, as a release (`SIGNOFF_FLAGS=--record`
+renews `runs/signoff.csv` instead; `SIGNOFF_GRADES=125` or `100` runs one grade). `make drc-full` runs the kit's whole DRC deck, extra rules
 included, on the final GDS. `make metal-eco` makes a metal-only change on the final database
 (`doc/metal_eco.rst`). Stages are redone when the content of their inputs changes; results go to
 `build/`.
@@ -178,14 +205,20 @@ read_slang and Yices 2; they were run with SBY 0.68, Yosys 0.69 and Yices 2.7.0.
 | `constraints/` | one SDC per mode (`func`, `shift`) for the 100 MHz grade, and in `125/` for the 125 MHz grade |
 | `flow/` | flow configuration and the team's floorplan, grid, scan, cloning, spare cell, clock, ECO and metal-only ECO scripts |
 | `scripts/` | project checks and reports (extraction at the sign-off corners, slack, ECO agreement, clock tree, clock rules, SRAM ports, fanout, hold buffers, spare cells, power, fill timing, views, base layers, scan trace, spare paths) |
-| `views/` | release 1.2's committed hand-off abstract and Liberty (generated by `make views`), and release 1.3's abstract in `release_1.3/` |
+| `views/` | committed hand-off abstract and Liberty of release 2.0's layout (generated by `make views`), and release 1.3's abstract in `release_1.3/` |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | both grades' sign-off configurations, the locked limits and the open items |
 | `runs/` | run table (`runs.csv`), `signoff.csv`, and a record of each run that decided something |
 
 ## What was run and what was not
 
-- Release 2.0's runs are recorded in `runs/` as they are made. The rest below is release 1.3's.
+- Run on release 2.0: the bench groups, coverage and mutants at both lane counts and both grades,
+  and the survivor proofs by hand (bench-3); the per-stage slack at placement and the test pins'
+  paths (place-2); nine layouts to the final report with the project's reports, and on the kept
+  one every project check of `make signoff`, the views and their check (route-5), and sign-off
+  with `--record` on each grade (signoff-6, signoff-7); the ECO trial with its equivalence, base layers, spare paths and
+  spare reading, and sign-off's routing, antenna, DRC and LVS checks on its layout (eco-3).
+- Not run on release 2.0: see Open. The rest below is release 1.3's.
 - Run on release 1.3 (release-4, the same figures in signoff-5): the whole sign-off with
   `--release` on `eco/crepe_tip.toml`, both modes at the slow, typical and fast corners with
   sign-off's RC (timing, electrical, clocks, constraints, placement, routing, antennas, grid,
@@ -210,7 +243,7 @@ read_slang and Yices 2; they were run with SBY 0.68, Yosys 0.69 and Yices 2.7.0.
   the SDC's. The integration notes list what was not checked for the chip.
 - The TopMetal2 spacing rule (TM2.bR) has nothing to judge: the block draws no TopMetal2.
 - The design has one level, so flat timing across a hierarchy does not apply, and the block's
-  0.048 % drop (signoff-5) leaves nearly all of the 3 % to the chip's grid above it.
+  0.045 % drop at 125 MHz (route-5) leaves nearly all of the 3 % to the chip's grid above it.
 - The tracker uses plain correlation sums, as the requirements define them; on scenes with a
   strong brightness gradient its shift runs to the clamp (block specification, Units and
   pipeline). The model and the RTL agree on this.
