@@ -128,6 +128,9 @@ corner for both grades, the clock network's power at both grades (release 1.2's 
 of 4.96 mW is taken up: 4.67 mW at 100 MHz), the register spread, the SRAM leads with no hold
 buffer at an SRAM pin, the cell area with spares, the pins against release 1.3's abstract, the
 spare reach against the bars derived at 8 ns, and the views against the layout (within 2.9 ps).
+One set of views serves both grades: the timing models written under the 125 MHz grade's
+constraints equal the committed ones, written under the 100 MHz grade's, and pass the views
+check under either (`make views-125`, seen to fail on a Liberty with one value changed).
 Sign-off with `--record` gave SIGNOFF PASS on both grades' configurations, 30 checks each (runs
 signoff-6 at 100 MHz and signoff-7 at 125 MHz, in the build that made the layout), and every
 project check of `make signoff` passed but the fill timing, which is open as listed.
@@ -143,9 +146,7 @@ Open:
   buffers. The kept layout keeps the lead and no hold buffer at an SRAM pin. Setting each SRAM's
   tap from the tree's measured insertion is the next step.
 - Not yet run on release 2.0: `make drc-full` (the kit's whole deck, LU.c and LU.c1 included, about
-  4.5 hours), `--release` sign-off of each grade from a clean clone, the views check under the
-  125 MHz grade's constraints (the Liberty was written and checked under the 100 MHz grade's
-  function-mode constraints).
+  4.5 hours), and `--release` sign-off of each grade from a clean clone.
 - The metal-only ECO stage can prove a change against the RTL that describes it; release 1.3's
   proof of a change of function, and its limit (a wrong gate in a new register's D logic left it
   undecided after 1,958 s, run eco-2), stay with release 1.3's commit.
