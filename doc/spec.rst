@@ -319,8 +319,8 @@ costs only setup into the SRAM inputs, which keep over 5 ns, and the read paths 
 path starts or ends at an SRAM, so the lead does not reach the port budgets, which count from the
 registers' mean clock arrival. The chip's metal fill slows every path a little. It slows the
 register tree more than the spine, so the paths between an SRAM and a register move most. Read
-paths lose up to 85 ps of hold at slow and keep about 5 ns, while paths into the SRAMs gain hold
-and lose setup (run route-5). Starting the spine on the trunk kept fill under 50 ps, but the
+paths lose up to 79.0 ps of hold at slow on the kept layout (84.5 ps on try 8) and keep about
+5 ns, while paths into the SRAMs gain hold and lose setup (run route-5). Starting the spine on the trunk kept fill under 50 ps, but the
 lead then shrank with the tree, and the SRAM pins took hold buffers; run route-5 gives the
 tries.
 
