@@ -250,6 +250,39 @@ Fill by the check on the kept layout::
     func   slow     0.6841   0.6290  -0.0551     0.2708   0.2604  -0.0104            0.0790  u_map.g_bank[0].capture[3]$_DFF_P_/D (4.7435)
     FAIL func slow: fill takes 0.0790 ns of hold at u_map.g_bank[0].capture[3]$_DFF_P_/D, more than the ECO's margin of 0.050 ns
 
+Scan data paths in the flow's constraints
+-----------------------------------------
+
+The flow's constraints free ``scan_en`` so that the shift paths get hold repair, and with it they
+time every register's scan data input (``SCD``) at the 8 ns period, which neither mode has:
+function mode holds ``scan_en`` at 0, and shift mode times those paths at 40 ns. A later trial on
+the same commit added five cycles for setup (and four for hold) to the ``SCD`` pins in the flow's
+constraints, as ``scan_en`` and ``test_mode`` already have, and ran the flow again to the final
+report in a build of its own. The placed layout was byte-equal to the kept one. After the tree the
+repair took back its buffering step, which on the kept layout had removed 585 buffers, inserted
+423 and sized 823 cells, so the tree stage ended at 0.326 ns of setup instead of 0.842 ns:
+
+.. list-table:: The ECO timer after routing, slow corner (ns)
+   :header-rows: 1
+
+   * - layout
+     - setup, func
+     - setup, shift
+     - hold
+   * - kept (route-5)
+     - 0.556
+     - 4.582
+     - 0.071
+   * - scan data inputs at the shift budget
+     - 0.391
+     - 3.412
+     - 0.065
+
+The change is right for the constraints but not taken for release 2.0: it gives another layout,
+which would need its own closure and every sign-off run again, and this one was no better. The
+flow's constraints therefore still time the scan data inputs at 8 ns. The paths are short, and
+sign-off times them in shift mode at 40 ns.
+
 Not run
 -------
 
