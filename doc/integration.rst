@@ -8,7 +8,8 @@ TopMetal2. These notes give what the chip level must provide and what it can rel
 name the run that gave them (runs/ holds the records).
 
 Release 2.0 is the current release. It is a new layout of the same block (run route-5), closed
-at 8 ns and signed off in two grades on that one layout (runs signoff-6 and signoff-7). Its
+at 8 ns and signed off in two grades on that one layout (runs signoff-6 and signoff-7, and with
+``--release`` from clean clones in runs release-5 and release-6). Its
 outline, pins, pin order and behaviour in cycles are release 1.3's, and monitor mode (CONTROL
 [1], interface specification, Tracker) is part of its RTL. The chip picks a grade and times the
 block with that grade's constraints:
@@ -471,7 +472,7 @@ the layout under those constraints. ``make views-125`` writes the models again u
 constraints. Every port's setup, hold and clock-to-output agreed with flat timing within 2.9 ps
 at every corner in both checks (run route-5). ``make signoff`` builds the views from a clean
 checkout and checks them, and sign-off holds the committed abstract and Liberty equal to the
-rebuilt ones (passed in signoff-6 and signoff-7).
+rebuilt ones (passed in signoff-6, signoff-7, release-5 and release-6).
 
 .. list-table::
    :header-rows: 1
@@ -759,8 +760,6 @@ Not checked
   1.2 and 1.3 (run eco-2), and was not run on release 1.1's (run release-2). On release 2.0's GDS
   it is run in a run of its own (``make drc-full``), with its result in the README. Sign-off's DRC
   without the extra rules passed on release 2.0's GDS (runs signoff-6 and signoff-7).
-- Sign-off of release 2.0 ran with ``--record`` in the build that made the layout (runs
-  signoff-6 and signoff-7), not yet as a release from a clean clone.
 - The SPEF was not compared with sign-off's own extraction on release 2.0's layout.
 - ``make clock-rules`` checks the rule that each clock net carries, not the spacing of its wires
   as routed. Sign-off's routing check holds nets with a non-default rule to the LEF's spacing,
