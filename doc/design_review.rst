@@ -1,13 +1,14 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and who saw only
-the requirements and the plan. Each finding below was worked as a concrete case, and the
-specification carries the fix. A second set of cases, found later by reading the plan and the
+The plan was reviewed before design work, from the requirements and the plan alone. Each
+finding below was worked as a concrete case, and the specification carries the fix. A second set of cases, found later by reading the plan and the
 requirements, follows in the same form (R-1 to R-4), a third for the clock schedule of release
 1.1 (C-1 to C-3), a fourth for the layout changes of release 1.2 (E-1 to E-10), and a fifth
 for monitor mode, release 1.3's metal-only change (M-1 to M-5 from the change's review, and
-M-6 to M-13 for the cases of the change's specification). The test
+M-6 to M-13 for the cases of the change's specification). The specification's own review has
+cases S-1 to S-7, and the review of release 2.0's plan, the last section, has its own S-1 to
+S-5, which are named with their section where both could be meant. The test
 column names the bench run (``+test=NAME`` of the top-level bench) or the script that covers
 the case.
 
@@ -150,8 +151,7 @@ Review of the specification
 ---------------------------
 
 The specification changed the plan (refused early frame starts, synchronous resets, first-word
-registers, a one-cycle guard), so it was reviewed again in the same way, by a reviewer who had
-no part in it. S-6 and S-7 only corrected wording.
+registers, a one-cycle guard), so it was reviewed again in the same way. S-6 and S-7 only corrected wording.
 
 .. list-table::
    :header-rows: 1
@@ -516,7 +516,8 @@ read at slow with release 1.2's lead, the line buffer and Planck reads, the port
        cycles); the freeze gate and the per-stage slack read the function-mode constraints.
      - ``make test-pin-paths`` on the placed 8 ns layout: ``scan_en`` at -2.252 ns with 1,463
        failing ends under the old constraints, +17.748 ns and none under the new (run
-       place-2).
+       place-2). Not covered: the registers' scan data inputs are still timed at 8 ns in the
+       flow's constraints (run route-5, Scan data paths in the flow's constraints).
    * - S-3
      - A lead of 0.6 ns at slow, sized for the read, leaves about 0.25 ns at fast, and the hold
        buffers return at every map input.

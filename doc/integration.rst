@@ -453,7 +453,7 @@ open. This is the fifth attempt at it. A spine started on the register trunk pas
 tries 4, 5 and 7 of route-5 (38.3 to 46.8 ps), but then the SRAMs' lead followed the tree's
 insertion delay, which moved by 0.35 ns from one placement to the next, and the SRAM pins took
 2 to 212 hold buffers. The kept layout keeps the lead and no hold buffer at an SRAM pin (run
-route-5, section Fill timing).
+route-5, section Fill timing, the fifth attempt).
 
 Hold does not depend on the period, so the hold figures above hold for the 100 MHz grade too.
 Fill-aware setup was not run under the 100 MHz grade's constraints. On release 1.0 the fill was

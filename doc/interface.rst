@@ -24,7 +24,7 @@ Ports
      - in
      - 1
      - west
-     - core clock, 100 MHz (25 MHz in scan shift)
+     - core clock, 100 MHz or 125 MHz by speed grade (25 MHz in scan shift)
    * - ``rst_n``
      - in
      - 1

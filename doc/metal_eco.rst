@@ -7,7 +7,7 @@ connects the spares that the list asks for, routes again only the nets whose pin
 writes a new final layout. No cell is placed, moved, resized or removed, the fill cells stay
 where they are, and every layer below Metal1 keeps the base's shapes. The change list is a small
 text file, ``flow/eco_trial.txt`` by default. Release 1.3 (commit dc384ac) is the first change of
-function made this way, and its change list is the worked example at the end of these notes. From
+function made this way, and section Release 1.3 describes its change. From
 release 2.0 that function is part of the RTL.
 
 Spare cells
@@ -18,7 +18,7 @@ index ``K``). A spare is free while none of its outputs has a net. Release 2.0 h
 until then the stage read two-digit cluster numbers only and would have left clusters 100 to
 118 out. Every placed cell has a free spare of each function within the reach bars that the
 block specification derives at 8 ns (140 um for ``oai21`` to 330 um for ``dff``). Its inputs sit on the cluster's tie nets
-(``spare_cNN_lo_K``, ``spare_cNN_hi_K``), the flip-flop's clock included.
+(``spare_cN_lo_K``, ``spare_cN_hi_K``), the flip-flop's clock included.
 
 A change that uses a spare flip-flop must also do the following:
 
@@ -107,7 +107,8 @@ the cell joins, and for a new net the pins that other lines bring onto it. The c
 in the order of their ``cell`` lines. ``build/metal_eco/metal_eco.rpt`` gives the spare chosen
 for each cell and its mean distance to those pins. On route-4 the trial list takes the two
 inverters of cluster c12, 243 and 277 um from their pins on average, and routes four nets again
-without an antenna violation (run eco-1).
+without an antenna violation (run eco-1). On release 2.0's layout it takes both inverters of
+cluster c42, 112 and 101 um from their pins (run eco-3).
 
 Stage
 -----

@@ -5,7 +5,7 @@ Crepe-TIP is the two-colour ratio thermal imaging pipeline of the melt-pool came
 takes a dual-band pixel stream from the sensor receiver on its north edge and gives the
 laser controller on its south edge a temperature per pixel, one line time plus 20 cycles
 after the pixel arrived. It is one flat hard macro, ``crepe_tip``, in IHP SG13G2, clocked
-at 100 MHz. What is seen at the ports (words, arithmetic, cycles, resets) is in the
+at 100 MHz or 125 MHz by speed grade. What is seen at the ports (words, arithmetic, cycles, resets) is in the
 interface specification; this note covers how the block is built.
 
 Units and pipeline
@@ -315,14 +315,15 @@ buf_16, which saved 64 uW of clock power at 125 MHz.
      - 0.49 / 1.07
 
 The fast corner binds: the lead shrinks more from slow to fast than the hold times do. The lead
-costs only setup into the SRAM inputs, which keep over 5 ns, and the read paths gain it. No port
+costs only setup into the SRAM inputs, which keep at least 3.89 ns at slow (run route-5), and the
+read paths gain it. No port
 path starts or ends at an SRAM, so the lead does not reach the port budgets, which count from the
 registers' mean clock arrival. The chip's metal fill slows every path a little. It slows the
-register tree more than the spine, so the paths between an SRAM and a register move most. Read
-paths lose up to 79.0 ps of hold at slow on the kept layout (84.5 ps on try 8) and keep about
-5 ns, while paths into the SRAMs gain hold and lose setup (run route-5). Starting the spine on the trunk kept fill under 50 ps, but the
-lead then shrank with the tree, and the SRAM pins took hold buffers; run route-5 gives the
-tries.
+register tree more than the spine, so the paths between an SRAM and a register move most. The map's
+read paths lose the most, up to 79.0 ps of hold at slow on the kept layout (84.5 ps on try 8),
+and keep about 4.7 ns, while paths into the SRAMs gain hold and lose setup (run route-5).
+Starting the spine on the trunk kept fill under 50 ps, but the lead then shrank with the tree,
+and the SRAM pins took hold buffers. Run route-5 gives the tries.
 
 Clock routing rules: after the tree is built every clock net gets a non-default rule by its
 level.
@@ -347,15 +348,16 @@ level.
      - twice the spacing
 
 The leaves take the spacing rule too, because global routing uses only about 16 % of the tracks
-and fill took slightly less hold with it in a trial (60 ps against 63 ps at slow). The
+and fill took slightly less hold with it in a trial (60 ps against 63 ps at slow, run route-4,
+tries D and E). The
 integration notes give the net counts (section Clock).
 
 Repair and ECO: the repair after the tree mends setup only. Hold is repaired after global
 routing to a margin of 50 ps, and the ECO mends what routing leaves. The ECO times each mode
 under its own constraints, read after the routed parasitics so that the port budgets count from
 the routed tree, and aims at 50 ps of hold and, at 8 ns, at 0.05 ns (function) and 3.70 ns
-(shift) of setup. Function mode reaches the ECO with 0.68 ns to spare. Shift mode's worst path is
-``rst_n``'s bound of 8 ns, at 4.8 ns, so its aim stays well below. No delay cell sits at an
+(shift) of setup. After routing the ECO timer reads 0.556 ns in function mode and 4.582 ns in shift mode, whose
+worst path is ``rst_n``'s bound of 8 ns (run route-5), so both aims stay well below. No delay cell sits at an
 SRAM pin, and the layout has 21 hold buffers, 17 of them on scan data inputs (run route-5).
 
 Scan: after the floorplan every flip-flop becomes sg13g2_sdfrbp_1, and eight chains of
@@ -393,7 +395,9 @@ output on the south edge. Figures are from the first placement (run place-1 in r
 - West edge: clk, rst_n, test_mode, scan_en, scan_in and scan_out. The reset synchronizer, its
   root register and the gates in front of them are moved beside rst_n after global placement.
   Placed by their loads they sat 1.7 mm east of the pin, and the 10 ns bound from rst_n was
-  shift mode's worst path at 5.29 ns of slack. Beside the pin it has 6.03 ns (run route-4), and
+  shift mode's worst path at 5.29 ns of slack (run route-4, try D). Beside the pin it keeps 4.578 ns
+  against the 125 MHz grade's 8 ns bound and 6.578 ns against the 100 MHz grade's 10 ns (run
+  route-5), and
   the root's output reaches the unit resets on a path of a whole period. The buffer that rst_n
   drives moves with them and is kept (sg13g2_buf_8, dont_touch), so the port keeps its input
   buffer through the repair after the tree.
@@ -479,7 +483,7 @@ output on the south edge. Figures are from the first placement (run place-1 in r
 - Keep-outs: 10 um on a macro's sides without pins (two rows plus the wide-metal spacing of
   Metal2 and Metal3, rounded up) and 40 um on its pin side, where about eight wires of each
   18.24 um register column turn from Metal2 onto Metal3 or Metal5; the 40 um depth is the
-  kit's measured figure for facing pin edges, to be confirmed at global routing.
+  kit's measured figure for facing pin edges, and every layout since route-1 was routed with it.
 - Signals route on Metal2 to Metal5. The SRAMs block Metal1 to Metal4, so only Metal5 crosses
   them.
 
@@ -495,8 +499,8 @@ estimated static drop is below 0.2 mV per rail, against the specification's 3 % 
 strap sizes are set by current density and by the Metal5 left for signals. The Metal5 straps
 across the cell rows form a grid of their own, 1.8 um wide, VSS and VDD five rows apart at a pitch
 of 20 rows (75.6 um), midway between rails, because in the rail grid the generator could not
-repair the rails beneath them (PDN-0179; run route-1). The static drop on the final layout is
-0.047 % at most, at the fast corner (run route-4).
+repair the rails beneath them (PDN-0179; run route-1). The static drop on release 2.0's layout is
+0.045 % at 125 MHz and 0.036 % at 100 MHz (run route-5).
 
 RTL freeze
 ----------

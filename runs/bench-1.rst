@@ -2,7 +2,7 @@ bench-1: first bench, coverage and mutant runs on the full RTL
 ==============================================================
 
 The top-level bench and the reference model were written from the interface specification
-while the RTL was being written, by engineers who wrote no RTL. On the first complete RTL all
+alone, beside the RTL and without reading it. On the first complete RTL all
 ten runs passed against the model, cycle-exact, after one change of the specification that
 all three followed (status word at tl + 36).
 

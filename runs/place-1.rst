@@ -135,8 +135,7 @@ taken as 60 mW to allow for the tree. The TopMetal1 straps are the sources.
 .. list-table::
    :header-rows: 1
 
-   * - path
-     - figure
+   * - path and figure
      - drop
    * - Metal1 rail between straps: i R P^2 / 8 with i = 9.2e-8 A/um (54 mW over 1.85 mm2, 3.78 um
        rows), R = 0.135 / 0.44 = 0.31 ohm/um, P = 120 um

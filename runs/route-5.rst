@@ -196,7 +196,7 @@ project reports (the parts of ``make signoff``) and sign-off without flags on ea
      - 1.07 to 2.00 / 0.49 to 0.87
      - the same
    * - clock buffers, hold buffers
-     - 931 clock nets, 22
+     - 869, 22
      - 774, 21 (none at an SRAM pin)
      - the same
    * - power on the workload at typical, sign-off (mW)
@@ -286,6 +286,6 @@ sign-off times them in shift mode at 40 ns.
 Not run
 -------
 
-- Sign-off was not run on these layouts; the ECO's own timing in sign-off's OpenROAD and the
-  project's reports were.
+- Sign-off was not run on the tries in their own builds; the ECO's own timing in sign-off's
+  OpenROAD and the project's reports were. It ran on the kept layout (above).
 - Tries 1 and 7 have no power run at 100 MHz; try 1 has none at all.

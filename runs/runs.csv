@@ -27,3 +27,7 @@ signoff-6,2026-12-27,sign-off,2.684,0.000,0.071,0,0,497608,56.45,100 MHz grade o
 signoff-7,2026-12-27,sign-off,0.684,0.000,0.071,0,0,497608,56.45,125 MHz grade on release 2.0's layout: make signoff SIGNOFF_GRADES=125 SIGNOFF_FLAGS=--record: SIGNOFF PASS with 30 checks; project checks pass but fill-timing (open as listed); 38.19 mW; drop 0.045 %; 81 min
 release-5,2026-12-27,release,0.684,0.000,0.071,0,0,497608,56.45,release 2.0 (commit 2d12369) at 125 MHz: make signoff SIGNOFF_GRADES=125 on a clean clone rebuilt route-5's layout (DEF and netlist byte-equal; GDS equal but for time stamps); SIGNOFF PASS with --release on signoff/crepe_tip_125.toml (31 checks; record 17 of 17); every project check passes but fill-timing (open as listed); 91 min beside release-6 and the whole DRC deck
 release-6,2026-12-27,release,2.684,0.000,0.071,0,0,497608,56.45,release 2.0 (commit 2d12369) at 100 MHz: make signoff SIGNOFF_GRADES=100 on a second clean clone; the same layout; SIGNOFF PASS with --release on signoff/crepe_tip.toml (31 checks; record 17 of 17); every project check passes but fill-timing (open as listed); 91 min
+bench-1,2026-12-25,bench,,,,,,,,first bench coverage and mutant runs on the full RTL: all ten runs pass against the model cycle-exact (record added to this table later)
+bench-2,2026-12-26,bench,,,,,,,,tracker ties; survivors of three mutant draws answered by new cases or proofs; the tracker at LANES = 5 first run (record added to this table later)
+fill-1,2026-12-26,fill timing,,,,,,,,the chip's metal fill over route-2's final layout timed in both modes at three corners (record added to this table later)
+views-1,2026-12-26,views,,,,,,,,hand-off views at the sign-off corners written and checked against the layout (record added to this table later)

@@ -61,9 +61,9 @@ Not run
 -------
 
 - Neither run was from a clean clone, and neither used ``--release``: both ran in the build that
-  made the layout. The release runs are next.
-- DRC ran without the kit's extra rules, as sign-off runs it at this size; ``make drc-full`` was
-  not run on release 2.0's GDS.
+  made the layout. The release runs followed (runs release-5 and release-6).
+- DRC ran without the kit's extra rules, as sign-off runs it at this size. ``make drc-full`` was
+  not a part of these runs; it ran later on release-5's GDS (run release-5).
 - Running the 100 MHz grade with ``signoff run`` directly, and not through ``make signoff``, left
   out the project's parts in that run; they are grade-independent, apart from the 100 MHz slack
   and power, which signoff-7 ran.

@@ -28,7 +28,7 @@ obstructions on Metal1 to Metal5 and replace the TopMetal1 one by the die outsid
 rectangles), so that the chip can land TopVia2 on every strap. Nothing lies on TopMetal2.
 
 The SDC of each mode is now written back after it is read with the slow corner's wires, so that
-the port budgets' reference pin is resolved and the file no longer sources the sign-off helper.
+the port budgets' reference pin is resolved and the file no longer sources sign-off's own Tcl file.
 
 .. list-table::
    :header-rows: 1

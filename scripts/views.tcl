@@ -17,7 +17,7 @@ set part $::env(VIEWS_PART)
 if {$part eq "constraints"} {
   # MODE CONSTRAINTS
   # The mode's SDC as sign-off reads it, written back with the port budgets' reference pin resolved,
-  # so that it no longer needs the sign-off helper that it sources.
+  # so that it no longer sources sign-off's own Tcl file.
   set mode [file rootname [file tail $::env(VIEWS_MODE_SDC)]]
   read_sdc $::env(VIEWS_MODE_SDC)
   set_propagated_clock [all_clocks]

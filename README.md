@@ -38,7 +38,8 @@ runs the clock at its own period, so that its power is measured there.
 - The metal-only ECO stage was tried on it with a change that keeps the function (run eco-3).
 - Sign-off with `--release` gave SIGNOFF PASS on both grades from clean clones of 2d12369, 31
   checks each (runs release-5 at 125 MHz and release-6 at 100 MHz). Both rebuilt route-5's
-  layout exactly, and both record checks passed against the record runs signoff-6 and signoff-7.
+  layout (DEF and netlist byte-equal, GDS equal but for time stamps), and both record checks
+  passed against the record runs signoff-6 and signoff-7.
 - Open: the fill timing (fifth attempt, 79.0 ps) and the scan data inputs in the flow's
   constraints (section Status).
 
@@ -52,8 +53,8 @@ synchronizer beside its pin. **Release 1.1** is commit be12031 (run release-2): 
 ahead of the registers from a spine of their own and the register tree at the end of a trunk.
 **Release 1.0** is commit 51f0c37 (run release-1). Releases are named by their commit; the
 repository holds no tag. A clean clone checked out at a release's commit rebuilds that release
-with `make signoff`. The sign-off's lock check compares a project with the lock of the current
-job, which is release 2.0's bench and model, so an older release rebuilt beside that lock fails
+with `make signoff`. The sign-off's lock check compares a project with the lock installed on
+the machine, which holds release 2.0's bench and model, so an older release rebuilt beside that lock fails
 its lock check alone; without the lock every release rebuilds as before.
 
 ## Release 2.0 targets
@@ -147,7 +148,7 @@ Open:
 - Fill timing (`make fill-timing`, listed in `signoff/pending`): the check holds every endpoint to
   the ECO's 50 ps hold margin, and at slow the chip's fill takes 79.0 ps from the map's SRAM read
   paths, which keep 4.74 ns with fill. At endpoints with under 0.25 ns of hold, fill takes at most
-  19 ps. This was the fifth attempt (route-5, Fill timing): a spine started on the register trunk
+  19 ps. This was the fifth attempt (route-5, Fill timing, the fifth attempt): a spine started on the register trunk
   passed the check (38.3 to 46.8 ps), but the SRAMs' lead then follows the tree's insertion,
   which moved by 0.35 ns from one placement to the next, and the SRAM pins took 2 to 212 hold
   buffers. The kept layout keeps the lead and no hold buffer at an SRAM pin. Setting each SRAM's
@@ -179,7 +180,7 @@ Open:
   of the main configuration, because sign-off's mutants check builds every bench around the
   nine-lane design and a five-lane bench then fails with no mutant on.
 
-`signoff/pending` holds the row of the fill timing, above, and `tb/pending` none.
+`signoff/pending` holds the row of the fill timing, above, and there is no `tb/pending`.
 
 ## Running it
 
@@ -235,7 +236,10 @@ read_slang and Yices 2; they were run with SBY 0.68, Yosys 0.69 and Yices 2.7.0.
   its layout (eco-3); `make signoff` of each grade from a clean clone, with `--release` (release-5,
   release-6); the flow with the scan data inputs at the shift budget, to the ECO timer's figures
   (route-5).
-- Not run on release 2.0: see Open. The rest below is release 1.3's.
+- Not run on release 2.0: what Open lists; the fill-aware timing under the 100 MHz grade's
+  constraints (hold does not depend on the period, so only setup with fill is unread there);
+  a comparison of the views' SPEF with sign-off's own extraction; the rest of sign-off on the
+  ECO trial's layout; views built from an ECO's layout. The next four items are release 1.3's.
 - Run on release 1.3 (release-4, the same figures in signoff-5): the whole sign-off with
   `--release` on `eco/crepe_tip.toml`, both modes at the slow, typical and fast corners with
   sign-off's RC (timing, electrical, clocks, constraints, placement, routing, antennas, grid,
