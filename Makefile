@@ -154,13 +154,16 @@ eco-equivalence:
 	@$(call equivalence,$(METAL_ECO)/equivalence,$(METAL_ECO_RESULTS)/6_final.v,$(ECO_UNCLONED),$(SYNTH_DIR)/stages,$(RTL_FILES))
 
 # Sign-off on the ECO's layout, by a configuration that differs from the project's only in the
-# layout's files, with a run folder of its own.
+# layout's files, with a run folder of its own. The copy keeps the configuration's file name,
+# which sign-off takes as the design's name for its lock and record checks. An empty
+# ECO_SIGNOFF_CHECKS runs every check.
 ECO_SIGNOFF_CHECKS ?= routing,antenna,drc,lvs
+ECO_SIGNOFF_CONFIG = $(METAL_ECO)/$(notdir $(SIGNOFF_CONFIG))
 eco-signoff:
 	@sed -e 's|^def = "$(FINAL_DEF)"$$|def = "$(METAL_ECO)/final.def"|' -e 's|^gds = "$(FINAL_GDS)"$$|gds = "$(METAL_ECO)/final.gds"|' \
-	  $(SIGNOFF_CONFIG) > $(METAL_ECO)/crepe_tip.toml
-	@grep -q '^def = "$(METAL_ECO)/final.def"$$' $(METAL_ECO)/crepe_tip.toml && grep -q '^gds = "$(METAL_ECO)/final.gds"$$' $(METAL_ECO)/crepe_tip.toml
-	signoff run $(METAL_ECO)/crepe_tip.toml --only $(ECO_SIGNOFF_CHECKS) --out build/signoff/metal_eco
+	  $(SIGNOFF_CONFIG) > $(ECO_SIGNOFF_CONFIG)
+	@grep -q '^def = "$(METAL_ECO)/final.def"$$' $(ECO_SIGNOFF_CONFIG) && grep -q '^gds = "$(METAL_ECO)/final.gds"$$' $(ECO_SIGNOFF_CONFIG)
+	signoff run $(ECO_SIGNOFF_CONFIG) $(if $(ECO_SIGNOFF_CHECKS),--only $(ECO_SIGNOFF_CHECKS)) --out build/signoff/metal_eco
 
 # Slack through the spare cells that the change uses, in every mode at slow and fast.
 eco-paths:
