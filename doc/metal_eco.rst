@@ -277,8 +277,8 @@ cluster 42, routed four nets again with no antenna violation, and left the base 
 5.425 ns of setup at slow and 0.286 ns of hold at fast under the 125 MHz grade's constraints,
 and the layout's worst slack stayed the base's (0.684 ns at slow, 0.071 ns of hold at fast). On
 the changed layout every placed cell still has a free spare of each function within its bar.
-Sign-off's routing, antenna, DRC and LVS checks passed on the changed layout (``make
-eco-signoff``); the rest of sign-off was not run on it.
+The whole sign-off passed on the changed layout under the 125 MHz grade's configuration,
+31 checks (``make eco-signoff ECO_SIGNOFF_CHECKS=``, run eco-3).
 
 Open points
 -----------

@@ -40,4 +40,21 @@ checks on the changed layout::
     PASS  lvs          13 of 13 items passed, 1346 s
     PASS  drc          3 of 3 items passed, 1547 s
 
-Not run on the changed layout: the rest of sign-off, which eco-1 ran on release 1.2.
+The whole sign-off then ran on the changed layout, as eco-1 did on release 1.2, with ``make
+eco-signoff ECO_SIGNOFF_CHECKS=`` (every check, the 125 MHz grade's configuration with the
+changed layout's files)::
+
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  equiv        6 of 6 items passed, 829 s
+    PASS  rtl          7 of 7 items passed, 1053 s
+    PASS  lvs          13 of 13 items passed, 1199 s
+    PASS  drc          3 of 3 items passed, 1452 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS crepe_tip_125: 31 passed; not applicable: frozen, levels, faults
+
+Its figures equal the base's but for the wire length (1.6653e+06 against 1.6652e+06 um) and the
+hold slack (0.071241 against 0.071236 ns). A first whole run wrote the configuration's copy as
+``crepe_tip.toml``, and sign-off, which takes the file's name as the design's, then failed its
+lock check (the 100 MHz grade's limits not included) and its record check (compared with the
+100 MHz grade's rows). The copy now keeps the configuration's own name, and the run above is the
+second. The kit's extra DRC rules were not run on the changed layout.

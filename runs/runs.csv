@@ -22,7 +22,7 @@ release-4,2026-12-27,release,1.400,0.000,0.080,0,0,475825,55.8,release 1.3 (comm
 place-2,2026-12-27,placement,-0.315,,,,,460245,55,release 2.0 RTL (monitor folded in) synthesized and placed at 8 ns under the 125 MHz grade's func constraints at ideal clocks: worst stage the map's SRAM read (no lead at ideal clocks); tracker +0.432 ratio +0.478 registration +0.466 egress +0.746; synthesized at 10 ns the same RTL placed at -0.519 (tracker -0.415 ratio -0.390); 22625 synthesized cells; RTL frozen for 2.0; scan_en paths under the flow's constraints -2.252 before and +17.748 after
 bench-3,2026-12-27,bench,,,,,,,,release 2.0 RTL: sign-off's bench groups at both lane counts (125 MHz configuration) and the bench at 100 MHz all pass; lines and branches 100 %; mutants 96.7 % with the two known survivors; the four monitor survivors proved; survivor proofs by hand 34 passed 0 failed
 route-5,2026-12-27,layout at 8 ns,0.684,0.000,0.071,0,0,497608,56.45,release 2.0 kept layout (trunk repeaters 200 um apart; SRAM spine of buf_8 from the port; 119 spare clusters for Manhattan reach of 115 um): 100 MHz setup 2.684; shift 4.578; spread 221 ps; SRAM leads 0.49 to 0.87 ns at fast; 21 hold buffers none at SRAM pins; clock network 5.83 mW at 125 MHz and 4.67 mW at 100 MHz; sign-off power 38.19 and 30.56 mW; fill takes 79.0 ps (open); nine tries
-eco-3,2026-12-27,metal-only ECO trial,0.684,0.000,0.071,0,0,497608,56.45,two spare inverters on u_config.write_payload_q[10] on release 2.0's layout: spares of cluster c42; 4 nets routed again; equivalent; base layers equal; slack unchanged at 8 ns; every spare function within its bar after the change
+eco-3,2026-12-27,metal-only ECO trial,0.684,0.000,0.071,0,0,497608,56.45,two spare inverters on u_config.write_payload_q[10] on release 2.0's layout: spares of cluster c42; 4 nets routed again; equivalent; base layers equal; slack unchanged at 8 ns; every spare function within its bar after the change; the whole sign-off on the changed layout (125 MHz configuration) SIGNOFF PASS with 31 checks
 signoff-6,2026-12-27,sign-off,2.684,0.000,0.071,0,0,497608,56.45,100 MHz grade on release 2.0's layout: signoff run signoff/crepe_tip.toml --record: SIGNOFF PASS with 30 checks; 30.56 mW; drop 0.036 %; 32 min
 signoff-7,2026-12-27,sign-off,0.684,0.000,0.071,0,0,497608,56.45,125 MHz grade on release 2.0's layout: make signoff SIGNOFF_GRADES=125 SIGNOFF_FLAGS=--record: SIGNOFF PASS with 30 checks; project checks pass but fill-timing (open as listed); 38.19 mW; drop 0.045 %; 81 min
 release-5,2026-12-27,release,0.684,0.000,0.071,0,0,497608,56.45,release 2.0 (commit 2d12369) at 125 MHz: make signoff SIGNOFF_GRADES=125 on a clean clone rebuilt route-5's layout (DEF and netlist byte-equal; GDS equal but for time stamps); SIGNOFF PASS with --release on signoff/crepe_tip_125.toml (31 checks; record 17 of 17); every project check passes but fill-timing (open as listed); 91 min beside release-6 and the whole DRC deck

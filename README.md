@@ -35,7 +35,8 @@ runs the clock at its own period, so that its power is measured there.
   compared with it (`make pin-compare`). The trunk's repeaters stand 200 um apart so that every
   SRAM leads the registers by at least 0.49 ns at fast, and the spare cells are 119 clusters
   spread for reach bars derived at 8 ns.
-- The metal-only ECO stage was tried on it with a change that keeps the function (run eco-3).
+- The metal-only ECO stage was tried on it with a change that keeps the function, and the whole
+  sign-off passed on the changed layout (run eco-3).
 - Sign-off with `--release` gave SIGNOFF PASS on both grades from clean clones of 2d12369, 31
   checks each (runs release-5 at 125 MHz and release-6 at 100 MHz). Both rebuilt route-5's
   layout (DEF and netlist byte-equal, GDS equal but for time stamps), and both record checks
@@ -232,14 +233,14 @@ read_slang and Yices 2; they were run with SBY 0.68, Yosys 0.69 and Yices 2.7.0.
   paths (place-2); nine layouts to the final report with the project's reports, and on the kept
   one every project check of `make signoff`, the views and their check (route-5), and sign-off
   with `--record` on each grade (signoff-6, signoff-7); the ECO trial with its equivalence, base
-  layers, spare paths and spare reading, and sign-off's routing, antenna, DRC and LVS checks on
-  its layout (eco-3); `make signoff` of each grade from a clean clone, with `--release` (release-5,
+  layers, spare paths and spare reading, and the whole sign-off on its layout, SIGNOFF PASS with
+  31 checks (eco-3); `make signoff` of each grade from a clean clone, with `--release` (release-5,
   release-6); the flow with the scan data inputs at the shift budget, to the ECO timer's figures
   (route-5).
 - Not run on release 2.0: what Open lists; the fill-aware timing under the 100 MHz grade's
   constraints (hold does not depend on the period, so only setup with fill is unread there);
-  a comparison of the views' SPEF with sign-off's own extraction; the rest of sign-off on the
-  ECO trial's layout; views built from an ECO's layout. The next four items are release 1.3's.
+  a comparison of the views' SPEF with sign-off's own extraction; views built from an ECO's
+  layout; the kit's extra DRC rules on the ECO trial's layout. The next four items are release 1.3's.
 - Run on release 1.3 (release-4, the same figures in signoff-5): the whole sign-off with
   `--release` on `eco/crepe_tip.toml`, both modes at the slow, typical and fast corners with
   sign-off's RC (timing, electrical, clocks, constraints, placement, routing, antennas, grid,
