@@ -484,9 +484,9 @@ rebuilt ones (passed in signoff-6, signoff-7, release-5 and release-6).
    * - ``crepe_tip.gds``
      - the layout, cells and SRAMs merged, no metal fill
      -
-     - sign-off's DRC without the kit's extra rules, and LVS (signoff-6, signoff-7). The kit's
-       whole DRC deck, extra rules included, is run on release 2.0's GDS in a run of its own
-       (``make drc-full``), with its result in the README.
+     - sign-off's DRC without the kit's extra rules, and LVS (signoff-6, signoff-7, release-5,
+       release-6). The kit's whole DRC deck, extra rules included, found nothing in any part,
+       LU.c and LU.c1 included (``make drc-full`` on release-5's GDS).
    * - ``views/crepe_tip.lef``
      - abstract: outline, signal pins, TopMetal1 supply pins, obstructions on Metal1 to
        TopMetal1, nothing on TopMetal2
@@ -757,9 +757,8 @@ Not checked
   simulation with back-annotated delays was run.
 - Reset edges inside a flip-flop's setup or recovery window were not simulated.
 - The kit's whole DRC deck, extra rules included, passed on the GDS of releases 1.0 (run route-2),
-  1.2 and 1.3 (run eco-2), and was not run on release 1.1's (run release-2). On release 2.0's GDS
-  it is run in a run of its own (``make drc-full``), with its result in the README. Sign-off's DRC
-  without the extra rules passed on release 2.0's GDS (runs signoff-6 and signoff-7).
+  1.2 and 1.3 (run eco-2) and 2.0 (run release-5), and was not run on release 1.1's (run
+  release-2). It checks the SRAMs as black boxes, and density was not checked.
 - The SPEF was not compared with sign-off's own extraction on release 2.0's layout.
 - ``make clock-rules`` checks the rule that each clock net carries, not the spacing of its wires
   as routed. Sign-off's routing check holds nets with a non-default rule to the LEF's spacing,

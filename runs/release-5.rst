@@ -121,7 +121,41 @@ clock network is 5.83 and 4.67 mW; the worst drop is 0.537 mV (0.045 %) and 0.43
 The kit's whole DRC deck
 ------------------------
 
-Not yet finished at the time of this record.
+``make drc-full`` ran in release-5's clone once its GDS was written, beside the two release runs.
+It runs sign-off's drc check alone with the kit's extra rules on and a longer time-out, on a copy
+of the 125 MHz grade's configuration that differs only in those two settings. Every part of the
+deck found nothing, LU.c and LU.c1 included::
+
+    PASS  drc          3 of 3 items passed, 13432 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_1024x64_c2_bm_bist, RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_2P_256x16_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+            note: density was not checked
+
+.. list-table:: The deck's parts, as their logs end
+   :header-rows: 1
+
+   * - part
+     - rules
+     - errors
+     - time (s)
+   * - main tables, front-end tables, wells
+     - the deck's own rule tables
+     - 0
+     - 421, 513, 683
+   * - extra parts 1, 2, 3 and 5
+     - the maximal rule set, split
+     - 0 each
+     - 1,073, 1,077, 817, 439
+   * - extra part 0
+     - the maximal rule set's largest part, LBE rules among them
+     - 0
+     - 9,409
+   * - extra part 4
+     - LU.c and LU.c1
+     - 0
+     - 12,764
+
+The SRAMs are the kit's and are checked as black boxes. Density is not checked on the block
+(README, Open).
 
 Not run
 -------

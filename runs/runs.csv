@@ -25,7 +25,7 @@ route-5,2026-12-27,layout at 8 ns,0.684,0.000,0.071,0,0,497608,56.45,release 2.0
 eco-3,2026-12-27,metal-only ECO trial,0.684,0.000,0.071,0,0,497608,56.45,two spare inverters on u_config.write_payload_q[10] on release 2.0's layout: spares of cluster c42; 4 nets routed again; equivalent; base layers equal; slack unchanged at 8 ns; every spare function within its bar after the change; the whole sign-off on the changed layout (125 MHz configuration) SIGNOFF PASS with 31 checks
 signoff-6,2026-12-27,sign-off,2.684,0.000,0.071,0,0,497608,56.45,100 MHz grade on release 2.0's layout: signoff run signoff/crepe_tip.toml --record: SIGNOFF PASS with 30 checks; 30.56 mW; drop 0.036 %; 32 min
 signoff-7,2026-12-27,sign-off,0.684,0.000,0.071,0,0,497608,56.45,125 MHz grade on release 2.0's layout: make signoff SIGNOFF_GRADES=125 SIGNOFF_FLAGS=--record: SIGNOFF PASS with 30 checks; project checks pass but fill-timing (open as listed); 38.19 mW; drop 0.045 %; 81 min
-release-5,2026-12-27,release,0.684,0.000,0.071,0,0,497608,56.45,release 2.0 (commit 2d12369) at 125 MHz: make signoff SIGNOFF_GRADES=125 on a clean clone rebuilt route-5's layout (DEF and netlist byte-equal; GDS equal but for time stamps); SIGNOFF PASS with --release on signoff/crepe_tip_125.toml (31 checks; record 17 of 17); every project check passes but fill-timing (open as listed); 91 min beside release-6 and the whole DRC deck
+release-5,2026-12-27,release,0.684,0.000,0.071,0,0,497608,56.45,release 2.0 (commit 2d12369) at 125 MHz: make signoff SIGNOFF_GRADES=125 on a clean clone rebuilt route-5's layout (DEF and netlist byte-equal; GDS equal but for time stamps); SIGNOFF PASS with --release on signoff/crepe_tip_125.toml (31 checks; record 17 of 17); every project check passes but fill-timing (open as listed); 91 min beside release-6 and the whole DRC deck; the kit's whole DRC deck (make drc-full) on its GDS: every part 0 errors including LU.c and LU.c1 in 13432 s
 release-6,2026-12-27,release,2.684,0.000,0.071,0,0,497608,56.45,release 2.0 (commit 2d12369) at 100 MHz: make signoff SIGNOFF_GRADES=100 on a second clean clone; the same layout; SIGNOFF PASS with --release on signoff/crepe_tip.toml (31 checks; record 17 of 17); every project check passes but fill-timing (open as listed); 91 min
 bench-1,2026-12-25,bench,,,,,,,,first bench coverage and mutant runs on the full RTL: all ten runs pass against the model cycle-exact (record added to this table later)
 bench-2,2026-12-26,bench,,,,,,,,tracker ties; survivors of three mutant draws answered by new cases or proofs; the tracker at LANES = 5 first run (record added to this table later)

@@ -41,6 +41,8 @@ runs the clock at its own period, so that its power is measured there.
   checks each (runs release-5 at 125 MHz and release-6 at 100 MHz). Both rebuilt route-5's
   layout (DEF and netlist byte-equal, GDS equal but for time stamps), and both record checks
   passed against the record runs signoff-6 and signoff-7.
+- The kit's whole DRC deck, LU.c and LU.c1 included, found nothing on release-5's GDS (`make
+  drc-full`, run release-5).
 - Open: the fill timing (fifth attempt, 79.0 ps) and the scan data inputs in the flow's
   constraints (section Status).
 
@@ -83,7 +85,7 @@ release-6, which rebuilt the same layout from clean clones and gave the same fig
 | Outline, pins, pin order | release 1.3's | equal (`make pin-compare`) | route-5 |
 | Hold buffers | stated, none at an SRAM pin | 21 (17 on scan data inputs), none at an SRAM pin | route-5 |
 | Fill timing | the project's check, or listed with the fifth attempt's figure | **open**: fill takes 79.0 ps of hold at slow | route-5 |
-| Kit's whole DRC deck | every part with 0 errors | running on release-5's GDS; sign-off's DRC without the extra rules passed | release-5 |
+| Kit's whole DRC deck | every part with 0 errors | every part with 0 errors, LU.c and LU.c1 included (`make drc-full`, 3 h 44 min) | release-5 |
 | Spares | at least 39 clusters, every reach within bars derived at 8 ns | 119 clusters, every function within its bar | route-5 |
 
 ## Release 1.3 targets
@@ -142,7 +144,9 @@ Sign-off with `--record` gave SIGNOFF PASS on both grades' configurations, 30 ch
 signoff-6 at 100 MHz and signoff-7 at 125 MHz, in the build that made the layout). From clean
 clones of 2d12369, `make signoff SIGNOFF_GRADES=125` and `make signoff SIGNOFF_GRADES=100` gave
 SIGNOFF PASS with `--release`, 31 checks each (runs release-5 and release-6), and every project
-check of `make signoff` passed in both but the fill timing, which is open as listed.
+check of `make signoff` passed in both but the fill timing, which is open as listed. The kit's
+whole DRC deck with its extra rules found nothing on the release GDS, LU.c and LU.c1 included
+(`make drc-full`, run release-5).
 
 Open:
 
@@ -160,8 +164,6 @@ Open:
   the tree and a layout no better (0.391 ns func and 3.412 ns shift in the ECO timer, against
   0.556 and 4.582; route-5, Scan data paths in the flow's constraints), so release 2.0 keeps the
   old constraints. The paths are short, and sign-off times them in shift mode.
-- Not yet finished on release 2.0: `make drc-full` (the kit's whole deck, LU.c and LU.c1
-  included, about 4.5 hours), started on release-5's GDS.
 - The metal-only ECO stage can prove a change against the RTL that describes it; release 1.3's
   proof of a change of function, and its limit (a wrong gate in a new register's D logic left it
   undecided after 1,958 s, run eco-2), stay with release 1.3's commit.
@@ -235,7 +237,7 @@ read_slang and Yices 2; they were run with SBY 0.68, Yosys 0.69 and Yices 2.7.0.
   with `--record` on each grade (signoff-6, signoff-7); the ECO trial with its equivalence, base
   layers, spare paths and spare reading, and the whole sign-off on its layout, SIGNOFF PASS with
   31 checks (eco-3); `make signoff` of each grade from a clean clone, with `--release` (release-5,
-  release-6); the flow with the scan data inputs at the shift budget, to the ECO timer's figures
+  release-6), and the kit's whole DRC deck on release-5's GDS, every part with 0 errors; the flow with the scan data inputs at the shift budget, to the ECO timer's figures
   (route-5).
 - Not run on release 2.0: what Open lists; the fill-aware timing under the 100 MHz grade's
   constraints (hold does not depend on the period, so only setup with fill is unread there);
