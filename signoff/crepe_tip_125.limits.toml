@@ -49,6 +49,10 @@ figure = "bench_max_latency_excess_cycles"
 max = 21
 
 [[goal]]
+figure = "power_mw"
+max = 40.0
+
+[[goal]]
 figure = "die_area_um2"
 min = 3182500
 max = 3182550
