@@ -2,11 +2,19 @@ lassign $argv out sdc
 set sources [lrange $argv 2 end]
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+# The block is crepe_tip unless SYNTH_TOP names another, with its defines and macros.
+set top crepe_tip
+set defines {}
 set macros {
   RM_IHPSG13_1P_1024x64_c2_bm_bist
   RM_IHPSG13_1P_256x32_c2_bm_bist
   RM_IHPSG13_2P_256x32_c2_bm_bist
   RM_IHPSG13_2P_256x16_c2_bm_bist
+}
+if {[info exists ::env(SYNTH_TOP)]} {
+  set top $::env(SYNTH_TOP)
+  set defines $::env(SYNTH_DEFINES)
+  set macros $::env(SYNTH_MACROS)
 }
 file mkdir $out
 set_thread_count $::env(SYNTH_THREADS)
@@ -34,7 +42,11 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # DESIGN
-read_rtl -top crepe_tip {*}$sources
+set define_options {}
+foreach define $defines {
+  lappend define_options -define $define
+}
+read_rtl -top $top {*}$define_options {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 synthesize -stages $out/stages
 
@@ -44,4 +56,4 @@ report_cell_usage > $out/cell_usage.txt
 report_design_area > $out/area.txt
 report_checks -path_count 2000 -format end > $out/endpoints.txt
 report_checks -group_path_count 20 > $out/paths.txt
-write_netlist $out/crepe_tip.v
+write_netlist $out/$top.v
