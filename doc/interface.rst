@@ -9,6 +9,45 @@ bench and the reference model are written from it. Cycle numbers count rising ed
 end it is sampled. Monitor mode (CONTROL [1]) came with release 1.3, and from release 2.0
 it is part of the RTL; both speed grades of release 2.0 behave alike in every cycle.
 
+Blocks
+------
+
+The note specifies two blocks built from one RTL. ``crepe_tip`` is release 2.0, and nothing
+here changes it in any cycle or bit. ``crepe_tip_8k`` is its derivative with a larger map and
+wider tracker sums, built from the same sources with the define ``TIP_8K``. It has the same
+ports in the same order and on the same edges, the same modes, and the same latencies and
+cycle behaviour, and it runs at 125 MHz. It differs from crepe_tip in these items only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``crepe_tip``
+     - ``crepe_tip_8k``
+   * - frame limit
+     - W x H <= 4096, 3 <= H <= 256
+     - W x H <= 8192, 3 <= H <= 512
+   * - HEIGHT register
+     - [8:0], 3 to 256
+     - [9:0], 3 to 512
+   * - start address of a select word
+     - [13:0], incremented modulo 2^14
+     - [14:0], incremented modulo 2^15
+   * - map target
+     - 0 to 16383, pixel index ``addr[13:2]``, field ``addr[1:0]``
+     - 0 to 32767, field ``addr[14:13]``, pixel index ``addr[12:0]``
+   * - map word of pixel sigma in a frame over the limit
+     - ``sigma mod 4096``
+     - ``sigma mod 8192``
+   * - tracker sums
+     - 36 bits
+     - 37 bits
+   * - largest frame: status word after its first pixel, frame period
+     - 4,131 and 4,352 cycles
+     - 8,227 and 8,448 cycles
+
+A statement that names neither block holds for both. W is 16 to 256 in both.
+
 Ports
 -----
 
@@ -24,7 +63,8 @@ Ports
      - in
      - 1
      - west
-     - core clock, 100 MHz or 125 MHz by speed grade (25 MHz in scan shift)
+     - core clock, 100 MHz or 125 MHz by speed grade in crepe_tip and 125 MHz in
+       crepe_tip_8k (25 MHz in scan shift)
    * - ``rst_n``
      - in
      - 1
@@ -115,7 +155,7 @@ A word with a tag other than 0 is a configuration word:
      - Fields
    * - 1
      - select
-     - [13:0] start address, [17:16] target
+     - [13:0] start address ([14:0] in crepe_tip_8k), [17:16] target
    * - 2
      - data
      - [15:0] value
@@ -129,10 +169,11 @@ Frames
 ------
 
 A frame is a W x H region of interest sent as pixel words on consecutive cycles in raster
-order, 16 <= W <= 256, 3 <= H <= 256 and W x H <= 4096. A pixel word with the frame-start
-bit begins a frame and is its pixel 0. Pixel sigma of a frame lies at column
-``x = sigma mod W`` and row ``y = sigma div W``. The line-start bit is expected to be 1
-exactly when x = 0, so pixel 0 carries both bits.
+order, 16 <= W <= 256, with 3 <= H <= 256 and W x H <= 4096 in crepe_tip and 3 <= H <= 512
+and W x H <= 8192 in crepe_tip_8k. A pixel word with the frame-start bit begins a frame and
+is its pixel 0. Pixel sigma of a frame lies at column ``x = sigma mod W`` and row
+``y = sigma div W``. The line-start bit is expected to be 1 exactly when x = 0, so pixel 0
+carries both bits.
 
 A frame ends:
 
@@ -143,12 +184,14 @@ A frame ends:
 
 A frame that ends before W x H pixels is short. The n pixels received (n >= 1) are all
 processed and output; the window rules below say which neighbours they use. Pixels of a
-frame with W x H above 4096 use map word ``sigma mod 4096``; such frames are outside the
-contract but are defined by these rules.
+frame with W x H above the limit use map word ``sigma mod 4096`` in crepe_tip and
+``sigma mod 8192`` in crepe_tip_8k. Such frames are outside the contract but are defined by
+these rules.
 
 Frames are separated by a gap of at least 256 cycles (from the cycle after a frame's last
 pixel to the cycle before the next frame start), in which configuration words may be sent.
-At the largest frame, 4,096 pixels and a 256-cycle gap give one frame every 4,352 cycles.
+At the largest frame, 4,096 pixels and a 256-cycle gap give one frame every 4,352 cycles
+(8,192 pixels and 8,448 cycles in crepe_tip_8k).
 
 Accepted and refused frame starts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -195,8 +238,9 @@ increments the address by one. Targets:
      - register at the address
    * - 1
      - map
-     - 0 to 16383
-     - pixel index ``addr[13:2]``, field ``addr[1:0]``
+     - 0 to 16383 (crepe_tip_8k: 0 to 32767)
+     - pixel index ``addr[13:2]``, field ``addr[1:0]`` (crepe_tip_8k: field ``addr[14:13]``,
+       pixel index ``addr[12:0]``)
    * - 2
      - Planck table
      - 0 to 511
@@ -207,10 +251,17 @@ increments the address by one. Targets:
      - every following data word is dropped
 
 After reset no target is selected, so data words are dropped until a select word arrives.
-Every data word increments the address (modulo 2^14), also one that is dropped: outside
-the target's space, an out-of-range register value, or an early Planck word. A select word
-is never dropped, and the Planck window applies only to data words. A configuration word
-that ends a frame is taken like any other in the gap. The address persists across frames.
+Every data word increments the address (modulo 2^14 in crepe_tip, 2^15 in crepe_tip_8k),
+also one that is dropped: outside the target's space, an out-of-range register value, or an
+early Planck word. A select word is never dropped, and the Planck window applies only to data
+words. A configuration word that ends a frame is taken like any other in the gap. The address
+persists across frames.
+
+In crepe_tip_8k the map address is field-major, field x 8192 + pixel index, so a run of data
+words writes one field of consecutive pixels and goes on to the next field after pixel 8191.
+Bit 14 of a select word belongs to its address there, so a register or Planck data word at an
+address of 16384 or more lies outside its space and is dropped. In crepe_tip that bit is
+ignored.
 
 Registers
 ~~~~~~~~~
@@ -230,9 +281,9 @@ Registers
      - W; a value outside 16 to 256 is dropped
    * - 1
      - HEIGHT
-     - [8:0]
+     - [8:0] (crepe_tip_8k: [9:0])
      - 64
-     - H; a value outside 3 to 256 is dropped
+     - H; a value outside 3 to 256 (crepe_tip_8k: 3 to 512) is dropped
    * - 2
      - EMISSIVITY
      - [15:0]
@@ -261,16 +312,23 @@ Registers
 
 The registers are pending values, which a frame takes at its start. SHIFT_X and SHIFT_Y
 are commands: a value written replaces, at the next frame start, the shift that the tracker
-would give that axis. Range checks of WIDTH and HEIGHT look at value [8:0] only, since the
-bits above are ignored. Registers cannot be read.
+would give that axis. Range checks look at the register's own bits only, since the bits
+above are ignored: value [8:0] for WIDTH, and for HEIGHT value [8:0] in crepe_tip and
+value [9:0] in crepe_tip_8k. Registers cannot be read.
 
 Map
 ~~~
 
-The map holds four fields per pixel index (0 to 4095): field 0 dark A (value [11:0]),
-field 1 gain A (value [15:0], unsigned 2.14), field 2 dark B ([11:0]) and field 3 gain B
-([15:0]). A map write changes one field of one pixel and takes effect for the next frame
-start that follows it by at least two cycles.
+The map holds four fields per pixel index (0 to 4095 in crepe_tip, 0 to 8191 in
+crepe_tip_8k): field 0 dark A (value [11:0]), field 1 gain A (value [15:0], unsigned 2.14),
+field 2 dark B ([11:0]) and field 3 gain B ([15:0]). A map write changes one field of one
+pixel and takes effect for the next frame start that follows it by at least two cycles.
+
+Map writes are made only between frames, so a map write meets a frame only at the frame's
+start or end. A frame start in the cycle after the data word discards the word (see Guard).
+A frame start two or more cycles after it sees the write at every pixel index, from pixel 0
+on. A data word that ends a frame, or comes later in the gap, is not seen by that frame,
+whose pixels have all taken their map words by then.
 
 Planck table
 ~~~~~~~~~~~~
@@ -294,6 +352,14 @@ is refused: it has no effect at all (no write, no select, no address increment),
 next accepted frame is flagged DROP.
 With one idle cycle between them the write is seen by that frame: the frame's pixel 0 uses
 a map word written by it, and the frame takes a register written by it.
+
+crepe_tip_8k keeps G = 1, although its map takes two cycles to read and no map bank may be
+accessed in two consecutive cycles. Its first-word registers make the one idle cycle enough.
+The map words of pixel indices 0 to 4 are held in five first-word registers, which every map
+write to those indices updates together with the map, so the first five pixels of a frame
+read no map bank. The frame's first bank read is pixel 5's, and it reaches its bank two or
+more cycles after the bank write of the last map data word before the frame start (block
+specification, section Map of crepe_tip_8k).
 
 Arithmetic
 ----------
@@ -387,8 +453,14 @@ and (0,1), numbered 0 to 4, centre 2.
 
 During a frame, lane (dx, dy) accumulates ``a * b`` over the interior pixels
 (1 <= x <= W - 2, 1 <= y <= H - 2), with ``a = Ac >> 2`` at (x, y) and ``b = Bc >> 2`` at
-(x + dx, y + dy), both 12 bits, into 36 bits (modulo 2^36; no overflow for W x H <= 4096).
-Accumulators restart at each frame's first pixel.
+(x + dx, y + dy), both 12 bits, into 36 bits in crepe_tip (modulo 2^36) and 37 bits in
+crepe_tip_8k (modulo 2^37). Accumulators restart at each frame's first pixel.
+
+Neither block's sums wrap within its frame limit. A frame has (W - 2)(H - 2) interior pixels,
+and each adds at most 4095^2 = 16,769,025 to a sum. The largest interior is 3,844 pixels
+within W x H <= 4096 (W = H = 64) and 7,832 within W x H <= 8192 (W = 91, H = 90), and
+3,844 x 4095^2 = 64,460,132,100 is below 2^36 = 68,719,476,736, while
+7,832 x 4095^2 = 131,335,003,800 is below 2^37 = 137,438,953,472.
 
 A frame updates the shift when it is complete, it is not flagged FRAMING, and its tracker
 enable is 1. Its update is computed after its last pixel:
@@ -489,13 +561,14 @@ frame start and the pixels after it). The shift fields hold the
 s that the next frame will take if no SHIFT write intervenes.
 
 A complete frame's status word leaves W x H + 35 cycles after its first pixel, 4,131
-cycles for every frame of 4,096 pixels, within the frame period of 4,352 cycles. A monitor
-frame's status word leaves at the same cycle as any other frame's.
+cycles for every frame of 4,096 pixels, within the frame period of 4,352 cycles. The rule is
+the same in crepe_tip_8k, 8,227 cycles at 8,192 pixels, within its frame period of 8,448
+cycles. A monitor frame's status word leaves at the same cycle as any other frame's.
 
-Where CONTROL [1] is never written with 1, ``out_valid``, ``out_data``, ``out_stat_valid``
-and ``out_stat_data`` are those of release 1.2 in every cycle, with ``test_mode`` and
-``scan_en`` at 0. Each layout stitches its own scan chains, so the ``scan_out`` sequences of
-one release differ from another's.
+In crepe_tip, where CONTROL [1] is never written with 1, ``out_valid``, ``out_data``,
+``out_stat_valid`` and ``out_stat_data`` are those of release 1.2 in every cycle, with
+``test_mode`` and ``scan_en`` at 0. Each layout stitches its own scan chains, so the
+``scan_out`` sequences of one release differ from another's.
 
 Reset
 -----

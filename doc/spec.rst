@@ -8,6 +8,16 @@ after the pixel arrived. It is one flat hard macro, ``crepe_tip``, in IHP SG13G2
 at 100 MHz or 125 MHz by speed grade. What is seen at the ports (words, arithmetic, cycles, resets) is in the
 interface specification; this note covers how the block is built.
 
+The derivative ``crepe_tip_8k`` is built from the same RTL with the define ``TIP_8K``. It takes
+frames of up to 8,192 pixels and 512 rows at 125 MHz, its map has four 2048-word macros read in
+two cycles, and its tracker sums have 37 bits. The define is resolved by the preprocessor inside
+the units and the package ``tip_pkg``, as ``TIP_LANES`` is, and the top module takes its name
+from it too. A package parameter must not pick the code through a conditional generate,
+because the generate block would add a scope to crepe_tip's instance names. Without the define
+every instance, register, generate block, net and width must be release 2.0's, so that
+crepe_tip's synthesized netlist stays that of release 2.0. The sections up to Memories give the
+derivative's differences. Those from Speed grades on describe crepe_tip's layout.
+
 Units and pipeline
 ------------------
 
@@ -34,7 +44,8 @@ slots earlier, so their cycles are given relative to that pixel.
      - 0
    * - map (``u_map``)
      - first-word registers, four banks read three slots ahead, capture register at each
-       bank, bank mux
+       bank, bank mux (crepe_tip_8k: five first-word registers, banks read four slots
+       ahead in two cycles)
      - capture at t + 1
      - 0
    * - correction (``u_correct_a``, ``u_correct_b``)
@@ -73,6 +84,15 @@ The tracker's lanes take three stages (samples at t + W + 6, product at t + W + 
 t + W + 8), so a complete frame's sums are final from tl + 7. One restoring divider serves
 both axes in turn, and the update is reported at tl + 31.
 
+The lane sums have 36 bits in crepe_tip and 37 bits in crepe_tip_8k, and every operand after
+them widens with them. The peak search compares whole sums, and the fit's L, M, R and
+numerator abs(R - L) have the sums' width. The denominator 2M - L - R has two bits more (38 and
+39 bits) and the divider's remainder three more (39 and 40 bits). At a centre peak the
+numerator never exceeds the denominator, so the quotient has 10 bits in both blocks. In
+crepe_tip_8k the wider compare and divider keep crepe_tip's cycles, so the report stays at
+tl + 31, and the three spare cycles up to tl + 34 are the reserve for these paths at 8 ns. None
+of them is spent so far.
+
 The sums are plain products without mean removal, as the requirements define them. On a scene
 with a strong intensity gradient across the region (a hot spot on a sloped background, as in
 the bench's workload) the largest sum then lies at an edge lane, in the direction in which the
@@ -80,6 +100,38 @@ image grows brighter, and the shift walks to its clamp instead of to the true of
 and the RTL agree on this; it is a limit of the method, noted for the laser-loop integration,
 and the tracker converges as intended on scenes without such a gradient (bench run
 ``tracker``).
+
+Units of crepe_tip_8k
+~~~~~~~~~~~~~~~~~~~~~
+
+The derivative changes five units. The others, and the line buffers' and Planck table's
+macros, are crepe_tip's, since W is at most 256 in both blocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - crepe_tip
+     - crepe_tip_8k
+   * - ingress
+     - pixel index [11:0], row counter [7:0], frame height [8:0]
+     - pixel index [12:0], row counter [8:0], frame height [9:0]
+   * - config
+     - address [13:0], map index address [13:2], field address [1:0], HEIGHT [8:0]
+       checked for 3 to 256
+     - address [14:0], field address [14:13], map index address [12:0], HEIGHT [9:0]
+       checked for 3 to 512
+   * - line buffer
+     - output row [7:0], for the window's edge flags and the tracker's interior
+     - output row [8:0]
+   * - map
+     - four RM_IHPSG13_1P_1024x64_c2_bm_bist, bank index[11:10], word index[9:0], read
+       three slots ahead in one cycle, three first-word registers
+     - four RM_IHPSG13_1P_2048x64_c2_bm_bist, bank index[1:0], word index[12:2], read four
+       slots ahead in two cycles, five first-word registers
+   * - tracker
+     - sums 36 bits, denominator 38, remainder 39
+     - sums 37 bits, denominator 39, remainder 40
 
 Size and lane count
 ~~~~~~~~~~~~~~~~~~~
@@ -96,14 +148,132 @@ Map read-ahead
 ~~~~~~~~~~~~~~
 
 A map word must reach the correction in the same cycle as its pixel leaves the input
-register (t + 1). The bank read takes the wrapper's address register, the macro's clock
-edge and the capture register, so the read of pixel sigma is issued while pixel
+register (t + 1). In crepe_tip the bank read takes the wrapper's address register, the
+macro's clock edge and the capture register, so the read of pixel sigma is issued while pixel
 sigma - 3 is in the input register. The words of pixels 0, 1 and 2 are held in three
 first-word registers of 56 bits, written together with the bank by every map write to
 those pixels. At an accepted frame start, pixels 0 to 2 take the first-word registers
 while the banks are read for pixel 3 onward, so a frame can start at any cycle after the
 guard, including the first accepted cycle after reset, without priming. The first-word
 registers have no reset, like the tables they mirror.
+
+Map of crepe_tip_8k
+~~~~~~~~~~~~~~~~~~~
+
+The derivative's map holds 8,192 pixel indices in four banks of
+RM_IHPSG13_1P_2048x64_c2_bm_bist, each behind the wrapper ``tip_sram_1p_2048x64``, which
+registers request, address, data and mask as ``tip_sram_1p_1024x64`` does. The banks are
+interleaved, so pixel index i lies in bank i[1:0] at word i[12:2], and the pixels of a frame
+visit the banks in turn. The macro's clock-to-output at the slow corner is about 9 ns, more
+than the 8 ns period, so a read takes two cycles and is requested four slots ahead. With pixel
+j in the input register (s1) during cycle n, the read of pixel j + 4 goes as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Read of pixel j + 4
+   * - n
+     - requested at the bank of index j + 4
+   * - end of n
+     - the wrapper's request and address registers load
+   * - end of n + 1
+     - the macro clocks the read
+   * - end of n + 3
+     - the bank's capture register loads A_DOUT, at the second edge after the read edge
+   * - n + 4
+     - pixel j + 4 is in s1 and takes the capture register of its bank
+
+Pixel sigma's map word therefore reaches the correction during t + 1, as in crepe_tip. Each
+bank is read every fourth cycle, so its capture register keeps the word for the four cycles
+until its next load. A capture register loads only in the second cycle after its bank's macro
+read, never after a write.
+
+Five first-word registers of 56 bits hold the words of pixel indices 0 to 4. Every map write to
+one of these indices, in any field, writes its first-word register together with the bank. At
+an accepted frame start pixels 0 to 4 take the first-word registers, and no read is requested
+while pixel 0 is in s1, since pixel 4 comes from a register. The frame's first bank read is
+pixel 5's (bank 1), requested while pixel 1 is in s1. Four registers would not be enough. A
+configuration word at the pins in cycle v writes its macro at the end of v + 3, and the guard
+lets a frame start come at t0 = v + 2. The read of pixel 4 (bank 0) would then be requested
+at t0 + 1 and reach the macro at the end of t0 + 2 = v + 4, one cycle after a write to bank 0.
+With five registers the first read reaches its macro at the end of t0 + 3 >= v + 5.
+
+Every access of a bank, read or write, comes two or more cycles after that bank's previous
+access, counted at the macro's clock edges. Because of this, no access of a bank falls between
+a read and its capture, and a capture edge can meet only a new access at the same edge.
+
+- Within a frame the pixel index rises by one a cycle and the bank is index[1:0], so each bank
+  is read every fourth cycle. This holds where the index wraps from 8191 to 0 in a frame over
+  the limit, since bank 3 is followed by bank 0.
+- The map address is field-major, so consecutive map data words write consecutive pixel
+  indices and thus consecutive banks, across a field boundary and the address wrap too (index
+  8191 is in bank 3, index 0 in bank 0). Two map writes in a row reach one bank only with a
+  select word between their data words, which takes a cycle, so they are at least two cycles
+  apart. A discarded word makes no access.
+- For a frame start after a write, the last configuration word at v writes its macro at the
+  end of v + 3. A frame start at v + 1 discards the word, so a start that keeps it comes at
+  t0 >= v + 2, and the frame's first read reaches its macro at the end of t0 + 3 >= v + 5.
+- For a frame end before a write, the last read of the frame is requested while its last
+  pixel is in s1 (tl + 1) and reaches its macro at the end of tl + 2. The first configuration
+  word after the frame comes at v >= tl + 1, and its write reaches the macro at the end of
+  v + 3 >= tl + 4.
+- Frames are at least 257 cycles apart, and a reset only clears requests.
+
+The sign-off constraints of the derivative take two cycles for setup on exactly the paths from
+the banks' A_DOUT to their capture registers, with hold checked at the launch edge. Both rules
+above (bank accesses two or more cycles apart, capture only in the second cycle after a read)
+must hold in every bench run of crepe_tip_8k, checked by assertions in the map unit, and in a
+formal proof of the map unit, since the exception rests on them.
+
+The two-cycle path also needs A_DOUT to hold the read word until its capture, and to stay put
+when a write meets a capture at one edge (the last read of a frame and the first write after
+it, above). We read this in the kit's documents of the macro:
+
+- The datasheet of RM_IHPSG13_1P_2048x64_c2_bm_bist, section Operation Tables, gives the
+  operations by A_MEN, A_REN and A_WEN: with A_MEN high, a read for A_REN alone, a write for
+  A_WEN alone, a write-through for both, and no operation otherwise. Its section Timing
+  Diagrams shows A_DOUT taking a new value a clock-to-output delay after a read edge and after
+  a write-through edge, and keeping the written word through the no-operation cycle that
+  follows. The diagram starts from an unknown output and shows no new value at its plain
+  write edge, but it draws no plain write after a read, so the datasheet alone does not settle
+  the output on a write.
+- The behavioural model, module RM_IHPSG13_1P_2048x64_c2_bm_bist, instantiates the core
+  module SRAM_1P_behavioral_bm_bist in its functional branch and in its timed branch alike.
+  In the core, A_DOUT is a continuous assignment from the register ``dr_r``, and the one always
+  block on the rising edge of the selected clock assigns ``dr_r`` in two cases only: on a
+  write with A_REN high (write-through, the merged word) and on a read (A_MEN and A_REN high,
+  A_WEN low, the addressed word). With A_MEN low, or on a write with A_REN low, ``dr_r`` and
+  so A_DOUT keep their value. The functional branch has no delay, and the timed branch's
+  specify block gives A_CLK to A_DOUT 1.0 ns, so neither shows the 9 ns of the macro, and the
+  bench can't see a capture made one cycle early. The assertions above stand in for it.
+
+The wrapper drives A_REN only on a read, so every write is a plain write, which in the model
+leaves A_DOUT at the last read word until the bank's next read.
+
+The macro's Liberty at the slow corner (slow_1p08V_125C, 1.08 V and 125 C) gives A_CLK to
+A_DOUT 8.99 to 9.29 ns rising and 8.88 to 9.16 ns falling over its table of clock slews (0.008
+to 0.595 ns) and loads (0.8 to 64 fF). We budget the two-cycle path with the worst entry:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - ns
+   * - clock-to-output, 9.294 x 1.05 OCV
+     - 9.76
+   * - setup uncertainty
+     - 0.30
+   * - capture register setup (sg13g2_sdfrbp_1 at 1.08 V and 125 C, data slew up to
+       0.234 ns, the macro's largest output transition)
+     - 0.42
+   * - total
+     - 10.48
+   * - two periods at 8 ns
+     - 16.00
+
+That leaves 5.52 ns for the wire from A_DOUT to the capture register and for clock skew. In
+one period the path would miss by 2.48 ns before any wire.
 
 Configuration pipeline
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -113,6 +283,14 @@ v + 1 into the write register (v + 2), which loads the macro wrapper's registers
 first-word registers or the pending registers at the end of v + 2. A map macro writes at
 the end of v + 3. A pixel read that is issued at the end of v + 2 (a frame start in
 cycle v + 1) would meet the write on the single port; the guard discards the write.
+
+crepe_tip_8k keeps these cycles: decode in v + 1, the write register at v + 2, the wrapper,
+first-word and pending registers loaded at the end of v + 2, and the macro write at the end of
+v + 3. Its address register has 15 bits. The map index is address [12:0] and the field address
+[14:13], the Planck space is address [14:9] = 0, and the register space is address < 6 over
+all 15 bits. A first-word register takes a write to index 0 to 4 in any field. A frame start
+in cycle v + 1 would bring pixel 5's read to its macro at the end of v + 4, one cycle after the
+write, and the guard discards the write as in crepe_tip.
 
 The Planck window is a down-counter loaded with W + 15 at every accepted pixel. A Planck
 write is made only while it is zero, which gives the rule v >= tl + W + 15 of the
@@ -169,7 +347,8 @@ tl + 34. A monitor frame is reported twice, with peak lane 15 at its end and wit
 tl + 31, both times with the unchanged shift. The egress issues the status word at tl + 36, a fixed time after the last pixel,
 so one record is enough: the next frame cannot end before tl + 258. Because the status no
 longer waits for the last line's results, a frame's status word always leaves within
-W x H + 35 cycles of its first pixel, 4,131 cycles at 4,096 pixels, whatever the width.
+W x H + 35 cycles of its first pixel, 4,131 cycles at 4,096 pixels (8,227 at 8,192 pixels in
+crepe_tip_8k), whatever the width.
 
 The last flush slot of a frame only completes the window of its last pixel, whose right
 column and bottom row are replaced, so it touches no line-buffer entry; at W = 256 and the
@@ -185,10 +364,14 @@ Memories
      - Macro
      - Size (um)
      - Contents
-   * - ``u_map`` banks 0 to 3
+   * - ``u_map`` banks 0 to 3, crepe_tip
      - RM_IHPSG13_1P_1024x64_c2_bm_bist
      - 784.48 x 336.46
      - dark A [11:0], gain A [27:12], dark B [39:28], gain B [55:40]; bank = index[11:10]
+   * - ``u_map`` banks 0 to 3, crepe_tip_8k
+     - RM_IHPSG13_1P_2048x64_c2_bm_bist
+     - 784.48 x 626.70
+     - fields as crepe_tip's; bank = index[1:0], word = index[12:2]
    * - ``u_planck`` table
      - RM_IHPSG13_1P_256x32_c2_bm_bist
      - 416.64 x 118.78
@@ -202,15 +385,16 @@ Memories
      - 419.95 x 136.97
      - previous row [13:0]
 
-Each macro sits behind a wrapper (``tip_sram_*``) that registers address, data, bit mask
-and enables, ties the BIST pins off and A_DLY/B_DLY to 1. Field writes use the bit mask, so
-no write reads the word first. The address and data registers have no reset; the enables
-are cleared by the synchronous reset.
+The other three memories are the same in both blocks. Each macro sits behind a wrapper
+(``tip_sram_*``, ``tip_sram_1p_2048x64`` for the derivative's banks) that registers address,
+data, bit mask and enables, ties the BIST pins off and A_DLY/B_DLY to 1. Field writes use the
+bit mask, so no write reads the word first. The address and data registers have no reset; the
+enables are cleared by the synchronous reset.
 
 Speed grades
 ------------
 
-From release 2.0 one layout serves two grades of the block. Each grade has its own sign-off
+From release 2.0 one layout serves two grades of crepe_tip. Each grade has its own sign-off
 configuration, design description and mode constraints, and both keep the corners, the 5 % OCV,
 the uncertainties (0.3 ns setup, 0.05 ns hold) and the port budgets in ns, since the neighbours'
 delays do not shrink with the clock.
