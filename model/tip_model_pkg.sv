@@ -1,6 +1,22 @@
 // Untimed reference model of Crepe-TIP, giving the expected output words and their cycles.
 package tip_model_pkg;
 
+  // SIZES
+`ifdef TIP_8K
+  localparam int MAP_PIXELS = 8192;
+  localparam int ADDRESS_W = 15;
+  localparam int HEIGHT_W = 10;
+  localparam int MAX_HEIGHT = 512;
+  localparam int SUM_W = 37;
+`else
+  localparam int MAP_PIXELS = 4096;
+  localparam int ADDRESS_W = 14;
+  localparam int HEIGHT_W = 9;
+  localparam int MAX_HEIGHT = 256;
+  localparam int SUM_W = 36;
+`endif
+  localparam int MAX_PIXELS = 256 * MAX_HEIGHT;
+
   typedef struct packed {
     longint unsigned cycle;
     logic [31:0] data;
@@ -20,6 +36,7 @@ package tip_model_pkg;
     bit drop;
     bit monitor;                        // a monitor frame: peak found, shift kept
     int peak;                           // 15 unless the frame updates or is a monitor frame
+    longint unsigned lane_sum[9];       // 0 unless the tracker ran on the frame
     int shift_x;                        // shift the frame used
     int shift_y;
     int next_shift_x;                   // shift after the frame's update
@@ -61,7 +78,7 @@ package tip_model_pkg;
     int frame_shift_y;
 
     // TABLES
-    bit [15:0] map_field[16384];        // indexed by the map address
+    bit [15:0] map_field[4 * MAP_PIXELS];  // indexed by the map address
     bit [15:0] planck_field[512];       // indexed by the Planck address
 
     int lanes;
@@ -70,7 +87,7 @@ package tip_model_pkg;
     // CONFIGURATION STATE
     local bit target_set;
     local bit [1:0] target;
-    local bit [13:0] address;
+    local bit [ADDRESS_W-1:0] address;
     local bit held_set;                 // configuration word waiting on the guard
     local bit [31:0] held_word;
     local longint unsigned held_cycle;
@@ -101,8 +118,9 @@ package tip_model_pkg;
     local int offset_y;
     local int fraction_x;
     local int fraction_y;
-    local bit [13:0] corr_a[65536];
-    local bit [13:0] corr_b[65536];
+    local longint unsigned lane_sum[9];
+    local bit [13:0] corr_a[MAX_PIXELS];
+    local bit [13:0] corr_b[MAX_PIXELS];
 
     // RESULTS NOT YET SETTLED
     local tip_word_t pixel_wait[$];
@@ -268,11 +286,11 @@ package tip_model_pkg;
         6'd1: begin
           target_set = 1;
           target = word[17:16];
-          address = word[13:0];
+          address = word[ADDRESS_W-1:0];
         end
         6'd2: begin
           write_data(word[15:0], presented);
-          address = address + 14'd1;
+          address = address + 1'b1;
         end
         default: drop_seen = 1;
       endcase
@@ -286,7 +304,12 @@ package tip_model_pkg;
 
       case (target)
         2'd0: write_register(value);
-        2'd1: map_field[address] = address[0] ? value : {4'd0, value[11:0]};
+        2'd1: begin
+          if (field_of(int'(address)) % 2 == 1)
+            map_field[address] = value;
+          else
+            map_field[address] = {4'd0, value[11:0]};
+        end
         2'd2: begin
           if (address >= 512 || !planck_open(presented))
             drop_seen = 1;
@@ -304,29 +327,31 @@ package tip_model_pkg;
     endfunction
 
     local function void write_register(bit [15:0] value);
-      case (address)
-        14'd0: begin
+      int height = int'(value[HEIGHT_W-1:0]);
+
+      case (int'(address))
+        0: begin
           if (value[8:0] >= 16 && value[8:0] <= 256)
             pend_width = int'(value[8:0]);
           else
             drop_seen = 1;
         end
-        14'd1: begin
-          if (value[8:0] >= 3 && value[8:0] <= 256)
-            pend_height = int'(value[8:0]);
+        1: begin
+          if (height >= 3 && height <= MAX_HEIGHT)
+            pend_height = height;
           else
             drop_seen = 1;
         end
-        14'd2: pend_emissivity = value;
-        14'd3: begin
+        2: pend_emissivity = value;
+        3: begin
           pend_shift_x = int'($signed(value[9:0]));
           pend_shift_x_set = 1;
         end
-        14'd4: begin
+        4: begin
           pend_shift_y = int'($signed(value[9:0]));
           pend_shift_y_set = 1;
         end
-        14'd5: begin
+        5: begin
           pend_tracker_enable = value[0];
           pend_monitor = value[1];
           if (value[1])
@@ -381,13 +406,15 @@ package tip_model_pkg;
     local function void add_pixel(logic [31:0] word);
       int sigma = received;
       int x = sigma % frame_width;
-      int base = (sigma % 4096) * 4;
+      int index = sigma % MAP_PIXELS;
 
       if (word[24] != (x == 0))
         frame_framing = 1;
 
-      corr_a[sigma] = correct(word[11:0], map_field[base][11:0], map_field[base + 1]);
-      corr_b[sigma] = correct(word[23:12], map_field[base + 2][11:0], map_field[base + 3]);
+      corr_a[sigma] = correct(word[11:0], map_field[map_address(index, 0)][11:0],
+                              map_field[map_address(index, 1)]);
+      corr_b[sigma] = correct(word[23:12], map_field[map_address(index, 2)][11:0],
+                              map_field[map_address(index, 3)]);
       received = sigma + 1;
 
       // A result is fixed once the pixel below and to the right has arrived.
@@ -417,6 +444,8 @@ package tip_model_pkg;
         next_result++;
       end
 
+      foreach (lane_sum[lane])
+        lane_sum[lane] = 0;
       if (update)
         track(peak, next_x, next_y);
       else if (monitor)
@@ -438,6 +467,7 @@ package tip_model_pkg;
       record.gap = frame_gap;
       record.drop = frame_drop;
       record.peak = peak;
+      record.lane_sum = lane_sum;
       record.shift_x = frame_shift_x;
       record.shift_y = frame_shift_y;
       record.next_shift_x = next_x;
@@ -455,6 +485,28 @@ package tip_model_pkg;
       previous_width = frame_width;
       frame_open = 0;
     endfunction
+
+    // ================================================================
+    // MAP ADDRESSING
+    // ================================================================
+
+`ifdef TIP_8K
+    local function int map_address(int index, int field);
+      return field * MAP_PIXELS + index;
+    endfunction
+
+    local function int field_of(int unsigned location);
+      return location / MAP_PIXELS;
+    endfunction
+`else
+    local function int map_address(int index, int field);
+      return index * 4 + field;
+    endfunction
+
+    local function int field_of(int unsigned location);
+      return location % 4;
+    endfunction
+`endif
 
     // ================================================================
     // PIXEL ARITHMETIC
@@ -598,36 +650,36 @@ package tip_model_pkg;
     endfunction
 
     local function void track(output int peak, output int next_x, output int next_y);
-      longint unsigned sum[9];
+      longint unsigned sum_mask = (64'd1 << SUM_W) - 1;
       int centre = lane_of(0, 0);
       longint d_x;
       longint d_y;
 
-      // Lane sums over the interior, modulo 2^36
+      // Lane sums over the interior, modulo 2^SUM_W
       for (int lane = 0; lane < lanes; lane++) begin
         int dx = lane_dx(lane);
         int dy = lane_dy(lane);
-        sum[lane] = 0;
+        lane_sum[lane] = 0;
         for (int y = 1; y <= frame_height - 2; y++)
           for (int x = 1; x <= frame_width - 2; x++) begin
             longint unsigned a = 64'(corr_a[y * frame_width + x] >> 2);
             longint unsigned b = 64'(corr_b[(y + dy) * frame_width + x + dx] >> 2);
-            sum[lane] = (sum[lane] + a * b) & 64'hF_FFFF_FFFF;
+            lane_sum[lane] = (lane_sum[lane] + a * b) & sum_mask;
           end
       end
 
       // Peak, ties to the centre and then to the lowest lane
       peak = 0;
       for (int lane = 1; lane < lanes; lane++)
-        if (sum[lane] > sum[peak])
+        if (lane_sum[lane] > lane_sum[peak])
           peak = lane;
-      if (sum[centre] == sum[peak])
+      if (lane_sum[centre] == lane_sum[peak])
         peak = centre;
 
       // Offset per axis
       if (peak == centre) begin
-        d_x = fit(sum[lane_of(-1, 0)], sum[centre], sum[lane_of(1, 0)]);
-        d_y = fit(sum[lane_of(0, -1)], sum[centre], sum[lane_of(0, 1)]);
+        d_x = fit(lane_sum[lane_of(-1, 0)], lane_sum[centre], lane_sum[lane_of(1, 0)]);
+        d_y = fit(lane_sum[lane_of(0, -1)], lane_sum[centre], lane_sum[lane_of(0, 1)]);
       end else begin
         d_x = 1024 * lane_dx(peak);
         d_y = 1024 * lane_dy(peak);
