@@ -1,30 +1,62 @@
 include tools/tools.mk
 include tb/checks.mk
 
+# BLOCKS
+# One tree builds two blocks: crepe_tip, release 2.0's block, and its derivative crepe_tip_8k,
+# which make builds with BLOCK=crepe_tip_8k. Each block has its own build folder, design
+# description, constraints, flow configuration and sign-off configuration, and crepe_tip's flow
+# reads none of the derivative's files.
+BLOCK ?= crepe_tip
+ifeq ($(BLOCK),crepe_tip)
+# One layout serves both speed grades of crepe_tip. It is closed at 8 ns under the 125 MHz
+# grade's constraints and configuration, which the flow and the layout's reports read; the
+# 100 MHz grade is signed off on the same layout with its own.
 OUT := build/flow
-STAMPS := $(OUT)/stamps
-RTL_FILES ?= rtl/tip_pkg.sv $(filter-out rtl/tip_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-SYNTH_DIR := $(OUT)/synth
-NETLIST := $(SYNTH_DIR)/crepe_tip.v
-ORFS_WORK := $(abspath $(OUT)/orfs)
-RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/crepe_tip/base
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
-       WORK_HOME=$(ORFS_WORK) NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(PNR_EXE) \
-       SYNTH_NETLIST_FILES=$(abspath $(NETLIST))
-# SPEED GRADES
-# One layout serves both grades. It is closed at 8 ns under the 125 MHz grade's constraints and
-# configuration, which the flow and the layout's reports read; the 100 MHz grade is signed off
-# on the same layout with its own.
 GRADE_SDC_DIR := constraints/125
-MODE_SDCS := $(GRADE_SDC_DIR)/func.sdc $(GRADE_SDC_DIR)/shift.sdc
 SIGNOFF_CONFIG := signoff/crepe_tip_125.toml
 DESIGN_JSON := design_125.json
 MODE_SDCS_100 := constraints/func.sdc constraints/shift.sdc
 SIGNOFF_CONFIG_100 := signoff/crepe_tip.toml
-FLOW_SETTINGS := flow/config.mk flow/flow.sdc $(GRADE_SDC_DIR)/func.sdc
+FLOW_CONFIG := flow/config.mk
+FLOW_SDC := flow/flow.sdc
+FLOORPLAN_HOOKS := flow/macros.tcl flow/rows.tcl flow/tracks.tcl flow/fastroute.tcl flow/scan_replace.tcl flow/pdn.tcl \
+                   flow/prune_rows.tcl
+PLACE_HOOKS := views/release_1.3/crepe_tip.lef flow/clone_and_stitch.tcl flow/pins.tcl flow/spare_cells.tcl flow/reset_sync.tcl \
+               flow/global_place_post.tcl scripts/register_loads.tcl
+CTS_HOOKS := flow/clock_trunk.tcl flow/sram_clocks.tcl flow/cts_repair.tcl flow/clock_rules.tcl tools/tools.mk
+else ifeq ($(BLOCK),crepe_tip_8k)
+OUT := build/8k/flow
+GRADE_SDC_DIR := constraints/8k
+SIGNOFF_CONFIG := signoff/crepe_tip_8k.toml
+DESIGN_JSON := design_8k.json
+FLOW_CONFIG := flow/8k/config.mk
+FLOW_SDC := flow/8k/flow.sdc
+FLOORPLAN_HOOKS := flow/8k/macros.tcl flow/rows.tcl flow/tracks.tcl flow/fastroute.tcl flow/scan_replace.tcl flow/pdn.tcl \
+                   flow/prune_rows.tcl
+PLACE_HOOKS := flow/clone_and_stitch.tcl flow/8k/pins.tcl flow/spare_cells.tcl flow/reset_sync.tcl flow/global_place_post.tcl \
+               scripts/register_loads.tcl
+CTS_HOOKS := flow/clock_trunk.tcl flow/sram_clocks.tcl flow/cts_repair.tcl flow/clock_rules.tcl tools/tools.mk
+SYNTH_ENV := SYNTH_TOP=crepe_tip_8k SYNTH_DEFINES=TIP_8K \
+             SYNTH_MACROS="$(shell python3 -c "import json; print(' '.join(json.load(open('design_8k.json'))['macros']))")"
+else
+$(error BLOCK is crepe_tip or crepe_tip_8k, not $(BLOCK))
+endif
+
+STAMPS := $(OUT)/stamps
+RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
+SYNTH_DIR := $(OUT)/synth
+NETLIST := $(SYNTH_DIR)/$(BLOCK).v
+ORFS_WORK := $(abspath $(OUT)/orfs)
+RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/$(BLOCK)/base
+REPORTS := $(ORFS_WORK)/reports/ihp-sg13g2/$(BLOCK)/base
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
+       WORK_HOME=$(ORFS_WORK) NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(PNR_EXE) \
+       SYNTH_NETLIST_FILES=$(abspath $(NETLIST))
+MODE_SDCS := $(GRADE_SDC_DIR)/func.sdc $(GRADE_SDC_DIR)/shift.sdc
+FLOW_SETTINGS := $(FLOW_CONFIG) $(FLOW_SDC) $(GRADE_SDC_DIR)/func.sdc
 
 # Settings of the project's own checks, taken from the flow's configuration.
-flow_setting = $(shell sed -n 's/^export $(1) = //p' flow/config.mk)
+flow_setting = $(shell sed -n 's/^export $(1) = //p' $(FLOW_CONFIG))
 CHECK_ENV = MACRO_HALO=$(call flow_setting,MACRO_HALO) MACRO_PIN_HALO=$(call flow_setting,MACRO_PIN_HALO) \
             SCAN_CHAINS=$(call flow_setting,SCAN_CHAINS) SYNCHRONIZER_STAGES='$(call flow_setting,SYNCHRONIZER_STAGES)' \
             MAX_REGISTER_LOADS=$(call flow_setting,MAX_REGISTER_LOADS) UTILISATION_MIN=50 UTILISATION_MAX=65 \
@@ -53,28 +85,26 @@ export_layout = LAYOUT_DB=$(1) LAYOUT_DEF=$(2) $(if $(3),LAYOUT_NETLIST=$(3)) \
 SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl $(GRADE_SDC_DIR)/func.sdc
 synth:
 	@$(call stage,synth,$(SYNTH_INPUTS),mkdir -p $(SYNTH_DIR) && \
-	  $(call synthesize,$(SYNTH_DIR),$(GRADE_SDC_DIR)/func.sdc,$(RTL_FILES)) && \
+	  $(SYNTH_ENV) $(call synthesize,$(SYNTH_DIR),$(GRADE_SDC_DIR)/func.sdc,$(RTL_FILES)) && \
 	  python3 scripts/cell_count.py $(SYNTH_DIR)/cell_usage.txt | tee $(SYNTH_DIR)/cell_count.txt)
 
 # FLOORPLAN, SCAN REPLACEMENT AND POWER GRID
-FLOORPLAN_INPUTS = $(NETLIST) $(FLOW_SETTINGS) flow/macros.tcl flow/rows.tcl flow/tracks.tcl \
-                   flow/fastroute.tcl flow/scan_replace.tcl flow/pdn.tcl flow/prune_rows.tcl
+FLOORPLAN_INPUTS = $(NETLIST) $(FLOW_SETTINGS) $(FLOORPLAN_HOOKS)
 floorplan: synth
 	@$(call stage,floorplan,$(FLOORPLAN_INPUTS),mkdir -p $(RESULTS) && \
-	  cp $(NETLIST) $(RESULTS)/1_2_yosys.v && cp flow/flow.sdc $(RESULTS)/1_2_yosys.sdc && \
+	  cp $(NETLIST) $(RESULTS)/1_2_yosys.v && cp $(FLOW_SDC) $(RESULTS)/1_2_yosys.sdc && \
 	  $(ORFS) do-1_synth do-floorplan && \
 	  $(call export_layout,$(RESULTS)/2_floorplan.odb,$(OUT)/floorplan.def))
 
 # PLACEMENT, CLONING AND SCAN STITCHING
-PLACE_INPUTS = $(STAMPS)/floorplan $(FLOW_SETTINGS) views/release_1.3/crepe_tip.lef flow/clone_and_stitch.tcl flow/pins.tcl flow/spare_cells.tcl flow/reset_sync.tcl flow/global_place_post.tcl \
-               scripts/register_loads.tcl
+PLACE_INPUTS = $(STAMPS)/floorplan $(FLOW_SETTINGS) $(PLACE_HOOKS)
 place: floorplan
 	@$(call stage,place,$(PLACE_INPUTS),$(ORFS) do-place && \
 	  $(call export_layout,$(RESULTS)/3_3_place_gp.odb,$(OUT)/global_placed.def) && \
 	  $(call export_layout,$(RESULTS)/3_place.odb,$(OUT)/placed.def,$(OUT)/placed.v))
 
 # CLOCK TREE
-CTS_INPUTS = $(STAMPS)/place $(FLOW_SETTINGS) flow/clock_trunk.tcl flow/sram_clocks.tcl flow/cts_repair.tcl flow/clock_rules.tcl tools/tools.mk
+CTS_INPUTS = $(STAMPS)/place $(FLOW_SETTINGS) $(CTS_HOOKS)
 cts: place
 	@$(call stage,cts,$(CTS_INPUTS),$(ORFS) do-cts && \
 	  $(call export_layout,$(RESULTS)/4_cts.odb,$(OUT)/cts.def,$(OUT)/cts.v))
@@ -99,7 +129,7 @@ ECO_INPUTS = $(STAMPS)/route $(FLOW_SETTINGS) $(MODE_SDCS) flow/eco.tcl tools/to
 ECO_RUN = ECO_MODE_SDCS="$(MODE_SDCS)" $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl)
 eco: route
 	@$(call stage,eco,$(ECO_INPUTS),rm -f $(RESULTS)/5_3_eco_before.tcl $(RESULTS)/5_3_eco_func.odb $(RESULTS)/5_3_fillcell.odb \
-	  $(ORFS_WORK)/reports/ihp-sg13g2/crepe_tip/base/5_3_eco*.rpt && \
+	  $(REPORTS)/5_3_eco*.rpt && \
 	  ECO_MODE=func ECO_INPUT=5_2_route.odb ECO_OUTPUT=5_3_eco_func.odb $(ECO_RUN) RUN_LOG_NAME_STEM=5_3_eco_func && \
 	  test -f $(RESULTS)/5_3_eco_func.odb && \
 	  ECO_MODE=shift ECO_INPUT=5_3_eco_func.odb ECO_OUTPUT=5_3_fillcell.odb ECO_FILL=1 $(ECO_RUN) RUN_LOG_NAME_STEM=5_3_eco && \
@@ -113,13 +143,48 @@ final: eco
 	  $(call export_layout,$(RESULTS)/6_final.odb,$(OUT)/final.def,$(OUT)/final.v) && \
 	  cp $(RESULTS)/6_final.gds $(OUT)/final.gds)
 
+# RELEASE 2.0'S BLOCK
+# crepe_tip stays as release 2.0 built it. The release's digest holds the sha256 of its
+# synthesized netlist and final DEF, of the shapes of each GDS layer, and of every file that its
+# flow reads from the netlist on (the RTL and the synthesis script are judged by the netlist).
+# It was taken once by make release-digest from the build of a clean clone of 2d12369, named by
+# RELEASE_BUILD. netlist-compare and flow-inputs-compare run in CI, release-compare in make
+# signoff on the rebuilt layout.
+RELEASE_DIGEST := views/release_2.0/crepe_tip.digest
+RELEASE_COMMIT := 2d12369
+RELEASE_BUILD ?= $(OUT)
+CREPE_TIP_FLOW_INPUTS = $(sort $(filter-out $(STAMPS)/% $(NETLIST),$(FLOORPLAN_INPUTS) $(PLACE_INPUTS) $(CTS_INPUTS) \
+                        $(GRT_INPUTS) $(ROUTE_INPUTS) $(ECO_INPUTS) $(FINAL_INPUTS)) scripts/export.tcl $(MODE_SDCS_100) \
+                        design.json $(DESIGN_JSON))
+release_digest = $${PYTHON_EXE:-python3} scripts/release_digest.py
+need_crepe_tip = test "$(BLOCK)" = crepe_tip || { echo "$@ reads crepe_tip's files: run it without BLOCK"; exit 1; }
+.PHONY: release-digest netlist-compare flow-inputs-compare release-compare
+
+release-digest:
+	@$(need_crepe_tip)
+	@mkdir -p $(dir $(RELEASE_DIGEST)) && $(release_digest) write --out $(RELEASE_DIGEST) --release 2.0 \
+	  --commit $$(git rev-parse $(RELEASE_COMMIT)) --netlist $(RELEASE_BUILD)/synth/crepe_tip.v \
+	  --def $(RELEASE_BUILD)/final.def --gds $(RELEASE_BUILD)/final.gds --inputs $(CREPE_TIP_FLOW_INPUTS)
+
+netlist-compare: synth
+	@$(need_crepe_tip)
+	@$(release_digest) check --digest $(RELEASE_DIGEST) --netlist $(NETLIST)
+
+flow-inputs-compare:
+	@$(need_crepe_tip)
+	@$(release_digest) check --digest $(RELEASE_DIGEST) --inputs $(CREPE_TIP_FLOW_INPUTS)
+
+release-compare: $(FINAL_STAGE)
+	@$(need_crepe_tip)
+	@$(release_digest) check --digest $(RELEASE_DIGEST) --netlist $(NETLIST) --def $(FINAL_DEF) --gds $(FINAL_GDS)
+
 # METAL-ONLY ECO
 # A change list (flow/eco_trial.txt by default) is made from the spare cells of a routed layout
 # with its wires alone: no cell moves and the fill stays. The base is the release's final
 # database unless ECO_BASE_DB names another, with its SDC and GDS beside it.
 METAL_ECO ?= build/metal_eco
 METAL_ECO_VARIANT ?= metal_eco
-METAL_ECO_RESULTS = $(ORFS_WORK)/results/ihp-sg13g2/crepe_tip/$(METAL_ECO_VARIANT)
+METAL_ECO_RESULTS = $(ORFS_WORK)/results/ihp-sg13g2/$(BLOCK)/$(METAL_ECO_VARIANT)
 ECO_CHANGES ?= flow/eco_trial.txt
 ECO_BASE_DB ?= $(RESULTS)/6_final.odb
 ECO_BASE_SDC ?= $(basename $(ECO_BASE_DB)).sdc
@@ -135,7 +200,7 @@ metal-eco: $(ECO_BASE_DB) $(ECO_BASE_SDC) $(ECO_CHANGES)
 	@$(call export_layout,$(METAL_ECO_RESULTS)/6_final.odb,$(METAL_ECO)/final.def,$(METAL_ECO)/final.v) > /dev/null
 	@cp $(METAL_ECO_RESULTS)/6_final.odb $(METAL_ECO)/final.odb && cp $(METAL_ECO_RESULTS)/6_final.gds $(METAL_ECO)/final.gds \
 	  && cp $(ECO_BASE_GDS) $(METAL_ECO)/base.gds
-	@cp $(ORFS_WORK)/reports/ihp-sg13g2/crepe_tip/$(METAL_ECO_VARIANT)/6_0_metal_eco.rpt $(METAL_ECO)/metal_eco.rpt
+	@cp $(ORFS_WORK)/reports/ihp-sg13g2/$(BLOCK)/$(METAL_ECO_VARIANT)/6_0_metal_eco.rpt $(METAL_ECO)/metal_eco.rpt
 	@echo "metal-eco: $(METAL_ECO)/final.odb, final.def, final.v, final.gds"
 
 # Every GDS layer outside the metal stack, Cont and the layers below Metal1 included, must equal
@@ -222,7 +287,7 @@ equivalence: place
 
 # CHECKS AND REPORTS
 check-placed: place
-	@for sdc in $(MODE_SDCS) flow/flow.sdc; do \
+	@for sdc in $(MODE_SDCS) $(FLOW_SDC); do \
 	  $(CHECK_ENV) LAYOUT_DEF=$(LAYOUT) LAYOUT_SDC=$$sdc \
 	  $(call pnr_script,$(OUT)/check_placed.$$(basename $$sdc .sdc).log,scripts/check_placed.tcl) > /dev/null \
 	  || { grep -E "^FAIL|check_placed" $(OUT)/check_placed.$$(basename $$sdc .sdc).log; exit 1; }; \
@@ -261,7 +326,7 @@ final-pin-compare: $(FINAL_STAGE)
 	@$(MAKE) --no-print-directory pin-compare LAYOUT=$(FINAL_DEF)
 
 # Setup paths from scan_en and test_mode under the flow's own constraints (TEST_PIN_SDC).
-TEST_PIN_SDC ?= flow/flow.sdc
+TEST_PIN_SDC ?= $(FLOW_SDC)
 test-pin-paths: place
 	@FUNC_SDC=$(GRADE_SDC_DIR)/func.sdc LAYOUT_DEF=$(LAYOUT) LAYOUT_SDC=$(TEST_PIN_SDC) REPORT=$(OUT)/test_pin_paths.txt \
 	  $(call pnr_script,$(OUT)/test_pin_paths.log,scripts/test_pin_paths.tcl) > /dev/null \
@@ -303,7 +368,7 @@ final-slack: $(FINAL_STAGE)
 ECO_TOLERANCE_PS ?= 1
 eco-agreement: final-slack
 	@python3 scripts/eco_agreement.py --tolerance-ps $(ECO_TOLERANCE_PS) \
-	  --eco-report $(ORFS_WORK)/reports/ihp-sg13g2/crepe_tip/base/5_3_eco.rpt --final-logs $(OUT)/final_slack.MODE.CORNER.log \
+	  --eco-report $(REPORTS)/5_3_eco.rpt --final-logs $(OUT)/final_slack.MODE.CORNER.log \
 	  --modes "$(basename $(notdir $(MODE_SDCS)))" --corners "$(call flow_setting,CORNERS)"
 
 # Setup and hold into each SRAM port and out of its read data, in every mode at slow and fast.
@@ -516,7 +581,7 @@ signoff-lanes5:
 # open. A check of the project's that fails is open, not failed, where signoff/pending lists it
 # under its target's name, a key without a colon. SIGNOFF_FLAGS=--record renews runs/signoff.csv;
 # give each grade a run of its own with SIGNOFF_GRADES=125 or 100.
-SIGNOFF_PARTS = final-pin-compare gds-layers clock-tree clock-rules final-slack final-slack-100 eco-agreement sram-paths \
+SIGNOFF_PARTS = release-compare final-pin-compare gds-layers clock-tree clock-rules final-slack final-slack-100 eco-agreement sram-paths \
                 final-fanout hold-buffers spare-cells spare-cells-trial power-corners power-corners-100 fill-timing xcheck \
                 scan-sim xcheck-netlist views views-125 signoff-lanes5 bench-lanes5
 SIGNOFF_FLAGS ?= --release
@@ -540,7 +605,7 @@ ci-flow: place
 	$(MAKE) --no-print-directory check-placed check-floorplan pin-compare equivalence early
 
 # The test command of the project: everything that CI runs, each part even if another failed.
-CI_PARTS = bench bench-100 bench-lanes5 ci-flow xcheck scan-sim xcheck-netlist
+CI_PARTS = netlist-compare flow-inputs-compare bench bench-100 bench-lanes5 ci-flow xcheck scan-sim xcheck-netlist
 ci:
 	@passed=0; failed=0; for part in $(CI_PARTS); do \
 	  if $(MAKE) --no-print-directory $$part; then passed=$$((passed + 1)); \

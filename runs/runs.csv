@@ -31,3 +31,4 @@ bench-1,2026-12-25,bench,,,,,,,,first bench coverage and mutant runs on the full
 bench-2,2026-12-26,bench,,,,,,,,tracker ties; survivors of three mutant draws answered by new cases or proofs; the tracker at LANES = 5 first run (record added to this table later)
 fill-1,2026-12-26,fill timing,,,,,,,,the chip's metal fill over route-2's final layout timed in both modes at three corners (record added to this table later)
 views-1,2026-12-26,views,,,,,,,,hand-off views at the sign-off corners written and checked against the layout (record added to this table later)
+digest-1,2026-12-27,digest,,,,,,,,release 2.0's netlist DEF GDS layers and flow inputs digested from release-5's clean-clone build; each comparison seen to fail on a changed input
