@@ -31,13 +31,15 @@ SIGNOFF_CONFIG := signoff/crepe_tip_8k.toml
 DESIGN_JSON := design_8k.json
 FLOW_CONFIG := flow/8k/config.mk
 FLOW_SDC := flow/8k/flow.sdc
-FLOORPLAN_HOOKS := flow/8k/macros.tcl flow/rows.tcl flow/tracks.tcl flow/fastroute.tcl flow/scan_replace.tcl flow/pdn.tcl \
-                   flow/prune_rows.tcl
-PLACE_HOOKS := flow/clone_and_stitch.tcl flow/8k/pins.tcl flow/spare_cells.tcl flow/reset_sync.tcl flow/global_place_post.tcl \
-               scripts/register_loads.tcl
+FLOORPLAN_HOOKS := flow/macros.tcl flow/rows.tcl flow/tracks.tcl flow/fastroute.tcl flow/scan_replace.tcl \
+                   flow/8k/scan_replace.tcl flow/pdn.tcl flow/prune_rows.tcl
+PLACE_HOOKS := views/release_1.3/crepe_tip.lef flow/clone_and_stitch.tcl flow/pins.tcl flow/spare_cells.tcl flow/reset_sync.tcl \
+               flow/global_place_post.tcl scripts/register_loads.tcl
 CTS_HOOKS := flow/clock_trunk.tcl flow/sram_clocks.tcl flow/cts_repair.tcl flow/clock_rules.tcl tools/tools.mk
-SYNTH_ENV := SYNTH_TOP=crepe_tip_8k SYNTH_DEFINES=TIP_8K \
-             SYNTH_MACROS="$(shell python3 -c "import json; print(' '.join(json.load(open('design_8k.json'))['macros']))")"
+BLOCK_MACROS := $(shell python3 -c "import json; print(' '.join(json.load(open('design_8k.json'))['macros']))")
+SYNTH_ENV := SYNTH_TOP=crepe_tip_8k SYNTH_DEFINES=TIP_8K SYNTH_MACROS="$(BLOCK_MACROS)"
+EQUIV_ENV := EQUIV_TOP=crepe_tip_8k EQUIV_DEFINES=TIP_8K EQUIV_MACROS="$(BLOCK_MACROS)"
+export LAYOUT_SRAMS := $(BLOCK_MACROS)
 else
 $(error BLOCK is crepe_tip or crepe_tip_8k, not $(BLOCK))
 endif
@@ -158,7 +160,7 @@ CREPE_TIP_FLOW_INPUTS = $(sort $(filter-out $(STAMPS)/% $(NETLIST),$(FLOORPLAN_I
                         design.json $(DESIGN_JSON))
 release_digest = $${PYTHON_EXE:-python3} scripts/release_digest.py
 need_crepe_tip = test "$(BLOCK)" = crepe_tip || { echo "$@ reads crepe_tip's files: run it without BLOCK"; exit 1; }
-.PHONY: release-digest netlist-compare flow-inputs-compare release-compare
+.PHONY: release-digest netlist-compare flow-inputs-compare flow-inputs-retake release-compare
 
 release-digest:
 	@$(need_crepe_tip)
@@ -173,6 +175,13 @@ netlist-compare: synth
 flow-inputs-compare:
 	@$(need_crepe_tip)
 	@$(release_digest) check --digest $(RELEASE_DIGEST) --inputs $(CREPE_TIP_FLOW_INPUTS)
+
+# After a change to a shared file that crepe_tip's flow reads, and only once a rebuild of
+# crepe_tip with it has passed release-compare, the inputs are taken again from the commit.
+flow-inputs-retake:
+	@$(need_crepe_tip)
+	@git diff --quiet HEAD -- $(CREPE_TIP_FLOW_INPUTS) || { echo "$@: commit the inputs first"; exit 1; }
+	@$(release_digest) retake --digest $(RELEASE_DIGEST) --commit HEAD --inputs $(CREPE_TIP_FLOW_INPUTS)
 
 release-compare: $(FINAL_STAGE)
 	@$(need_crepe_tip)
@@ -283,7 +292,7 @@ eco-spare-cells:
 EQUIV_NETLIST ?= $(OUT)/placed.v
 equivalence: place
 	@$(call stage,equivalence,$(EQUIV_NETLIST) $(RESULTS)/3_1_uncloned.v $(RTL_FILES) $(EQUIV_SCRIPTS),\
-	  $(call equivalence,$(OUT)/equivalence,$(EQUIV_NETLIST),$(RESULTS)/3_1_uncloned.v,$(SYNTH_DIR)/stages,$(RTL_FILES)))
+	  $(EQUIV_ENV) $(call equivalence,$(OUT)/equivalence,$(EQUIV_NETLIST),$(RESULTS)/3_1_uncloned.v,$(SYNTH_DIR)/stages,$(RTL_FILES)))
 
 # CHECKS AND REPORTS
 check-placed: place

@@ -9,10 +9,10 @@ set site [[lindex [$block getRows] 0] getSite]
 set ::site_width [expr {[$site getWidth] / double($::dbu)}]
 set ::row_height [expr {[$site getHeight] / double($::dbu)}]
 
-proc macros_of {master} {
+proc macros_of {pattern} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] eq $master} { lappend found $inst }
+    if {[[$inst getMaster] isBlock] && [string match $pattern [[$inst getMaster] getName]]} { lappend found $inst }
   }
   lsort -dictionary -command {apply {{a b} {string compare -nocase [$a getName] [$b getName]}}} $found
 }
@@ -33,7 +33,8 @@ proc place {inst x y orient} {
 proc north_y {inst} { expr {$::core_uy - [height_of $inst]} }
 
 # MASTERS
-set banks [macros_of RM_IHPSG13_1P_1024x64_c2_bm_bist]
+# The map banks are the one-port 64-bit macros, 1024 words in crepe_tip and 2048 in crepe_tip_8k.
+set banks [macros_of RM_IHPSG13_1P_*x64_c2_bm_bist]
 set lines [macros_of RM_IHPSG13_2P_256x32_c2_bm_bist]
 set delays [macros_of RM_IHPSG13_2P_256x16_c2_bm_bist]
 set tables [macros_of RM_IHPSG13_1P_256x32_c2_bm_bist]

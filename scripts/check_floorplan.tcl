@@ -43,14 +43,16 @@ if {$utilisation < $low || $utilisation > $high} {
 # one in the south half MX, so that its pins face the logic.
 set before [llength $failures]
 set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
+# The map banks are the one-port 64-bit macros, 1024 or 2048 words by block.
+set bank_master RM_IHPSG13_1P_*x64_c2_bm_bist
 set expected {
-  RM_IHPSG13_1P_1024x64_c2_bm_bist {4 north 2 south 2}
+  RM_IHPSG13_1P_*x64_c2_bm_bist {4 north 2 south 2}
   RM_IHPSG13_2P_256x32_c2_bm_bist {1 north 1 south 0}
   RM_IHPSG13_2P_256x16_c2_bm_bist {1 north 0 south 1}
   RM_IHPSG13_1P_256x32_c2_bm_bist {1 north 0 south 1}
 }
 dict for {master want} $expected {
-  set found [lmap inst $macros { if {[[$inst getMaster] getName] eq $master} { set inst } else continue }]
+  set found [lmap inst $macros { if {[string match $master [[$inst getMaster] getName]]} { set inst } else continue }]
   set north [llength [lmap inst $found { if {[[$inst getBBox] yMin] > $middle_y} { set inst } else continue }]]
   set south [expr {[llength $found] - $north}]
   if {[list [llength $found] north $north south $south] ne $want} {
@@ -84,7 +86,7 @@ foreach inst $macros {
   }
 }
 set banks [lsort -dictionary -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
-  [lmap inst $macros { if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_1024x64_c2_bm_bist"} { set inst } else continue }]]
+  [lmap inst $macros { if {[string match $bank_master [[$inst getMaster] getName]]} { set inst } else continue }]]
 foreach inst $banks {
   set box [$inst getBBox]
   if {[$box yMin] > $middle_y} continue
