@@ -60,5 +60,27 @@ Results on the builds at hand:
 A file that crepe_tip's flow reads now but the release's did not, or the reverse, fails the
 inputs comparison too. The digest's GDS check takes about 15 s on this layout.
 
+Shared scripts made to serve both blocks
+----------------------------------------
+
+Three files that crepe_tip's flow reads were changed so that one set serves the derivative too:
+the macro script finds the map banks by their one-port 64-bit masters, the pin script can also
+keep release 1.3's pin order in windows of another outline (crepe_tip still copies the
+abstract's pins), and the layout reads take the block's memories from ``LAYOUT_SRAMS`` when it is
+set. The Makefile builds either block by ``BLOCK``. A rebuild of crepe_tip to the GDS with these
+files and that Makefile, in a build of its own, gave:
+
+::
+
+   ok   netlist: build/flow/synth/crepe_tip.v equals the release's
+   ok   def: build/flow/final.def equals the release's
+   ok   gds: 35 layers and the instances of build/flow/final.gds equal the release's
+   release_digest: PASS against views/release_2.0/crepe_tip.digest
+
+The placed DEF was byte-equal to release-5's as well. ``make flow-inputs-compare`` then failed on
+the three files, as it must, and ``make flow-inputs-retake`` took the inputs again from commit
+c0095bf, which holds them; the digest's header names that commit. The netlist, DEF and GDS
+entries stay release-5's.
+
 Not covered: the flow's own installed scripts and the tools themselves, which the digest can't
 see; ``make release-compare`` shows their effect in a rebuild.
