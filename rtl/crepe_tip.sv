@@ -1,5 +1,9 @@
 // Top of the two-colour ratio thermal imaging pipeline.
+`ifdef TIP_8K
+module crepe_tip_8k (
+`else
 module crepe_tip (
+`endif
   input  logic clk,
   input  logic rst_n,
   input  logic test_mode,
@@ -27,10 +31,10 @@ module crepe_tip (
   logic start_word;
   logic frame_start;
   logic [8:0] frame_width;
-  logic [8:0] frame_height;
+  logic [tip_pkg::HEIGHT_W-1:0] frame_height;
   logic slot_valid;
   logic pix_go;
-  logic [11:0] pix_index;
+  logic [tip_pkg::INDEX_W-1:0] pix_index;
   logic [11:0] raw_a;
   logic [11:0] raw_b;
   logic frame_end;
@@ -44,9 +48,9 @@ module crepe_tip (
   // configuration
   logic config_drop;
   logic [8:0] pending_width;
-  logic [8:0] pending_height;
+  logic [tip_pkg::HEIGHT_W-1:0] pending_height;
   logic map_write;
-  logic [11:0] map_index;
+  logic [tip_pkg::INDEX_W-1:0] map_index;
   logic [1:0] map_field;
   logic [15:0] map_value;
   logic tab_write;

@@ -18,11 +18,11 @@ module tip_config
 
   // pending geometry
   output logic [8:0] pending_width,
-  output logic [8:0] pending_height,
+  output logic [HEIGHT_W-1:0] pending_height,
 
   // map write port
   output logic map_write,
-  output logic [11:0] map_index,
+  output logic [INDEX_W-1:0] map_index,
   output logic [1:0] map_field,
   output logic [15:0] map_value,
 
@@ -54,7 +54,7 @@ module tip_config
 
   logic target_valid_q;
   logic [1:0] target_q;
-  logic [13:0] address_q;
+  logic [ADDR_W-1:0] address_q;
 
   logic [15:0] pending_emissivity;
   logic pending_tracker_enable;
@@ -112,14 +112,14 @@ module tip_config
   assign value = write_payload_q[15:0];
   assign value_size = value[8:0];
 
-  assign register_space = address_q < 14'd6;
+  assign register_space = address_q < ADDR_W'(6);
   assign width_ok = value_size >= 9'd16 && value_size <= 9'd256;
-  assign height_ok = value_size >= 9'd3 && value_size <= 9'd256;
+  assign height_ok = value[HEIGHT_W-1:0] >= HEIGHT_W'(3) && value[HEIGHT_W-1:0] <= HEIGHT_W'(MAX_H);
   assign register_write = data_entry && target_q == TARGET_REGISTERS && register_space;
 
   assign map_target = target_q == TARGET_MAP;
   assign planck_target = target_q == TARGET_PLANCK;
-  assign planck_space = address_q[13:9] == '0;
+  assign planck_space = address_q[ADDR_W-1:9] == '0;
   assign planck_open = window_count_q == '0;
 
   // DROPPED WORDS
@@ -150,16 +150,23 @@ module tip_config
     end else if (entry && write_select_q) begin
       target_valid_q <= 1'b1;
       target_q <= write_payload_q[17:16];
-      address_q <= write_payload_q[13:0];
+      address_q <= write_payload_q[ADDR_W-1:0];
     end else if (entry && write_data_q) begin
-      address_q <= address_q + 14'd1;
+      address_q <= address_q + ADDR_W'(1);
     end
   end
 
   // TABLE WRITE PORTS
   assign map_write = data_entry && map_target;
+`ifdef TIP_8K
+  // The map space is field-major, so that each address increment moves to the next pixel index
+  // and so to the next bank.
+  assign map_index = address_q[INDEX_W-1:0];
+  assign map_field = address_q[ADDR_W-1:INDEX_W];
+`else
   assign map_index = address_q[13:2];
   assign map_field = address_q[1:0];
+`endif
   assign map_value = value;
 
   assign tab_write = data_entry && planck_target && planck_space && planck_open;
@@ -195,7 +202,7 @@ module tip_config
         end
         REG_HEIGHT: begin
           if (height_ok) begin
-            pending_height <= value_size;
+            pending_height <= value[HEIGHT_W-1:0];
           end
         end
         REG_EMISSIVITY: pending_emissivity <= value;

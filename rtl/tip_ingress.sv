@@ -11,7 +11,7 @@ module tip_ingress
 
   // configuration unit
   input  logic [8:0] pending_width,
-  input  logic [8:0] pending_height,
+  input  logic [HEIGHT_W-1:0] pending_height,
   input  logic frame_tracker_enable,
   input  logic frame_monitor,
   input  logic config_drop,
@@ -23,12 +23,12 @@ module tip_ingress
   // frame geometry
   output logic frame_start,               // accepted start in s1, also pixel 0
   output logic [8:0] frame_width,
-  output logic [8:0] frame_height,
+  output logic [HEIGHT_W-1:0] frame_height,
 
   // slots and pixels, s1
   output logic slot_valid,
   output logic pix_go,
-  output logic [11:0] pix_index,
+  output logic [INDEX_W-1:0] pix_index,
   output logic [11:0] raw_a,
   output logic [11:0] raw_b,
 
@@ -61,8 +61,8 @@ module tip_ingress
   logic in_frame_q;
   logic complete_q;
   logic [7:0] x_q;
-  logic [7:0] y_q;
-  logic [11:0] sigma_q;
+  logic [HEIGHT_W-2:0] y_q;
+  logic [INDEX_W-1:0] sigma_q;
   logic [8:0] gap_count_q;
   logic [8:0] start_count_q;
   logic [7:0] flush_count_q;
@@ -112,13 +112,13 @@ module tip_ingress
   assign pixel_drop = is_pixel && !pix_go;
 
   assign last_pixel = continue_pixel && {1'b0, x_q} == frame_width - 9'd1
-                      && {1'b0, y_q} == frame_height - 9'd1;
+                      && {1'b0, y_q} == frame_height - HEIGHT_W'(1);
   assign end_short = in_frame_q && !continue_pixel;
   assign frame_end = complete_q || end_short;
   assign frame_update = complete_q && !framing_q && frame_tracker_enable;
   assign frame_monitor_end = complete_q && !framing_q && !frame_tracker_enable && frame_monitor;
 
-  assign pix_index = frame_start ? 12'd0 : sigma_q;
+  assign pix_index = frame_start ? '0 : sigma_q;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -139,12 +139,12 @@ module tip_ingress
     end else if (frame_start) begin
       x_q <= 8'd1;
       y_q <= '0;
-      sigma_q <= 12'd1;
+      sigma_q <= INDEX_W'(1);
     end else if (continue_pixel) begin
-      sigma_q <= sigma_q + 12'd1;
+      sigma_q <= sigma_q + INDEX_W'(1);
       if ({1'b0, x_q} == frame_width - 9'd1) begin
         x_q <= '0;
-        y_q <= y_q + 8'd1;
+        y_q <= y_q + (HEIGHT_W - 1)'(1);
       end else begin
         x_q <= x_q + 8'd1;
       end

@@ -1,5 +1,7 @@
 // Line buffers of corrected samples and the 3 x 3 band B window with edge replacement.
-module tip_linebuf (
+module tip_linebuf
+  import tip_pkg::*;
+(
   input  logic clk,
   input  logic reset_root,
   input  logic scan_en,
@@ -9,7 +11,7 @@ module tip_linebuf (
   input  logic slot_real,
   input  logic slot_first,
   input  logic [8:0] frame_width,
-  input  logic [8:0] frame_height,
+  input  logic [HEIGHT_W-1:0] frame_height,
 
   // corrected samples, t + 3
   input  logic [13:0] corr_a,
@@ -66,11 +68,11 @@ module tip_linebuf (
 
   // OUTPUT POSITION
   logic [7:0] x_q;
-  logic [7:0] y_q;
+  logic [HEIGHT_W-2:0] y_q;
   logic [7:0] last_x_q;
-  logic [7:0] last_y_q;
+  logic [HEIGHT_W-2:0] last_y_q;
   logic [7:0] next_x;
-  logic [7:0] next_y;
+  logic [HEIGHT_W-2:0] next_y;
   logic x_first_q;
   logic x_last_q;
   logic y_first_q;
@@ -210,7 +212,7 @@ module tip_linebuf (
     end else if (win_valid) begin
       if (x_last_q) begin
         next_x = '0;
-        next_y = y_q + 8'd1;
+        next_y = y_q + (HEIGHT_W - 1)'(1);
       end else begin
         next_x = x_q + 8'd1;
       end
@@ -223,7 +225,7 @@ module tip_linebuf (
       last_y_q <= '0;
     end else if (right_centre_first_q) begin
       last_x_q <= 8'(frame_width - 9'd1);
-      last_y_q <= 8'(frame_height - 9'd1);
+      last_y_q <= (HEIGHT_W - 1)'(frame_height - HEIGHT_W'(1));
     end
   end
 

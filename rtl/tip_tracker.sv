@@ -71,6 +71,7 @@ module tip_tracker #(
   localparam int PHASE_UPDATE = PHASE_FIT_Y + 1;
 
   localparam logic [3:0] NO_PEAK = 4'd15;
+  localparam int SUM_W = tip_pkg::ACC_W;
 
   logic reset;
   logic window_accumulate;
@@ -81,7 +82,7 @@ module tip_tracker #(
   logic product_clear;
   logic sample_clock;
   logic [11:0] sample_a;
-  logic [LANES-1:0][35:0] lane_sum;
+  logic [LANES-1:0][SUM_W-1:0] lane_sum;
 
   logic [4:0] phase;
   logic busy;
@@ -95,13 +96,13 @@ module tip_tracker #(
   logic report_hold;
   logic update_clock;
   logic [3:0] scan_lane;
-  logic [35:0] scan_sum;
-  logic [35:0] best_sum;
+  logic [SUM_W-1:0] scan_sum;
+  logic [SUM_W-1:0] best_sum;
   logic [3:0] best_lane;
-  logic [35:0] near_sum;
-  logic [35:0] far_sum;
-  logic [35:0] numerator;
-  logic [37:0] denominator;
+  logic [SUM_W-1:0] near_sum;
+  logic [SUM_W-1:0] far_sum;
+  logic [SUM_W-1:0] numerator;
+  logic [SUM_W+1:0] denominator;
   logic negative;
   logic [9:0] quotient;
   logic signed [11:0] fine;

@@ -4,16 +4,18 @@ module tip_tracker_divider (
   input  logic scan_en,
   input  logic load,
   input  logic step,
-  input  logic [35:0] numerator,      // at most the denominator
-  input  logic [37:0] denominator,
+  input  logic [tip_pkg::ACC_W-1:0] numerator,    // at most the denominator
+  input  logic [tip_pkg::ACC_W+1:0] denominator,
   output logic [9:0] quotient         // floor(numerator * 512 / denominator), 0 for a zero denominator
 );
 
+  localparam int SUM_W = tip_pkg::ACC_W;
+
   logic divider_clock;
-  logic [38:0] remainder;
-  logic [37:0] divisor;
+  logic [SUM_W+2:0] remainder;
+  logic [SUM_W+1:0] divisor;
   logic [9:0] bits;
-  logic [38:0] difference;
+  logic [SUM_W+2:0] difference;
   logic borrow;
 
   tip_clock_gate u_gate (
@@ -26,7 +28,7 @@ module tip_tracker_divider (
   // TRIAL SUBTRACTION
   assign {borrow, difference} = {1'b0, remainder} - {2'b00, divisor};
 
-  // The remainder stays below the divisor after every step, so doubling it fits in 39 bits.
+  // The remainder stays below the divisor after every step, so doubling it fits in its width.
   always_ff @(posedge divider_clock) begin
     if (load) begin
       remainder <= {3'd0, numerator};

@@ -8,8 +8,10 @@ module tip_tracker_lane (
   input  logic sum_clear,
   input  logic [11:0] sample_a,       // registered centre sample, shared by every lane
   input  logic [13:0] window_b,
-  output logic [35:0] sum
+  output logic [tip_pkg::ACC_W-1:0] sum
 );
+
+  localparam int SUM_W = tip_pkg::ACC_W;
 
   logic sample_clock;
   logic product_clock;
@@ -54,7 +56,7 @@ module tip_tracker_lane (
     if (sum_clear) begin
       sum <= '0;
     end else begin
-      sum <= sum + {12'd0, product};
+      sum <= sum + SUM_W'(product);
     end
   end
 
