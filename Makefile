@@ -79,7 +79,7 @@ export_layout = LAYOUT_DB=$(1) LAYOUT_DEF=$(2) $(if $(3),LAYOUT_NETLIST=$(3)) \
                 $(call pnr_script,$(basename $(2)).export.log,scripts/export.tcl)
 
 .PHONY: views ci synth floorplan place cts grt route eco final equivalence early check-floorplan check-placed picture \
-        fanout stage-slack test-pin-paths pin-compare pin-compare-trial final-pin-compare ci-flow bench clean-flow gds-layers clock-tree final-slack final-fanout \
+        fanout stage-slack test-pin-paths pin-compare pin-compare-trial final-pin-compare ci-flow ci-flow-8k bench bench-8k map-proof start-utilisation clean-flow gds-layers clock-tree final-slack final-fanout \
         final-picture signoff final-slack-100 views-125 drc-full hold-buffers bench-100 signoff-lanes5 sram-paths eco-agreement spare-cells clock-rules \
         metal-eco base-layers eco-equivalence eco-signoff eco-paths eco-map eco-scan-sim eco-spare-cells spare-cells-trial
 
@@ -609,12 +609,32 @@ signoff: final
 final-slack-100: $(FINAL_STAGE)
 	@$(MAKE) --no-print-directory final-slack SLACK_SDCS="$(MODE_SDCS_100)" FINAL_SLACK_TAG=.100
 
+# The outline's starting utilisation: the synthesized cells with scan and the macros over the core,
+# 54 % by the specification.
+start-utilisation: synth
+	@python3 scripts/start_utilisation.py $(SYNTH_DIR)/cell_count.txt $(FLOW_CONFIG) 53.5 54.5
+
+# The map unit's formal proof of the derivative's two-cycle reads, which the multicycle paths of
+# its constraints rest on.
+map-proof:
+	@tb/map_proof/run_proof.sh build/map_proof
+
 # CI: synthesis, the flow through placement, its checks, equivalence and the early sign-off.
+# crepe_tip's pins are compared with release 1.3's abstract as well.
+CI_FLOW_CHECKS = start-utilisation check-placed check-floorplan $(if $(filter crepe_tip,$(BLOCK)),pin-compare) equivalence early
 ci-flow: place
-	$(MAKE) --no-print-directory check-placed check-floorplan pin-compare equivalence early
+	$(MAKE) --no-print-directory $(CI_FLOW_CHECKS)
+
+# The derivative's bench groups, and its flow through placement with the same checks.
+bench-8k:
+	signoff run signoff/crepe_tip_8k.toml --only $(BENCH_CHECKS) --out build/signoff/bench_8k
+
+ci-flow-8k:
+	@$(MAKE) --no-print-directory BLOCK=crepe_tip_8k ci-flow
 
 # The test command of the project: everything that CI runs, each part even if another failed.
-CI_PARTS = netlist-compare flow-inputs-compare bench bench-100 bench-lanes5 ci-flow xcheck scan-sim xcheck-netlist
+CI_PARTS = netlist-compare flow-inputs-compare bench bench-100 bench-lanes5 ci-flow xcheck scan-sim xcheck-netlist \
+           map-proof ci-flow-8k
 ci:
 	@passed=0; failed=0; for part in $(CI_PARTS); do \
 	  if $(MAKE) --no-print-directory $$part; then passed=$$((passed + 1)); \

@@ -91,7 +91,8 @@ numerator abs(R - L) have the sums' width. The denominator 2M - L - R has two bi
 numerator never exceeds the denominator, so the quotient has 10 bits in both blocks. In
 crepe_tip_8k the wider compare and divider keep crepe_tip's cycles, so the report stays at
 tl + 31, and the three spare cycles up to tl + 34 are the reserve for these paths at 8 ns. None
-of them is spent so far.
+of them is spent. Placed at 8 ns, the lanes' sums keep 0.897 ns and the divider 1.069 ns (run
+place-3).
 
 The sums are plain products without mean removal, as the requirements define them. On a scene
 with a strong intensity gradient across the region (a hot spot on a sloped background, as in
@@ -143,6 +144,13 @@ Synthesis settings alone move the synthesized count by about half, so the size l
 twice the synthesized count, 45,000 cells. The tracker alone is about 9,900 cells with nine
 lanes and 6,500 with five (run synth-1); nine lanes come nearer to the planned size, so LANES
 stays 9. Nothing was added to reach it.
+
+The derivative's first synthesis gave 23,207 cells, 3,618 of them flip-flops, with 436,674 um2
+of standard cells counted with their scan flip-flops (run place-3). The plan's estimate was
+about 23,000, so the planned size of crepe_tip_8k is corrected to 23,207 synthesized cells. Its
+locked ceiling of 46,000 cells is about twice that count. The 582 cells above crepe_tip's 22,625
+come from the map's two more first-word registers, its third read stage and wider addresses, and
+from the wider tracker sums and fit.
 
 Map read-ahead
 ~~~~~~~~~~~~~~
@@ -671,6 +679,33 @@ output on the south edge. Figures are from the first placement (run place-1 in r
 - Signals route on Metal2 to Metal5. The SRAMs block Metal1 to Metal4, so only Metal5 crosses
   them.
 
+Floorplan of crepe_tip_8k
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative keeps crepe_tip's arrangement and data flow, in an outline that its taller map
+sets. Figures are from its first synthesis and placement (run place-3).
+
+- Core height: the two rows of 2048-word banks (626.70 um each) and a channel as wide as
+  crepe_tip's (207.8 um with the halos and pin-side keep-outs) need 1,461.2 um, and the row grid
+  of 3.78 um gives 386 rows, 1,459.08 um. The channel is then 205.7 um.
+- Core width: standard cells with scan (436,674 um2) plus macros (2,169,810 um2) over the
+  starting utilisation of 54 % give 4,826,823 um2, and over 1,459.08 um that is 3,308.1 um, so
+  6,892 sites of 0.48 um, 3,308.16 um. The starting utilisation is then 54.00 %, which
+  ``make start-utilisation`` holds to 53.5 to 54.5 % in CI.
+- Die: 9.60 um east and west and 7.56 um north and south, as crepe_tip, so 3,327.36 x
+  1,474.20 um, 4,905,114 um2, inside the specification's band of 4,800,000 to 5,000,000 um2. The
+  block is 2.26:1, not 4:1, because the map's macros fix its height.
+- West, map: banks 0 and 1 on the north edge (R0), banks 2 and 3 under them on the south edge
+  (MX), and the input pins in the 60 um gap between banks 0 and 1, as in crepe_tip. The map
+  takes 1,629 um of the width.
+- East of the map, crepe_tip's order: the band B line buffer on the north edge 150 um east of the
+  map, the band A delay under its middle on the south edge, and the Planck table on the south
+  edge 400 um from the east end, with the output pins centred in the strip east of it. A trial
+  with both line-buffer macros on the two sides of the map's channel, extending it east, placed
+  worse (run place-3), so the edges were kept.
+- Pins: crepe_tip's names, and their order and pitch along each edge from release 1.3's
+  abstract. The 20 west pins are centred on the channel.
+
 Power grid
 ~~~~~~~~~~
 
@@ -717,3 +752,25 @@ Release 2.0's RTL is release 1.3's RTL with monitor mode in it, which release 1.
 Placed at 8 ns, it met the freeze bar of -0.4 ns with -0.315 ns at the map's SRAM read, whose
 lead comes with the tree (run place-2). It is frozen for release 2.0 from the commit of that run
 record, with the outline above and release 1.3's pins and pin order.
+
+The derivative's RTL is frozen from the commit of its run record place-3, with the outline of
+section Floorplan of crepe_tip_8k. Placed at 8 ns under its functional constraints, with scan
+flip-flops, clock gates, OCV and uncertainty, every stage kept at least 0.863 ns against the
+freeze bar of -0.4 ns, so no RTL change and no stage were needed, and the tracker's three spare
+frame-end cycles stay spare.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - width (um)
+     - height (um)
+     - area (um2)
+   * - die
+     - 3,327.36
+     - 1,474.20
+     - 4,905,114 (die_area_um2)
+   * - core
+     - 3,308.16
+     - 1,459.08
+     - 4,826,870
