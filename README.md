@@ -10,6 +10,12 @@ after its pixel arrived. The block has seven SRAMs, 22,625 synthesized cells and
 with the clock tree, repair and hold buffers, antenna diodes and 2,261 spare cells. Releases 1.0
 to 1.3 run at 100 MHz; release 2.0 is the same block closed at 125 MHz and signed off at both.
 
+The tree builds a second block, `crepe_tip_8k`, from the same RTL with the define `TIP_8K`: the
+derivative of release 3.0, for frames of up to 8,192 pixels, with four 2048-word map macros read
+in two cycles, 37-bit tracker sums and an outline of its own, closed at 125 MHz. Release 3.0 is
+in progress (section Release 3.0, in progress); `crepe_tip` stays as release 2.0 built it, which
+CI and `make signoff` show against release 2.0's digest.
+
 ![Release 2.0's layout (run route-5)](runs/route-5.png)
 
 **Release 2.0** is commit 2d12369 (runs place-2, route-5, eco-3, signoff-6, signoff-7, release-5
@@ -59,6 +65,34 @@ repository holds no tag. A clean clone checked out at a release's commit rebuild
 with `make signoff`. The sign-off's lock check compares a project with the lock installed on
 the machine, which holds release 2.0's bench and model, so an older release rebuilt beside that lock fails
 its lock check alone; without the lock every release rebuilds as before.
+
+## Release 3.0, in progress
+
+The derivative `crepe_tip_8k` has its own design description (`design_8k.json`), mode
+constraints (`constraints/8k`), flow configuration and constraints (`flow/8k`) and sign-off
+configuration (`signoff/crepe_tip_8k.toml` with the locked `crepe_tip_8k.limits.toml`). Make
+builds it with `BLOCK=crepe_tip_8k`, into `build/8k/`. Done so far:
+
+- The interface and block specifications give its differences: frames up to 8,192 pixels and
+  512 rows, HEIGHT [9:0], a 15-bit select address, field-major map addresses, 37-bit sums, the
+  map's two-cycle reads with five first-word registers, and its outline. The reference model
+  serves both blocks.
+- The RTL serves both blocks by the define, and crepe_tip's synthesized netlist equals release
+  2.0's (`make netlist-compare`, in CI). The files that crepe_tip's flow reads equal those of the
+  digest (`make flow-inputs-compare`, in CI); three shared scripts were changed to serve both
+  blocks, after a rebuild of crepe_tip with them gave release 2.0's netlist, DEF and GDS layers
+  (run digest-1).
+- The map unit's formal proof shows that no bank is accessed in two consecutive cycles and that a
+  capture register loads only at the second edge after its bank's read (`make map-proof`, in
+  CI); the map unit asserts both in every bench run. The derivative's constraints give exactly
+  those paths two cycles.
+- First synthesis 23,207 cells; die 3,327.36 x 1,474.20 um at 54.00 % starting utilisation.
+  Placed at 8 ns every stage keeps at least 0.863 ns, so the RTL is frozen with no change (run
+  place-3).
+
+Not done yet: the derivative's layout, clock tree, closure, power, spare cells, ECO trial, fill
+timing, the kit's whole DRC deck, views, sign-off and the release runs. The release 3.0 targets
+are measured there.
 
 ## Release 2.0 targets
 
@@ -191,15 +225,18 @@ The test command, which CI runs, is
 
     make ci
 
-It runs sign-off's bench groups (lock, design, bench, mutants, coverage) for LANES = 9 and for
-LANES = 5 on the 125 MHz configuration, the bench on the 100 MHz configuration (`make
-bench-100`), the five-lane bench in the four-state simulator with the monitor run, synthesis and
-the flow through placement with its checks (constraints against the layout, the floorplan and
-scan check, equivalence of the placed netlist to the RTL, sign-off's early checks), the
-four-state reset check and the scan shift simulation.
+It runs crepe_tip's netlist and flow-input comparisons with release 2.0's digest (`make
+netlist-compare`, `make flow-inputs-compare`), sign-off's bench groups (lock, design, bench,
+mutants, coverage) for LANES = 9 and for LANES = 5 on the 125 MHz configuration, the bench on the
+100 MHz configuration (`make bench-100`), the five-lane bench in the four-state simulator with
+the monitor run, synthesis and the flow through placement with its checks (the outline's
+starting utilisation, constraints against the layout, the floorplan and scan check, equivalence
+of the placed netlist to the RTL, sign-off's early checks), the four-state reset check and the
+scan shift simulation. For the derivative it runs the map unit's proof (`make map-proof`) and
+the flow through placement with the same checks (`make ci-flow-8k`).
 
-`make signoff` rebuilds the block from a clean checkout to GDS, runs the project's own checks on
-the final layout, builds and checks the views, and then runs the whole sign-off of both grades,
+`make signoff` rebuilds crepe_tip from a clean checkout to GDS, compares it with release 2.0's
+digest (`make release-compare`), runs the project's own checks on the final layout, builds and checks the views, and then runs the whole sign-off of both grades,
 `signoff/crepe_tip_125.toml` and `signoff/crepe_tip.toml`, as a release (`SIGNOFF_FLAGS=--record`
 renews `runs/signoff.csv` instead; `SIGNOFF_GRADES=125` or `100` runs one grade). `make drc-full` runs the kit's whole DRC deck, extra rules
 included, on the final GDS. `make metal-eco` makes a metal-only change on the final database
@@ -210,7 +247,9 @@ The project needs the installed `signoff` command (the sign-off), OpenROAD-flow-
 SG13G2 kit, OpenROAD, Verilator, Yosys, KLayout, and the synthesis, place-and-route, simulation
 and equivalence tools that `tools/README.rst` names with their versions and the steps they run.
 The survivor proofs (`tb/mutant_proofs/run_proofs.sh`, run by hand) need SymbiYosys with Yosys's
-read_slang and Yices 2; they were run with SBY 0.68, Yosys 0.69 and Yices 2.7.0.
+read_slang and Yices 2; they were run with SBY 0.68, Yosys 0.69 and Yices 2.7.0. The map unit's
+proof (`make map-proof`) needs SymbiYosys and Z3, which it runs with abc pdr and smtbmc (Z3
+4.13.3), never Yices.
 
 ## Layout of the repository
 
@@ -219,13 +258,13 @@ read_slang and Yices 2; they were run with SBY 0.68, Yosys 0.69 and Yices 2.7.0.
 | `doc/` | block specification, interface specification, design review, integration notes, metal-only ECO notes, spare cell map |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | untimed bit-exact reference model, the bench's scoreboard |
-| `tb/` | top-level bench, reset X check, scan shift check, survivor proofs |
-| `constraints/` | one SDC per mode (`func`, `shift`) for the 100 MHz grade, and in `125/` for the 125 MHz grade |
-| `flow/` | flow configuration and the team's floorplan, grid, scan, cloning, spare cell, clock, ECO and metal-only ECO scripts |
+| `tb/` | top-level bench of both blocks, reset X check, scan shift check, survivor proofs, the map unit's proof (`map_proof/`) |
+| `constraints/` | one SDC per mode (`func`, `shift`) for crepe_tip's 100 MHz grade, in `125/` for its 125 MHz grade, and in `8k/` for the derivative |
+| `flow/` | flow configuration and the team's floorplan, grid, scan, cloning, spare cell, clock, ECO and metal-only ECO scripts, which serve both blocks; the derivative's configuration and flow constraints in `8k/` |
 | `scripts/` | project checks and reports (extraction at the sign-off corners, slack, ECO agreement, clock tree, clock rules, SRAM ports, fanout, hold buffers, spare cells, power, fill timing, views, base layers, scan trace, spare paths) |
-| `views/` | committed hand-off abstract and Liberty of release 2.0's layout (generated by `make views`), and release 1.3's abstract in `release_1.3/` |
+| `views/` | committed hand-off abstract and Liberty of release 2.0's layout (generated by `make views`), release 2.0's digest in `release_2.0/` (generated by `make release-digest`), and release 1.3's abstract in `release_1.3/` |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
-| `signoff/` | both grades' sign-off configurations, the locked limits and the open items |
+| `signoff/` | the sign-off configurations of crepe_tip's two grades and of the derivative, the locked limits and the open items |
 | `runs/` | run table (`runs.csv`), `signoff.csv`, and a record of each run that decided something |
 
 ## What was run and what was not
