@@ -634,7 +634,7 @@ ci-flow-8k:
 
 # The test command of the project: everything that CI runs, each part even if another failed.
 CI_PARTS = netlist-compare flow-inputs-compare bench bench-100 bench-lanes5 ci-flow xcheck scan-sim xcheck-netlist \
-           map-proof ci-flow-8k
+           bench-8k map-proof ci-flow-8k
 ci:
 	@passed=0; failed=0; for part in $(CI_PARTS); do \
 	  if $(MAKE) --no-print-directory $$part; then passed=$$((passed + 1)); \

@@ -33,3 +33,4 @@ fill-1,2026-12-26,fill timing,,,,,,,,the chip's metal fill over route-2's final 
 views-1,2026-12-26,views,,,,,,,,hand-off views at the sign-off corners written and checked against the layout (record added to this table later)
 digest-1,2026-12-27,digest,,,,,,,,release 2.0's netlist DEF GDS layers and flow inputs digested from release-5's clean-clone build; each comparison seen to fail on a changed input
 place-3,2026-12-27,placement,0.863,,,,,501863,55.4,crepe_tip_8k first synthesis 23207 cells (3618 flops); outline 3327.36 x 1474.20 at 54.00 % starting utilisation; arrangement A kept (trial B 0.648 ns and 4.8 % more wire); RTL frozen
+bench-4,2026-12-27,bench,,,,,,,,one bench for both blocks; crepe_tip unchanged at both grades; crepe_tip_8k 12 runs pass, frame 8227 cycles, latency W + 20, coverage 100 %, mutants 29/30 and 20/20

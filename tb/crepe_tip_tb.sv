@@ -6,7 +6,11 @@ module crepe_tip_tb;
 
   tip_bench_if pins (.clk(clk));
 
+`ifdef TIP_8K
+  crepe_tip_8k dut (
+`else
   crepe_tip dut (
+`endif
     .clk            (clk),
     .rst_n          (pins.rst_n),
     .test_mode      (pins.test_mode),

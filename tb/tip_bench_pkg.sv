@@ -7,6 +7,22 @@ package tip_bench_pkg;
   localparam int MAX_MISMATCHES = 8;
   localparam int WATCHDOG_CYCLES = 400000;
 
+  // SIZES
+  // The model's package has sizes of the same names, so these are declared here.
+  localparam int MAP_PIXELS = tip_stimulus_pkg::MAP_PIXELS;
+  localparam int MAP_ADDRESSES = tip_stimulus_pkg::MAP_ADDRESSES;
+`ifdef TIP_8K
+  localparam int MAX_HEIGHT = 512;
+  localparam int FULL_WIDTH = 128;      // frame of the map's size
+`else
+  localparam int MAX_HEIGHT = 256;
+  localparam int FULL_WIDTH = 64;
+`endif
+  localparam int FULL_HEIGHT = MAP_PIXELS / FULL_WIDTH;
+  localparam int BANK_WORDS = MAP_PIXELS / 4;
+
+  typedef int int_queue_t[$];
+
   class tip_bench;
     virtual tip_bench_if pins;
 
@@ -60,14 +76,14 @@ package tip_bench_pkg;
     bit latency_seen = 1'b0;
 
     // Table contents as loaded
-    int dark_a[4096];
-    int gain_a[4096];
-    int dark_b[4096];
-    int gain_b[4096];
+    int dark_a[MAP_PIXELS];
+    int gain_a[MAP_PIXELS];
+    int dark_b[MAP_PIXELS];
+    int gain_b[MAP_PIXELS];
     int planck_temp[256];
     int planck_slope[256];
-    int table_a[4096];                    // raw samples of SCENE_TABLE frames, by pixel index
-    int table_b[4096];
+    int table_a[MAP_PIXELS];              // raw samples of SCENE_TABLE frames, by pixel index
+    int table_b[MAP_PIXELS];
 
     // Tracker frames sent, and the tie cases among them
     int tracker_sent = 0;
@@ -291,13 +307,73 @@ package tip_bench_pkg;
     endtask
 
     // TABLES
+    function int map_entry(int pixel, int field);
+      case (field)
+        0: return dark_a[pixel];
+        1: return gain_a[pixel];
+        2: return dark_b[pixel];
+        default: return gain_b[pixel];
+      endcase
+    endfunction
+
+    // One packet per field in the field-major map, one for all fields before it
     task load_map(int first_pixel, int pixels);
+`ifdef TIP_8K
+      for (int field = 0; field < 4; field++) begin
+        configure(select_word(TARGET_MAP, map_address(first_pixel, field)));
+        for (int p = first_pixel; p < first_pixel + pixels; p++)
+          configure(data_word(map_entry(p, field)));
+      end
+`else
       configure(select_word(TARGET_MAP, first_pixel * 4));
       for (int p = first_pixel; p < first_pixel + pixels; p++) begin
         configure(data_word(dark_a[p]));
         configure(data_word(gain_a[p]));
         configure(data_word(dark_b[p]));
         configure(data_word(gain_b[p]));
+      end
+`endif
+    endtask
+
+    // Pixels whose map word changed since note_stale()
+    bit touched[int];
+
+    function int address_pixel(int address);
+`ifdef TIP_8K
+      return address % MAP_PIXELS;
+`else
+      return address / 4;
+`endif
+    endfunction
+
+    function int address_field(int address);
+`ifdef TIP_8K
+      return address / MAP_PIXELS;
+`else
+      return address % 4;
+`endif
+    endfunction
+
+    // The bench's copy of the map word at a map address
+    function void map_note(int address, int value);
+      int pixel = address_pixel(address);
+      int field = address_field(address);
+
+      touched[pixel] = 1'b1;
+      case (field)
+        0: dark_a[pixel] = value & 'hFFF;
+        1: gain_a[pixel] = value & 'hFFFF;
+        2: dark_b[pixel] = value & 'hFFF;
+        default: gain_b[pixel] = value & 'hFFFF;
+      endcase
+    endfunction
+
+    // A select word and data words for consecutive map addresses
+    task map_packet(int address, int values[$]);
+      configure(select_word(TARGET_MAP, address));
+      foreach (values[i]) begin
+        configure(data_word(values[i]));
+        map_note((address + i) % MAP_ADDRESSES, values[i]);
       end
     endtask
 
@@ -310,7 +386,7 @@ package tip_bench_pkg;
     endtask
 
     function void map_flat(int dark, int gain);
-      for (int p = 0; p < 4096; p++) begin
+      for (int p = 0; p < MAP_PIXELS; p++) begin
         dark_a[p] = dark;
         gain_a[p] = gain;
         dark_b[p] = dark;
@@ -322,7 +398,7 @@ package tip_bench_pkg;
     // every field is written in each bank. They come from the index, not from the generator, to
     // leave the random stream as it was.
     function void map_realistic();
-      for (int p = 0; p < 4096; p++) begin
+      for (int p = 0; p < MAP_PIXELS; p++) begin
         dark_a[p] = random_range(30, 70);
         gain_a[p] = 16'h4000 + random_range(-1200, 1200);
         dark_b[p] = random_range(30, 70);
@@ -353,8 +429,8 @@ package tip_bench_pkg;
     function logic [31:0] scene_pixel(scene_t scene, int width, int sigma);
       int x = sigma % width;
       int y = sigma / width;
-      int a = scene.kind == SCENE_TABLE ? table_a[sigma % 4096] : scene_a(scene, x, y);
-      int b = scene.kind == SCENE_TABLE ? table_b[sigma % 4096] : scene_b(scene, x, y);
+      int a = scene.kind == SCENE_TABLE ? table_a[sigma % MAP_PIXELS] : scene_a(scene, x, y);
+      int b = scene.kind == SCENE_TABLE ? table_b[sigma % MAP_PIXELS] : scene_b(scene, x, y);
       return pixel_word(a, b, x == 0, sigma == 0);
     endfunction
 
@@ -442,7 +518,8 @@ package tip_bench_pkg;
     endtask
 
     // TEST WORKLOAD
-    // 64 x 64 frames at the 4,352-cycle period with a new emissivity in every gap and two shift commands
+    // Frames of the map's size at the minimum gap (64 x 64 every 4,352 cycles, 128 x 64 every 8,448
+    // in the derivative) with a new emissivity in every gap and two shift commands
     task test_workload();
       int emissivity[8] = '{16'h8000, 16'h7333, 16'h6666, 16'h7AE1, 16'h8000, 16'h5C29, 16'h7000, 16'h7800};
       scene_t scene;
@@ -451,8 +528,8 @@ package tip_bench_pkg;
       map_realistic();
       planck_smooth();
       load_planck();
-      load_map(0, 4096);
-      write_registers(0, '{64, 64, emissivity[0]});
+      load_map(0, MAP_PIXELS);
+      write_registers(0, '{FULL_WIDTH, FULL_HEIGHT, emissivity[0]});
       write_registers(5, '{1});
       idle(2);
 
@@ -462,7 +539,7 @@ package tip_bench_pkg;
         scene.noise = 3;
         if (f > 0)
           run_to(sent_last + 257);
-        send_frame(scene, 64, 64);
+        send_frame(scene, FULL_WIDTH, FULL_HEIGHT);
         if (f < 7)
           write_registers(2, '{emissivity[f + 1]});
         if (f == 1)
@@ -483,7 +560,8 @@ package tip_bench_pkg;
     endtask
 
     // TEST WIDE
-    // 256 x 16 at the minimum gap, with the emissivity and map words changed in every gap
+    // 256 x 16 (256 x 32 in the derivative) at the minimum gap, with the emissivity and map words
+    // changed in every gap
     task test_wide();
       int emissivity[4] = '{16'h8000, 16'h6CCC, 16'h9000, 16'h7400};
       scene_t scene;
@@ -492,8 +570,8 @@ package tip_bench_pkg;
       map_realistic();
       planck_smooth();
       load_planck();
-      load_map(0, 4096);
-      write_registers(0, '{256, 16, emissivity[0]});
+      load_map(0, MAP_PIXELS);
+      write_registers(0, '{256, MAP_PIXELS / 256, emissivity[0]});
       write_registers(5, '{1});
       idle(2);
 
@@ -506,15 +584,15 @@ package tip_bench_pkg;
         scene.noise = 2;
         if (f > 0)
           run_to(sent_last + 257);
-        send_frame(scene, 256, 16);
+        send_frame(scene, 256, MAP_PIXELS / 256);
         if (f < 3) begin
           write_registers(2, '{emissivity[f + 1]});
-          configure(select_word(TARGET_MAP, 1));
+          configure(select_word(TARGET_MAP, map_address(0, 1)));
           configure(data_word(16'h3000 + 16'h0800 * f));
-          configure(select_word(TARGET_MAP, 255 * 4 + 3));
+          configure(select_word(TARGET_MAP, map_address(255, 3)));
           configure(data_word(16'h5000 - 16'h0400 * f));
           configure(data_word(200 + 50 * f));
-          configure(select_word(TARGET_MAP, 4095 * 4 + 1));
+          configure(select_word(TARGET_MAP, map_address(MAP_PIXELS - 1, 1)));
           configure(data_word(16'h4800));
         end
         if (f == 1) begin
@@ -533,6 +611,7 @@ package tip_bench_pkg;
     endtask
 
     // TEST TALL
+    // 16 x 256 (16 x 512 in the derivative) at the minimum gap
     task test_tall();
       int emissivity[3] = '{16'h8000, 16'h7800, 16'h8800};
       scene_t scene;
@@ -544,8 +623,8 @@ package tip_bench_pkg;
       map_realistic();
       planck_smooth();
       load_planck();
-      load_map(0, 4096);
-      write_registers(0, '{16, 256, emissivity[0]});
+      load_map(0, MAP_PIXELS);
+      write_registers(0, '{16, MAP_PIXELS / 16, emissivity[0]});
       write_registers(5, '{1});
       idle(2);
 
@@ -558,7 +637,7 @@ package tip_bench_pkg;
         scene.noise = 2;
         if (f > 0)
           run_to(sent_last + 257);
-        send_frame(scene, 16, 256);
+        send_frame(scene, 16, MAP_PIXELS / 16);
         if (f < 2)
           write_registers(2, '{emissivity[f + 1]});
         if (f == 0)
@@ -587,7 +666,7 @@ package tip_bench_pkg;
       localparam int LEVEL_B = 1024;
       localparam int RATIO = LEVEL_A * 16384 / LEVEL_B;
       scene_t scene = uniform_scene(LEVEL_A, LEVEL_B);
-      longint unsigned first[11];
+      longint unsigned first[15];
       int expected;
       int temperature_7;
       logic [31:0] word;
@@ -614,10 +693,10 @@ package tip_bench_pkg;
       write_registers(0, '{16'hFE10});
       configure(select_word(TARGET_NONE, 5));
       configure(data_word(7));
-      configure(select_word(TARGET_MAP, 16383));
+      configure(select_word(TARGET_MAP, MAP_ADDRESSES - 1));
       configure(data_word(16'h4000));
       configure(data_word(100));
-      gain_b[4095] = 16'h4000;
+      gain_b[MAP_PIXELS - 1] = 16'h4000;
       dark_a[0] = 100;
       run_to(sent_last + 16 + 15);
       configure(select_word(TARGET_PLANCK, 511));
@@ -628,7 +707,7 @@ package tip_bench_pkg;
       first[1] = sent_first;
 
       // Frame 2: map word 0 in the last cycle before the guard
-      configure(select_word(TARGET_MAP, 1));
+      configure(select_word(TARGET_MAP, map_address(0, 1)));
       run_to(sent_last + 257 - 2);
       configure(data_word(16'h5000));
       gain_a[0] = 16'h5000;
@@ -645,7 +724,7 @@ package tip_bench_pkg;
       first[3] = sent_first;
 
       // Frame 4: map word 0 inside the guard
-      configure(select_word(TARGET_MAP, 1));
+      configure(select_word(TARGET_MAP, map_address(0, 1)));
       run_to(sent_last + 257 - 1);
       configure(data_word(16'h3000));
       send_frame(scene, 32, 4);
@@ -695,16 +774,69 @@ package tip_bench_pkg;
       first[9] = sent_first;
 
       // Frame 10: a map word discarded by a refused frame start
-      configure(select_word(TARGET_MAP, 1));
+      configure(select_word(TARGET_MAP, map_address(0, 1)));
       run_to(sent_last + 100);
       configure(data_word(16'h2000));
       step(1'b1, scene_pixel(scene, 16, 0));
       run_to(sent_last + 257);
       send_frame(scene, 16, 4);
       first[10] = sent_first;
+`ifdef TIP_8K
+
+      // Frame 11: HEIGHT 512 taken, then 513 and 2 dropped, so the frame has 8,192 pixels
+      load_map(128, MAP_PIXELS - 128);
+      write_registers(0, '{16, 512});
+      write_registers(1, '{513});
+      write_registers(1, '{2});
+      idle(1);
+      send_frame(scene, 16, 512);
+      first[11] = sent_first;
+
+      // Frame 12: HEIGHT 0xFE04 dropped and 0xFC04 taken, as the range check reads value [9:0];
+      // dark B of pixel 3 through a select address with bit 14 set
+      write_registers(1, '{16'hFE04});
+      write_registers(1, '{16'hFC04});
+      configure(select_word(TARGET_MAP, map_address(3, 2)));
+      configure(data_word(500));
+      dark_b[3] = 500;
+      run_to(sent_last + 257);
+      send_frame(scene, 16, 4);
+      first[12] = sent_first;
+
+      // Frames 13 and 14: bit 14 puts WIDTH and then a Planck entry in the window outside their
+      // spaces, the only dropped word before each frame
+      configure(select_word(TARGET_REGISTERS, 16384));
+      configure(data_word(32));
+      run_to(sent_last + 257);
+      send_frame(scene, 16, 4);
+      first[13] = sent_first;
+      configure(select_word(TARGET_PLANCK, 16384 + 2 * 100));
+      run_to(sent_last + 16 + 15);
+      configure(data_word(16'h1111));
+      run_to(sent_last + 257);
+      send_frame(scene, 16, 4);
+      first[14] = sent_first;
+`endif
       finish_run();
 
+`ifdef TIP_8K
+      expect_status_count(15);
+      for (int f = 11; f < 15; f++)
+        expect_flags(f, 0, 0, 0, 1);
+      expect_that(status_cycle_log.size() == 15 && status_cycle_log[11] == first[11] + 16 * 512 + 35
+                  && status_cycle_log[12] == first[12] + 16 * 4 + 35 && status_cycle_log[13] == first[13] + 16 * 4 + 35,
+                  "frames 11, 12 and 13 end after 16 x 512, 16 x 4 and 16 x 4 pixels");
+      expected = planck_of(LEVEL_A * 16384 / (LEVEL_B - 500));
+      expect_that(temperature_of(first[12], 16, 3) === expected[15:0],
+                  $sformatf("frame 12 pixel 3 uses dark B written at address %0d: 0x%04h, expected 0x%04h",
+                            map_address(3, 2), temperature_of(first[12], 16, 3), expected));
+      expected = planck_of(RATIO);
+      expect_that(temperature_of(first[12], 16, 4) === expected[15:0], "frame 12 pixel 4 keeps dark B 0");
+      expect_that(temperature_of(first[14], 16, 4) === expected[15:0],
+                  "frame 14 keeps Planck entry 100 against a word at address 16584");
+`else
       expect_status_count(11);
+`endif
       expect_flags(0, 0, 0, 0, 1);
       expect_flags(1, 0, 0, 0, 1);
       expect_flags(2, 0, 0, 0, 0);
@@ -834,9 +966,22 @@ package tip_bench_pkg;
       send_frame(scene, 32, 8, 40);
       run_to(sent_last + 257);
       send_frame(scene, 32, 8);
+`ifdef TIP_8K
+
+      // 23 over the map's size: pixels from 8,192 on take the map words from 0 again
+      load_map(512, MAP_PIXELS - 512);
+      write_registers(0, '{64, 160});
+      idle(1);
+      send_frame(scene, 64, 160);
+`endif
       finish_run();
 
+`ifdef TIP_8K
+      expect_status_count(24);
+      expect_flags(23, 0, 0, 0, 0);
+`else
       expect_status_count(23);
+`endif
       expect_flags(0, 0, 0, 0, 0);
       expect_flags(1, 1, 0, 0, 0);
       expect_flags(2, 0, 0, 0, 0);
@@ -870,6 +1015,9 @@ package tip_bench_pkg;
     task test_reset();
       scene_t scene = smooth_scene(16.0, 16.0, 0.25, -0.15);
       longint unsigned first;
+      longint unsigned rotation_first;
+      longint unsigned access_first;
+      int rotation_expected[12];
       int expected;
 
       scene.spot_sigma = 4.0;
@@ -896,18 +1044,18 @@ package tip_bench_pkg;
 
       // Reset during map writes, at pixel 5 and at pixel 1 of the first-word registers
       run_to(sent_last + 100);
-      configure(select_word(TARGET_MAP, 5 * 4 + 1));
+      configure(select_word(TARGET_MAP, map_address(5, 1)));
       configure(data_word(16'h6000));
       configure(data_word(300));
-      gain_a[5] = 16'h6000;
-      dark_b[5] = 300;
+      map_note(map_address(5, 1), 16'h6000);
+      map_note(map_address(5, 1) + 1, 300);
       set_reset(1'b0);
       configure(data_word(16'h2000));
       configure(data_word(16'h2000));
       step(1'b0, 32'd0);
       set_reset(1'b1);
       idle(4);
-      configure(select_word(TARGET_MAP, 1 * 4));
+      configure(select_word(TARGET_MAP, map_address(1, 0)));
       configure(data_word(200));
       dark_a[1] = 200;
       set_reset(1'b0);
@@ -924,7 +1072,7 @@ package tip_bench_pkg;
       idle(4);
 
       // A frame start in the cycle of the fall still discards the word before it
-      configure(select_word(TARGET_MAP, 2 * 4));
+      configure(select_word(TARGET_MAP, map_address(2, 0)));
       configure(data_word(500));
       set_reset(1'b0);
       step(1'b1, scene_pixel(scene, 32, 0));
@@ -992,9 +1140,60 @@ package tip_bench_pkg;
       configure(data_word(48));
       idle(1);
       send_frame(scene, 64, 64, 200);
+`ifdef TIP_8K
+
+      // Resets in the middle of frames, falling in each of the four cycles of the bank rotation,
+      // each followed by a frame start in r + 4
+      run_to(sent_last + 257);
+      for (int phase = 0; phase < 4; phase++) begin
+        send_pixels(scene, 64, 0, 500 + phase);
+        set_reset(1'b0);
+        send_pixels(scene, 64, 500 + phase, 2);
+        set_reset(1'b1);
+        send_pixels(scene, 64, 502 + phase, 4);
+      end
+      send_frame(scene, 64, 64, 600);
+      rotation_first = sent_first;
+      foreach (rotation_expected[sigma])
+        rotation_expected[sigma] = correct(scene_a(scene, sigma, 0), dark_a[sigma], gain_a[sigma]);
+
+      // A map word for pixel 4, the last first-word register, in the cycle of the fall; then a
+      // select word in r + 4, a word for pixel 6 and a frame start after the guard
+      run_to(sent_last + 257);
+      configure(select_word(TARGET_MAP, map_address(4, 0)));
+      set_reset(1'b0);
+      configure(data_word(900));
+      step(1'b0, 32'd0);
+      set_reset(1'b1);
+      idle(4);
+      configure(select_word(TARGET_MAP, map_address(6, 0)));
+      configure(data_word(150));
+      dark_a[6] = 150;
+      idle(1);
+      send_frame(scene, 64, 64, 600);
+      access_first = sent_first;
+`endif
       finish_run();
 
+`ifdef TIP_8K
+      expect_status_count(12);
+      expect_flags(10, 1, 0, 0, 0);
+      expect_flags(11, 1, 0, 0, 0);
+      for (int i = 10; i < 12; i++) begin
+        logic [31:0] status = status_of(i);
+        expect_that(status[31:28] === 4'd0, $sformatf("status word %0d numbers frame %0d", i, status[31:28]));
+      end
+      foreach (rotation_expected[sigma])
+        expect_that(band_a_of(rotation_first, 64, sigma) === rotation_expected[sigma][13:0],
+                    $sformatf("pixel %0d of the frame after the rotation's resets has Ac %0d, expected %0d", sigma,
+                              band_a_of(rotation_first, 64, sigma), rotation_expected[sigma]));
+      expected = correct(scene_a(scene, 4, 0), dark_a[4], gain_a[4]);
+      expect_that(band_a_of(access_first, 64, 4) === expected[13:0], "pixel 4 keeps dark A presented in the cycle of the fall");
+      expected = correct(scene_a(scene, 6, 0), 150, gain_a[6]);
+      expect_that(band_a_of(access_first, 64, 6) === expected[13:0], "pixel 6 uses dark A written in r + 5");
+`else
       expect_status_count(10);
+`endif
       expect_flags(9, 1, 0, 0, 1);
       for (int i = 0; i < 10; i++) begin
         logic [31:0] status = status_of(i);
@@ -1742,6 +1941,415 @@ package tip_bench_pkg;
       end
     endtask
 
+    // TEST MAP
+    // Result bits [29:0] of a pixel in a frame at shift (0, 0) and emissivity 1.0, from the bench's
+    // own copy of the map. Only scenes without noise can be recomputed.
+    function logic [29:0] plain_result(scene_t scene, int width, int sigma);
+      int pixel = sigma % MAP_PIXELS;
+      int corrected_a = correct(scene_a(scene, sigma % width, sigma / width), dark_a[pixel], gain_a[pixel]);
+      int corrected_b = correct(scene_b(scene, sigma % width, sigma / width), dark_b[pixel], gain_b[pixel]);
+      int temperature = 16'hFFFF;
+      if (corrected_a < 4 * corrected_b)
+        temperature = planck_of(int'(longint'(corrected_a) * 16384 / corrected_b));
+      return {corrected_a[13:0], temperature[15:0]};
+    endfunction
+
+    function int bank_pixel(int bank, int word);
+`ifdef TIP_8K
+      return word * 4 + bank;
+`else
+      return bank * BANK_WORDS + word;
+`endif
+    endfunction
+
+    // Values for rewritten words: darks of 20 to 219 and gains of 0.75 to 1.5
+    function int fresh_value(int pixel, int field, int round);
+      int mix = (pixel * 7919 + field * 104729 + round * 15485863) & 'hFFFF;
+      return field % 2 == 0 ? 20 + mix % 200 : 16'h3000 + mix % 16'h3000;
+    endfunction
+
+    // Values for a packet from the address given, as each word's field needs
+    function int_queue_t fresh_packet(int address, int count, int round);
+      int_queue_t values;
+      for (int i = 0; i < count; i++) begin
+        int location = (address + i) % MAP_ADDRESSES;
+        values.push_back(fresh_value(address_pixel(location), address_field(location), round));
+      end
+      return values;
+    endfunction
+
+    logic [29:0] stale_result[int];
+
+    function void note_stale(scene_t scene, int width, int pixels[$]);
+      touched.delete();
+      stale_result.delete();
+      foreach (pixels[i])
+        stale_result[pixels[i]] = plain_result(scene, width, pixels[i]);
+    endfunction
+
+    // Every field of the pixels given, one packet for each field and run of consecutive pixels
+    task rewrite_pixels(int pixels[$], int round);
+      int sorted[$] = pixels;
+      int run_first[$];
+      int run_length[$];
+
+      sorted.sort();
+      foreach (sorted[i]) begin
+        bit joins = run_first.size() > 0 && sorted[i] == run_first[$] + run_length[$];
+        bit repeats = run_first.size() > 0 && sorted[i] < run_first[$] + run_length[$];
+`ifndef TIP_8K
+        joins = 1'b0;                     // consecutive addresses are one pixel's fields
+`endif
+        if (joins) begin
+          run_length[$]++;
+        end else if (!repeats) begin
+          run_first.push_back(sorted[i]);
+          run_length.push_back(1);
+        end
+      end
+      for (int field = 0; field < 4; field++)
+        foreach (run_first[r]) begin
+          int values[$];
+          for (int p = run_first[r]; p < run_first[r] + run_length[r]; p++)
+            values.push_back(fresh_value(p, field, round));
+          map_packet(map_address(run_first[r], field), values);
+        end
+    endtask
+
+    typedef struct {
+      string name;
+      longint unsigned first;
+      int width;
+      int sigma;
+      logic [29:0] expected;
+    } pixel_check_t;
+
+    pixel_check_t pixel_checks[$];
+
+    // Result of each pixel given, from the map as it is now, judged after the run; a rewritten
+    // pixel must also differ from its result under the old map
+    task check_pixels(string name, scene_t scene, int width, longint unsigned first, int pixels[$]);
+      foreach (pixels[i]) begin
+        pixel_check_t check;
+        check.name = name;
+        check.first = first;
+        check.width = width;
+        check.sigma = pixels[i];
+        check.expected = plain_result(scene, width, pixels[i]);
+        pixel_checks.push_back(check);
+        if (touched.exists(pixels[i] % MAP_PIXELS) && stale_result.exists(pixels[i]))
+          expect_that(check.expected !== stale_result[pixels[i]],
+                      $sformatf("%s: the rewritten words change pixel %0d's result", name, pixels[i]));
+      end
+    endtask
+
+    task judge_pixels();
+      foreach (pixel_checks[i]) begin
+        pixel_check_t check = pixel_checks[i];
+        longint unsigned cycle = check.first + longint'(check.sigma) + longint'(check.width) + 20;
+        logic [31:0] word = result_of(check.first, check.width, check.sigma);
+        expect_that(result_at.exists(cycle) && word[29:0] === check.expected,
+                    $sformatf("%s: pixel %0d gives %s in cycle %0d, expected Ac %0d, T 0x%04h", check.name,
+                              check.sigma, result_at.exists(cycle) ? result_text(word) : "nothing", cycle,
+                              check.expected[29:16], check.expected[15:0]));
+      end
+    endtask
+
+    // A map packet whose last data word comes in the last cycle before the guard, and the frame
+    // start in the first cycle after it
+    task map_before_start(int address, int values[$], scene_t scene, int width, int height, int count = -1);
+      run_to(sent_last + 257 - 2 - values.size());
+      map_packet(address, values);
+      idle(1);
+      send_frame(scene, width, height, count);
+    endtask
+
+    task test_map();
+      scene_t scene = smooth_scene(0.6 * FULL_WIDTH, 20.0, 0.3, -0.2);
+      int ends[$];
+      int pixels[$];
+      int values[$];
+      int select_pixels[3] = '{4, 5, 0};
+      int round = 0;
+      int frames = 0;
+
+      scene.base = 1800.0;
+      scene.slope_x = 4.0;
+      scene.spot_height = 1500.0;
+      scene.spot_sigma = 6.0;
+      start_run(10);
+      map_realistic();
+      planck_smooth();
+      load_planck();
+      load_map(0, MAP_PIXELS);
+      write_registers(0, '{FULL_WIDTH, FULL_HEIGHT, 16'h8000, 0, 0, 0});
+      idle(2);
+
+      // Frame 0 with the map as loaded
+      for (int p = 0; p < 10; p++)
+        pixels.push_back(p);
+      pixels.push_back(MAP_PIXELS - 1);
+      send_frame(scene, FULL_WIDTH, FULL_HEIGHT);
+      frames++;
+      check_pixels("loaded map", scene, FULL_WIDTH, sent_first, pixels);
+
+      // Frame 1: the first and last word of each bank, and the pixels on either side of the
+      // middle of the index range
+      for (int bank = 0; bank < 4; bank++) begin
+        ends.push_back(bank_pixel(bank, 0));
+        ends.push_back(bank_pixel(bank, BANK_WORDS - 1));
+      end
+      ends.push_back(MAP_PIXELS / 2 - 1);
+      ends.push_back(MAP_PIXELS / 2);
+      note_stale(scene, FULL_WIDTH, ends);
+      rewrite_pixels(ends, ++round);
+      run_to(sent_last + 257);
+      send_frame(scene, FULL_WIDTH, FULL_HEIGHT);
+      frames++;
+      check_pixels("bank ends", scene, FULL_WIDTH, sent_first, ends);
+
+      // Frame 2: packets over the end of a field and over the end of the address space, the
+      // last word just before the guard
+      pixels = '{0, 1, MAP_PIXELS - 3, MAP_PIXELS - 2, MAP_PIXELS - 1};
+      note_stale(scene, FULL_WIDTH, pixels);
+      round++;
+      run_to(sent_last + 200);
+      map_packet(map_address(MAP_PIXELS - 2, 1), fresh_packet(map_address(MAP_PIXELS - 2, 1), 4, round));
+      map_before_start(MAP_ADDRESSES - 3, fresh_packet(MAP_ADDRESSES - 3, 5, round), scene, FULL_WIDTH, FULL_HEIGHT);
+      frames++;
+      check_pixels("address carry and wrap", scene, FULL_WIDTH, sent_first, pixels);
+
+      // Frames 3 to 11: one word for pixel k = 0 to 8 just before the guard, a different field each time
+      write_registers(0, '{32, 8});
+      for (int k = 0; k < 9; k++) begin
+        note_stale(scene, 32, '{k});
+        map_before_start(map_address(k, k % 4), '{fresh_value(k, k % 4, ++round)}, scene, 32, 8);
+        frames++;
+        check_pixels($sformatf("last word for pixel %0d", k), scene, 32, sent_first, '{k});
+      end
+
+      // Frame 12: a packet per field over pixels 0 to 9
+      pixels = '{};
+      for (int p = 0; p < 10; p++)
+        pixels.push_back(p);
+      note_stale(scene, 32, pixels);
+      round++;
+      for (int field = 0; field < 4; field++) begin
+        values = fresh_packet(map_address(0, field), pixels.size(), round);
+        if (field < 3) begin
+          run_to(sent_last + 100 + 20 * field);
+          map_packet(map_address(0, field), values);
+        end else
+          map_before_start(map_address(0, field), values, scene, 32, 8);
+      end
+      frames++;
+      check_pixels("a packet per field", scene, 32, sent_first, pixels);
+
+      // Frames 13 to 15: the four fields of one pixel through select words, at the next bank
+      // access that the port allows
+      foreach (select_pixels[k]) begin
+        int pixel = select_pixels[k];
+        note_stale(scene, 32, '{pixel});
+        round++;
+        run_to(sent_last + 248);
+        for (int field = 0; field < 3; field++)
+          map_packet(map_address(pixel, field), '{fresh_value(pixel, field, round)});
+        map_before_start(map_address(pixel, 3), '{fresh_value(pixel, 3, round)}, scene, 32, 8);
+        frames++;
+        check_pixels($sformatf("select words over pixel %0d", pixel), scene, 32, sent_first, '{pixel});
+      end
+
+      // Frame 16 complete and frame 17 short, each followed in tl + 1 by a map word for the bank
+      // of the frame's last read, which the frame itself does not see; frame 18 uses both words
+      note_stale(scene, 32, '{7, 9});
+      round++;
+      map_before_start(map_address(7, 0), '{}, scene, 32, 8);
+      configure(data_word(fresh_value(7, 0, round)));
+      check_pixels("before a map word in tl + 1", scene, 32, sent_first, '{7});
+      map_note(map_address(7, 0), fresh_value(7, 0, round));
+      frames++;
+      map_before_start(map_address(9, 1), '{}, scene, 32, 8, 150);
+      configure(data_word(fresh_value(9, 1, round)));
+      check_pixels("before a map word that ends the frame", scene, 32, sent_first, '{9});
+      map_note(map_address(9, 1), fresh_value(9, 1, round));
+      frames++;
+      run_to(sent_last + 257);
+      send_frame(scene, 32, 8);
+      frames++;
+      check_pixels("map words in tl + 1", scene, 32, sent_first, '{7, 9});
+      finish_run();
+      judge_pixels();
+
+      expect_status_count(frames);
+      for (int f = 0; f < frames; f++)
+        expect_flags(f, f == 17, 0, 0, 0);
+    endtask
+
+    // TEST SUMS
+    // Bright frames of the map's size under a flat map of gain 3.75. Frame 0 is flat at the
+    // largest raw sample. Frames 1 and 2 carry a ripple of period 8 x 4 on a level that puts the
+    // lane sums on either side of 2^36: the centre and right lanes above it in frame 1 (band B moved
+    // by 0.3 px right and 0.2 px up, so the fit runs on both axes), the right lane alone in frame 2
+    // (band B moved by 0.8 px right). Sums cut to 36 bits would move the peak in both.
+    localparam int BRIGHT_GAIN = 16'hF000;
+    localparam longint unsigned BRIGHT_WRAP = 64'd1 << 36;
+
+    longint unsigned bright_sum[9];
+
+    function int bright_raw(int level, int x, int y);
+      int ripple_x[8] = '{0, 150, 300, 450, 600, 450, 300, 150};
+      int ripple_y[4] = '{0, 200, 400, 200};
+      if (x < 0)
+        x = 0;
+      if (y > FULL_HEIGHT - 1)
+        y = FULL_HEIGHT - 1;
+      return level + ripple_x[x % 8] + ripple_y[y % 4];
+    endfunction
+
+    function void bright_table(int level, int kind);
+      for (int p = 0; p < MAP_PIXELS; p++) begin
+        int x = p % FULL_WIDTH;
+        int y = p / FULL_WIDTH;
+        case (kind)
+          0: begin
+            table_a[p] = 4095;
+            table_b[p] = 4095;
+          end
+          1: begin
+            table_a[p] = bright_raw(level, x, y);
+            table_b[p] = (56 * bright_raw(level, x, y) + 24 * bright_raw(level, x - 1, y)
+                          + 14 * bright_raw(level, x, y + 1) + 6 * bright_raw(level, x - 1, y + 1) + 50) / 100;
+          end
+          default: begin
+            table_a[p] = bright_raw(level, x, y);
+            table_b[p] = (2 * bright_raw(level, x, y) + 8 * bright_raw(level, x - 1, y) + 5) / 10;
+          end
+        endcase
+      end
+    endfunction
+
+    // Lane sums of the table frame, at full width
+    function void bright_sums();
+      foreach (bright_sum[lane])
+        bright_sum[lane] = 0;
+      for (int p = 0; p < MAP_PIXELS; p++) begin
+        int x = p % FULL_WIDTH;
+        int y = p / FULL_WIDTH;
+        if (x >= 1 && x <= FULL_WIDTH - 2 && y >= 1 && y <= FULL_HEIGHT - 2) begin
+          longint unsigned a = longint'(correct(table_a[p], 0, BRIGHT_GAIN) >> 2);
+          for (int lane = 0; lane < LANES; lane++) begin
+            int q = p + model.lane_dy(lane) * FULL_WIDTH + model.lane_dx(lane);
+            bright_sum[lane] += a * longint'(correct(table_b[q], 0, BRIGHT_GAIN) >> 2);
+          end
+        end
+      end
+    endfunction
+
+    function longint parabola(longint left, longint middle, longint right);
+      longint den = 2 * middle - left - right;
+      longint diff = right - left;
+      longint size;
+      if (den == 0)
+        return 0;
+      size = ((diff < 0 ? -diff : diff) * 512) / den;
+      return diff < 0 ? -size : size;
+    endfunction
+
+    function int approach(int shift, longint d);
+      longint moved = longint'(shift) + ((d - longint'(shift)) >>> 2);
+      return int'(moved < -512 ? -512 : moved > 511 ? 511 : moved);
+    endfunction
+
+    // Peak and shift update of the sums taken modulo 2^bits, packed as status bits [23:0]
+    function logic [23:0] bright_update(int bits, int shift_x, int shift_y);
+      longint sum[9];
+      int centre = lane_at(0, 0);
+      int peak = 0;
+      longint d_x;
+      longint d_y;
+      int next_x;
+      int next_y;
+
+      for (int lane = 0; lane < LANES; lane++)
+        sum[lane] = longint'(bright_sum[lane] & ((64'd1 << bits) - 1));
+      for (int lane = 1; lane < LANES; lane++)
+        if (sum[lane] > sum[peak])
+          peak = lane;
+      if (sum[centre] == sum[peak])
+        peak = centre;
+      if (peak == centre) begin
+        d_x = parabola(sum[lane_at(-1, 0)], sum[centre], sum[lane_at(1, 0)]);
+        d_y = parabola(sum[lane_at(0, -1)], sum[centre], sum[lane_at(0, 1)]);
+      end else begin
+        d_x = 1024 * model.lane_dx(peak);
+        d_y = 1024 * model.lane_dy(peak);
+      end
+      next_x = approach(shift_x, d_x);
+      next_y = approach(shift_y, d_y);
+      return {peak[3:0], next_y[9:0], next_x[9:0]};
+    endfunction
+
+    task test_sums();
+      scene_t scene = uniform_scene(0, 0);
+      int levels[3] = '{0, 2652, 2650};
+      logic [23:0] full[3];
+      logic [23:0] cut[3];
+      longint unsigned largest[3];
+      longint unsigned smallest[3];
+      int shift_x = 0;
+      int shift_y = 0;
+
+      scene.kind = SCENE_TABLE;
+      start_run(11);
+      map_flat(0, BRIGHT_GAIN);
+      planck_smooth();
+      load_planck();
+      load_map(0, MAP_PIXELS);
+      write_registers(0, '{FULL_WIDTH, FULL_HEIGHT, 16'h8000});
+      write_registers(5, '{1});
+      idle(2);
+      sent_last = now - 257;
+
+      foreach (levels[f]) begin
+        bright_table(levels[f], f);
+        bright_sums();
+        largest[f] = 0;
+        smallest[f] = '1;
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (bright_sum[lane] > largest[f])
+            largest[f] = bright_sum[lane];
+          if (bright_sum[lane] < smallest[f])
+            smallest[f] = bright_sum[lane];
+        end
+        full[f] = bright_update(37, shift_x, shift_y);
+        cut[f] = bright_update(36, shift_x, shift_y);
+        $display("sums of frame %0d: %0d to %0d; 37 bits give peak %0d s (%0d, %0d), 36 bits peak %0d s (%0d, %0d)",
+                 f, smallest[f], largest[f], full[f][23:20], $signed(full[f][9:0]), $signed(full[f][19:10]),
+                 cut[f][23:20], $signed(cut[f][9:0]), $signed(cut[f][19:10]));
+        shift_x = int'($signed(full[f][9:0]));
+        shift_y = int'($signed(full[f][19:10]));
+        run_to(sent_last + 257);
+        send_frame(scene, FULL_WIDTH, FULL_HEIGHT);
+      end
+      finish_run();
+
+      expect_status_count(3);
+      foreach (levels[f]) begin
+        logic [31:0] status = status_of(f);
+        expect_flags(f, 0, 0, 0, 0);
+        expect_that(largest[f] >= BRIGHT_WRAP && largest[f] < 2 * BRIGHT_WRAP,
+                    $sformatf("frame %0d: the largest sum %0d needs bit 36", f, largest[f]));
+        expect_that(status[23:0] === full[f],
+                    $sformatf("frame %0d: %s, expected peak %0d and shift (%0d, %0d) from 37-bit sums", f,
+                              status_text(status), full[f][23:20], $signed(full[f][9:0]), $signed(full[f][19:10])));
+        if (f > 0)
+          expect_that(smallest[f] < BRIGHT_WRAP && full[f] !== cut[f],
+                      $sformatf("frame %0d: sums of %0d to %0d cut to 36 bits would give peak %0d and shift (%0d, %0d)",
+                                f, smallest[f], largest[f], cut[f][23:20], $signed(cut[f][9:0]),
+                                $signed(cut[f][19:10])));
+      end
+    endtask
+
     // TEST RANDOM
     // Random legal and illegal streams; the model judges every word.
     task random_registers();
@@ -1751,7 +2359,8 @@ package tip_bench_pkg;
         int address = first + values.size();
         case (address)
           0: values.push_back(chance(85) ? random_range(16, 64) : (chance(50) ? random_range(0, 15) : random_range(257, 511)));
-          1: values.push_back(chance(85) ? random_range(3, 64) : (chance(50) ? random_range(0, 2) : random_range(257, 511)));
+          1: values.push_back(chance(85) ? random_range(3, 64)
+                              : (chance(50) ? random_range(0, 2) : random_range(MAX_HEIGHT + 1, 2 * MAX_HEIGHT - 1)));
           2: values.push_back(random_range(16'h2000, 16'hFFFF));
           3, 4: values.push_back(random_range(0, 1023));
           default: values.push_back(random_range(0, 65535));
@@ -1761,10 +2370,18 @@ package tip_bench_pkg;
     endtask
 
     task random_configuration();
+      int pixel;
+      int field;
       case (random_range(0, 9))
         0, 1, 2, 3: random_registers();
         4, 5: begin
+`ifdef TIP_8K
+          pixel = random_range(0, 1023);
+          field = random_range(0, 3);
+          configure(select_word(TARGET_MAP, map_address(pixel, field)));
+`else
           configure(select_word(TARGET_MAP, random_range(0, 1023 * 4)));
+`endif
           repeat (random_range(1, 6))
             configure(data_word(random_range(0, 65535)));
         end
@@ -1774,7 +2391,7 @@ package tip_bench_pkg;
             configure(data_word(random_range(0, 65535)));
         end
         8: begin
-          configure(select_word(TARGET_NONE, random_range(0, 16383)));
+          configure(select_word(TARGET_NONE, random_range(0, (1 << ADDRESS_BITS) - 1)));
           configure(data_word(random_range(0, 65535)));
         end
         default: configure(unknown_word(random_range(3, 63)));
@@ -1794,7 +2411,7 @@ package tip_bench_pkg;
         planck_slope[i] = random_range(-32768, 32767);
       end
       load_planck();
-      load_map(0, 4096);
+      load_map(0, MAP_PIXELS);
       width = random_range(16, 64);
       height = random_range(3, 16);
       write_registers(0, '{width, height});
@@ -1884,6 +2501,8 @@ package tip_bench_pkg;
         "arith": test_arith();
         "tracker": test_tracker();
         "monitor": test_monitor();
+        "map": test_map();
+        "sums": test_sums();
         "random": test_random(seed);
         default: begin
           $display("MISMATCH unknown test %s", test_name);

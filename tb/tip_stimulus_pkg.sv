@@ -32,6 +32,25 @@ package tip_stimulus_pkg;
   localparam int TARGET_PLANCK = 2;
   localparam int TARGET_NONE = 3;
 
+  // MAP LAYOUT
+`ifdef TIP_8K
+  localparam int MAP_PIXELS = 8192;
+  localparam int ADDRESS_BITS = 15;
+`else
+  localparam int MAP_PIXELS = 4096;
+  localparam int ADDRESS_BITS = 14;
+`endif
+  localparam int MAP_ADDRESSES = 4 * MAP_PIXELS;
+
+  // The derivative's map is field-major, so that consecutive data words walk consecutive pixels.
+  function automatic int map_address(int pixel, int field);
+`ifdef TIP_8K
+    return field * MAP_PIXELS + pixel;
+`else
+    return pixel * 4 + field;
+`endif
+  endfunction
+
   function automatic logic [31:0] pixel_word(int a, int b, bit line_start, bit frame_start);
     return {6'd0, frame_start, line_start, b[11:0], a[11:0]};
   endfunction
@@ -41,7 +60,7 @@ package tip_stimulus_pkg;
     logic [31:0] word = next_random();
     word[31:26] = 6'd1;
     word[17:16] = target[1:0];
-    word[13:0] = address[13:0];
+    word[ADDRESS_BITS-1:0] = address[ADDRESS_BITS-1:0];
     return word;
   endfunction
 
