@@ -1,5 +1,4 @@
 include tools/tools.mk
-include tb/checks.mk
 
 # BLOCKS
 # One tree builds two blocks: crepe_tip, release 2.0's block, and its derivative crepe_tip_8k,
@@ -40,9 +39,14 @@ BLOCK_MACROS := $(shell python3 -c "import json; print(' '.join(json.load(open('
 SYNTH_ENV := SYNTH_TOP=crepe_tip_8k SYNTH_DEFINES=TIP_8K SYNTH_MACROS="$(BLOCK_MACROS)"
 EQUIV_ENV := EQUIV_TOP=crepe_tip_8k EQUIV_DEFINES=TIP_8K EQUIV_MACROS="$(BLOCK_MACROS)"
 export LAYOUT_SRAMS := $(BLOCK_MACROS)
+SIM_SRAMS := $(BLOCK_MACROS)
+SIM_DEFINES := -DTIP_8K
 else
 $(error BLOCK is crepe_tip or crepe_tip_8k, not $(BLOCK))
 endif
+
+# The simulation checks take the block's settings above.
+include tb/checks.mk
 
 STAMPS := $(OUT)/stamps
 RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
@@ -79,7 +83,7 @@ export_layout = LAYOUT_DB=$(1) LAYOUT_DEF=$(2) $(if $(3),LAYOUT_NETLIST=$(3)) \
                 $(call pnr_script,$(basename $(2)).export.log,scripts/export.tcl)
 
 .PHONY: views ci synth floorplan place cts grt route eco final equivalence early check-floorplan check-placed picture \
-        fanout stage-slack test-pin-paths pin-compare pin-compare-trial final-pin-compare ci-flow ci-flow-8k bench bench-8k map-proof start-utilisation clean-flow gds-layers clock-tree final-slack final-fanout \
+        fanout stage-slack test-pin-paths pin-compare pin-compare-trial final-pin-compare ci-flow ci-flow-8k ci-checks-8k bench bench-8k map-proof start-utilisation clean-flow gds-layers clock-tree final-slack final-fanout \
         final-picture signoff final-slack-100 views-125 drc-full hold-buffers bench-100 signoff-lanes5 sram-paths eco-agreement spare-cells clock-rules \
         metal-eco base-layers eco-equivalence eco-signoff eco-paths eco-map eco-scan-sim eco-spare-cells spare-cells-trial
 
@@ -191,7 +195,7 @@ release-compare: $(FINAL_STAGE)
 # A change list (flow/eco_trial.txt by default) is made from the spare cells of a routed layout
 # with its wires alone: no cell moves and the fill stays. The base is the release's final
 # database unless ECO_BASE_DB names another, with its SDC and GDS beside it.
-METAL_ECO ?= build/metal_eco
+METAL_ECO ?= $(dir $(OUT))metal_eco
 METAL_ECO_VARIANT ?= metal_eco
 METAL_ECO_RESULTS = $(ORFS_WORK)/results/ihp-sg13g2/$(BLOCK)/$(METAL_ECO_VARIANT)
 ECO_CHANGES ?= flow/eco_trial.txt
@@ -437,7 +441,7 @@ spare-map: $(FINAL_STAGE)
 # Each grade runs the workload at its own period, the 125 MHz grade by default and the 100 MHz
 # grade by make power-corners-100.
 .PHONY: power-corners power-corners-100
-POWER ?= build/power
+POWER ?= $(dir $(OUT))power
 POWER_DESIGN ?= $(DESIGN_JSON)
 POWER_SDC ?= $(GRADE_SDC_DIR)/func.sdc
 POWER_THREADS ?= 4
@@ -457,7 +461,7 @@ $(POWER)/models/%.v: $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/%.v
 $(POWER_ACTIVITY): private SIM_THREADS = $(POWER_THREADS)
 $(POWER_ACTIVITY): $(FINAL_NETLIST) $(POWER_MODELS) rtl/tip_pkg.sv $(BENCH_FILES) $(POWER_DESIGN) tools/tools.mk
 	@rm -f $@ $@.part
-	@$(call sim_netlist,$(POWER)/workload.log,crepe_tip_tb,$(POWER_MODELS) $(FINAL_NETLIST) rtl/tip_pkg.sv $(BENCH_FILES),\
+	@$(call sim_netlist,$(POWER)/workload.log,crepe_tip_tb,$(SIM_DEFINES) $(POWER_MODELS) $(FINAL_NETLIST) rtl/tip_pkg.sv $(BENCH_FILES),\
 	  +test=workload +period_ns=$(BENCH_PERIOD_NS) $(call sim_activity,$@.part,crepe_tip_tb.dut)) \
 	  || { tail -20 $(POWER)/workload.log; exit 1; }
 	@tail -n 1 $(POWER)/workload.log | grep -q "^BENCH PASS$$" && ! grep -q "BENCH FAIL" $(POWER)/workload.log \
@@ -483,7 +487,7 @@ power-corners-100:
 # Fails where a slack with fill is below zero, or where fill takes more hold from an endpoint than
 # the ECO's hold margin leaves.
 .PHONY: fill-timing
-FILL_OUT ?= build/fill
+FILL_OUT ?= $(dir $(OUT))fill
 FILL_RULES ?= $(FLOW_HOME)/platforms/ihp-sg13g2/fill.json
 FILL_HOLD_MARGIN ?= 0.05
 fill-timing: private FLOW_THREADS = 4
@@ -504,9 +508,9 @@ fill-timing: $(FINAL_STAGE)
 # corner. The wires are extracted at sign-off's RC corners in OpenROAD, and each corner's model is
 # written in a session of its own so that no corner's delays leak into another's. The views are
 # then checked against the layout. views/ holds committed copies of the abstract and the Liberty.
-VIEWS ?= build/views
+VIEWS ?= $(dir $(OUT))views
 VIEW_CORNERS := slow typ fast
-VIEWS_CHECK ?= build/views_check
+VIEWS_CHECK ?= $(dir $(OUT))views_check
 views: $(FINAL_STAGE)
 	@mkdir -p $(VIEWS) && cp $(FINAL_GDS) $(VIEWS)/crepe_tip.gds
 	@LAYOUT_DEF=$(FINAL_DEF) RC_BASE=$(VIEWS)/extracted RC_CORNERS="$(VIEW_CORNERS)" \
@@ -557,7 +561,7 @@ early: place
 # The kit's whole DRC deck, its extra rules included, on the final GDS. A release of this size
 # leaves the extra rules out, and on this die they run for hours, so they have a run of their own
 # with a longer time-out: the configuration is the project's with only those two settings changed.
-DRC_FULL := build/drc_full
+DRC_FULL := $(dir $(OUT))drc_full
 drc-full: $(FINAL_STAGE)
 	@mkdir -p $(DRC_FULL) && { echo "patience = 8"; sed -e 's/^extra_rules = false$$/extra_rules = true/' $(SIGNOFF_CONFIG); } \
 	  > $(DRC_FULL)/crepe_tip.toml && grep -q "^extra_rules = true" $(DRC_FULL)/crepe_tip.toml
@@ -632,9 +636,13 @@ bench-8k:
 ci-flow-8k:
 	@$(MAKE) --no-print-directory BLOCK=crepe_tip_8k ci-flow
 
+# The derivative's four-state reset checks of the RTL and of the placed netlist, and its scan shift.
+ci-checks-8k:
+	@$(MAKE) --no-print-directory BLOCK=crepe_tip_8k xcheck scan-sim xcheck-netlist
+
 # The test command of the project: everything that CI runs, each part even if another failed.
 CI_PARTS = netlist-compare flow-inputs-compare bench bench-100 bench-lanes5 ci-flow xcheck scan-sim xcheck-netlist \
-           bench-8k map-proof ci-flow-8k
+           bench-8k map-proof ci-flow-8k ci-checks-8k
 ci:
 	@passed=0; failed=0; for part in $(CI_PARTS); do \
 	  if $(MAKE) --no-print-directory $$part; then passed=$$((passed + 1)); \

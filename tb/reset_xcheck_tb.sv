@@ -16,7 +16,11 @@ module reset_xcheck_tb;
   logic [31:0] out_stat_data;
   int errors;
 
+`ifdef TIP_8K
+  crepe_tip_8k dut (.*);
+`else
   crepe_tip dut (.*);
+`endif
 
   initial clk = 1'b0;
   always #5 clk = ~clk;

@@ -18,7 +18,11 @@ module scan_shift_tb;
   logic out_stat_valid;
   logic [31:0] out_stat_data;
 
+`ifdef TIP_8K
+  crepe_tip_8k dut (.*);
+`else
   crepe_tip dut (.*);
+`endif
 
   initial clk = 1'b0;
   always #(PERIOD / 2) clk = ~clk;

@@ -1,6 +1,10 @@
 // The netlist under the RTL's name, so that the four-state reset check runs on it unchanged.
 `timescale 1ns/1ps
+`ifdef TIP_8K
+module crepe_tip_8k (
+`else
 module crepe_tip (
+`endif
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
@@ -17,7 +21,11 @@ module crepe_tip (
 
   logic [7:0] chain_out;
 
+`ifdef TIP_8K
+  crepe_tip_8k_netlist netlist (
+`else
   crepe_tip_netlist netlist (
+`endif
     .clk,
     .rst_n,
     .test_mode,
