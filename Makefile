@@ -41,6 +41,10 @@ EQUIV_ENV := EQUIV_TOP=crepe_tip_8k EQUIV_DEFINES=TIP_8K EQUIV_MACROS="$(BLOCK_M
 export LAYOUT_SRAMS := $(BLOCK_MACROS)
 SIM_SRAMS := $(BLOCK_MACROS)
 SIM_DEFINES := -DTIP_8K
+# Reach bars of the derivative's spares, derived at 8 ns from its own slack (block specification,
+# section Floorplan of crepe_tip_8k).
+SPARE_BARS := dff=410 nand2=220 nor2=200 inv=250 mux2=250 xor2=190 xnor2=190 ao21=260 oai21=180 buf2=320 buf8=340
+SPARE_REACH_LIMIT := 180
 else
 $(error BLOCK is crepe_tip or crepe_tip_8k, not $(BLOCK))
 endif
@@ -229,7 +233,7 @@ base-layers:
 # no partner for the routing's antenna diodes and stops undecided.
 ECO_UNCLONED ?= $(dir $(ECO_BASE_DB))3_1_uncloned.v
 eco-equivalence:
-	@$(call equivalence,$(METAL_ECO)/equivalence,$(METAL_ECO_RESULTS)/6_final.v,$(ECO_UNCLONED),$(SYNTH_DIR)/stages,$(RTL_FILES))
+	@$(EQUIV_ENV) $(call equivalence,$(METAL_ECO)/equivalence,$(METAL_ECO_RESULTS)/6_final.v,$(ECO_UNCLONED),$(SYNTH_DIR)/stages,$(RTL_FILES))
 
 # Sign-off on the ECO's layout, by a configuration that differs from the project's only in the
 # layout's files, with a run folder of its own. The copy keeps the configuration's file name,
@@ -510,30 +514,33 @@ fill-timing: $(FINAL_STAGE)
 # then checked against the layout. views/ holds committed copies of the abstract and the Liberty.
 VIEWS ?= $(dir $(OUT))views
 VIEW_CORNERS := slow typ fast
+# The timing models are written under crepe_tip's 100 MHz constraints, which views-125 shows equal
+# to the 125 MHz grade's, and under the derivative's own.
+VIEWS_SDC = $(if $(filter crepe_tip,$(BLOCK)),constraints/func.sdc,$(GRADE_SDC_DIR)/func.sdc)
 VIEWS_CHECK ?= $(dir $(OUT))views_check
 views: $(FINAL_STAGE)
-	@mkdir -p $(VIEWS) && cp $(FINAL_GDS) $(VIEWS)/crepe_tip.gds
+	@mkdir -p $(VIEWS) && cp $(FINAL_GDS) $(VIEWS)/$(BLOCK).gds
 	@LAYOUT_DEF=$(FINAL_DEF) RC_BASE=$(VIEWS)/extracted RC_CORNERS="$(VIEW_CORNERS)" \
 	  $(call timing_script,$(VIEWS)/extract.log,scripts/extract.tcl) > /dev/null \
 	  || { tail -5 $(VIEWS)/extract.log; exit 1; }
 	@for corner in $(VIEW_CORNERS); do \
-	  sed 's/^\*DATE .*/*DATE ""/' $(VIEWS)/extracted.$$corner.spef > $(VIEWS)/crepe_tip_$$corner.spef \
+	  sed 's/^\*DATE .*/*DATE ""/' $(VIEWS)/extracted.$$corner.spef > $(VIEWS)/$(BLOCK)_$$corner.spef \
 	  && rm $(VIEWS)/extracted.$$corner.spef || exit 1; done
 	@for corner in $(VIEW_CORNERS); do \
-	  VIEWS_PART=model LAYOUT_DEF=$(FINAL_DEF) LAYOUT_SDC=constraints/func.sdc LAYOUT_CORNER=$$corner VIEWS_DIR=$(VIEWS) \
+	  VIEWS_NAME=$(BLOCK) VIEWS_PART=model LAYOUT_DEF=$(FINAL_DEF) LAYOUT_SDC=$(VIEWS_SDC) LAYOUT_CORNER=$$corner VIEWS_DIR=$(VIEWS) \
 	  $(call pnr_script,$(VIEWS)/views.$$corner.log,scripts/views.tcl) > /dev/null \
 	  || { tail -5 $(VIEWS)/views.$$corner.log; exit 1; }; grep "^views:" $(VIEWS)/views.$$corner.log; done
-	@VIEWS_PART=abstract LAYOUT_DEF=$(FINAL_DEF) VIEWS_DIR=$(VIEWS) \
+	@VIEWS_NAME=$(BLOCK) VIEWS_PART=abstract LAYOUT_DEF=$(FINAL_DEF) VIEWS_DIR=$(VIEWS) \
 	  $(call pnr_script,$(VIEWS)/views.abstract.log,scripts/views.tcl) > /dev/null \
 	  || { tail -5 $(VIEWS)/views.abstract.log; exit 1; }; grep "^views:" $(VIEWS)/views.abstract.log
 	@for sdc in $(MODE_SDCS); do mode=$$(basename $$sdc .sdc); \
-	  VIEWS_PART=constraints LAYOUT_DEF=$(FINAL_DEF) VIEWS_MODE_SDC=$$sdc LAYOUT_CORNER=slow VIEWS_DIR=$(VIEWS) \
+	  VIEWS_NAME=$(BLOCK) VIEWS_PART=constraints LAYOUT_DEF=$(FINAL_DEF) VIEWS_MODE_SDC=$$sdc LAYOUT_CORNER=slow VIEWS_DIR=$(VIEWS) \
 	  $(call timing_script,$(VIEWS)/views.$$mode.log,scripts/views.tcl) > /dev/null \
 	  || { tail -5 $(VIEWS)/views.$$mode.log; exit 1; }; grep "^views:" $(VIEWS)/views.$$mode.log; done
-	@for view in crepe_tip.gds crepe_tip.lef crepe_tip.v func.sdc shift.sdc \
-	  $(foreach c,$(VIEW_CORNERS),crepe_tip_$(c).lib crepe_tip_$(c).spef); do \
+	@for view in $(BLOCK).gds $(BLOCK).lef $(BLOCK).v func.sdc shift.sdc \
+	  $(foreach c,$(VIEW_CORNERS),$(BLOCK)_$(c).lib $(BLOCK)_$(c).spef); do \
 	  test -s $(VIEWS)/$$view || { echo "views: $$view missing"; exit 1; }; done
-	@python3 scripts/check_views.py --views $(VIEWS) --layout $(FINAL_DEF) --work $(VIEWS_CHECK) \
+	@python3 scripts/check_views.py --views $(VIEWS) --layout $(FINAL_DEF) --work $(VIEWS_CHECK) --block $(BLOCK) \
 	  --corners "$(VIEW_CORNERS)"
 
 # The views under the 125 MHz grade's constraints: the timing models written again from them must

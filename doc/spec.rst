@@ -705,6 +705,37 @@ sets. Figures are from its first synthesis and placement (run place-3).
   worse (run place-3), so the edges were kept.
 - Pins: crepe_tip's names, and their order and pitch along each edge from release 1.3's
   abstract. The 20 west pins are centred on the channel.
+- Spare cells: the same clusters as crepe_tip's, with reach bars derived by the same rule from
+  the derivative's own slack. On its first routed layout (run route-6, try 1) the arithmetic
+  stages kept 0.95 to 1.19 ns at slow, and every other stage at least 1.221 ns (the scan_out
+  port), or 1.16 ns before the late derate of 1.05. ``scripts/spare_bars.py --budget 1.16``
+  then gives the bars below, and the o21ai's 180 um sets the cluster reach at 155 um, which
+  leaves 25 um for the cluster's extent and legalisation as in crepe_tip. A complete cluster
+  must lie within the o21ai's bar of every placed cell.
+
+  .. list-table:: Reach of a free spare in crepe_tip_8k (``--budget 1.16``)
+     :header-rows: 1
+
+     * - function
+       - bar (um)
+     * - ``oai21``
+       - 180
+     * - ``xor2``, ``xnor2``
+       - 190
+     * - ``nor2``
+       - 200
+     * - ``nand2``
+       - 220
+     * - ``inv``, ``mux2``
+       - 250
+     * - ``ao21``
+       - 260
+     * - ``buf2``
+       - 320
+     * - ``buf8``
+       - 340
+     * - ``dff``
+       - 410
 
 Power grid
 ~~~~~~~~~~

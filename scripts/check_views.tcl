@@ -1,6 +1,7 @@
 set here [file dirname [file normalize [info script]]]
 set views $::env(VIEWS_DIR)
 set corner $::env(LAYOUT_CORNER)
+set name [expr {[info exists ::env(VIEWS_NAME)] ? $::env(VIEWS_NAME) : "crepe_tip"}]
 
 # DESIGN
 # flat: the final layout with the corner's SPEF. model: the corner's Liberty as one cell in a
@@ -9,10 +10,10 @@ if {$::env(CHECK_ROLE) eq "flat"} {
   source $here/read_layout.tcl
 } else {
   read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
-  read_lef $views/crepe_tip.lef
-  read_liberty $views/crepe_tip_$corner.lib
+  read_lef $views/$name.lef
+  read_liberty $views/${name}_$corner.lib
   read_verilog $::env(CHECK_WRAPPER)
-  link_design crepe_tip_model
+  link_design ${name}_model
 }
 
 # PORT ENVIRONMENT
@@ -26,7 +27,7 @@ set inputs [all_inputs -no_clocks]
 set_input_delay 0 -clock clk $inputs
 set_output_delay 0 -clock clk [all_outputs]
 if {$::env(CHECK_ROLE) eq "flat"} {
-  read_spef $views/crepe_tip_$corner.spef
+  read_spef $views/${name}_$corner.spef
 }
 
 # PORT FIGURES

@@ -1,5 +1,6 @@
 source [file join [file dirname [file normalize [info script]]] read_layout.tcl]
 set out $::env(VIEWS_DIR)
+set name [expr {[info exists ::env(VIEWS_NAME)] ? $::env(VIEWS_NAME) : "crepe_tip"}]
 set ::clock_tree_built 1
 
 # Replaces a written view's first line, which names the program, by one that names the target.
@@ -21,7 +22,7 @@ if {$part eq "constraints"} {
   set mode [file rootname [file tail $::env(VIEWS_MODE_SDC)]]
   read_sdc $::env(VIEWS_MODE_SDC)
   set_propagated_clock [all_clocks]
-  read_spef $out/crepe_tip_$corner.spef
+  read_spef $out/${name}_$corner.spef
   write_sdc -no_timestamp $out/$mode.sdc
   puts "views: $mode constraints written to $out"
 }
@@ -47,24 +48,24 @@ if {$part eq "model"} {
   set_propagated_clock [all_clocks]
 
   # PARASITICS
-  read_spef $out/crepe_tip_$corner.spef
+  read_spef $out/${name}_$corner.spef
 
   # TIMING MODEL
-  set lib $out/crepe_tip_$corner.lib
-  write_timing_model -library_name crepe_tip_$corner -cell_name crepe_tip $lib
+  set lib $out/${name}_$corner.lib
+  write_timing_model -library_name ${name}_$corner -cell_name $name $lib
   stamp_view $lib "/* %s */"
   puts "views: $corner model written to $lib"
 }
 
 if {$part eq "abstract"} {
   # NETLIST
-  write_verilog $out/crepe_tip.v
+  write_verilog $out/$name.v
 
   # ABSTRACT
   # The abstract blocks Metal1 to Metal5 over the whole die. On TopMetal1 it blocks the die outside
   # the supply straps only, so that no obstruction lies over a supply pin where the chip's TopVia2
   # lands. Nothing is drawn on TopMetal2, which the chip routes over the block.
-  set lef $out/crepe_tip.lef
+  set lef $out/$name.lef
   write_abstract_lef -bloat_occupied_layers $lef
   stamp_view $lef "# %s"
 
@@ -119,7 +120,7 @@ if {$part eq "abstract"} {
   regsub $pattern $text "\\1[string map {\\ \\\\ & \\&} $rects]" text
   foreach keepout $keepouts {
     lassign $keepout layer x0 y0 x1 y1
-    regsub {\n  END\nEND crepe_tip} $text "\n    LAYER $layer ;\n     RECT  $x0 $y0 $x1 $y1 ;\n  END\nEND crepe_tip" text
+    regsub "\n  END\nEND $name" $text "\n    LAYER $layer ;\n     RECT  $x0 $y0 $x1 $y1 ;\n  END\nEND $name" text
   }
   set lef_out [open $lef w]
   puts -nonewline $lef_out $text

@@ -64,7 +64,7 @@ xcheck-netlist: $(NETSIM)/cells.v
 # The five-lane tracker is picked by a define in the first file. Sign-off's mutants check builds
 # every bench around its nine-lane mutated design, so this bench runs here instead of in its
 # [[extra_bench]] list.
-BENCH_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+BENCH_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['bench']['files']))")
 LANES5_DIR ?= build/bench5
 LANES5_RUNS = tracker workload frames random
 LANES5_SEED = 3

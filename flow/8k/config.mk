@@ -62,11 +62,11 @@ export MAX_REGISTER_LOADS = 24
 # Cloning aims below the limit, because repair later copies gates and so adds loads.
 export CLONE_REGISTER_LOADS = 20
 # Spare cells for metal-only changes, in clusters over the placed logic (spare_cells.tcl): every
-# occupied bin is to have a cluster within 115 um, Manhattan, so that each cell has a spare of
-# every function within the smallest reach bar, the o21ai's 140 um, after the cluster's own
-# extent and legalisation (block specification, section Floorplan).
+# occupied bin is to have a cluster within 155 um, Manhattan, so that each cell has a spare of
+# every function within the smallest reach bar, the o21ai's 180 um, after the cluster's own
+# extent and legalisation (block specification, section Floorplan of crepe_tip_8k).
 export POST_GLOBAL_PLACE_TCL = $(HOOKS)/global_place_post.tcl
-export SPARE_REACH = 115
+export SPARE_REACH = 155
 
 # CLOCK TREE
 # The cells' fanout limit of 8 binds the tree too. The register tree hangs at the end of a trunk
