@@ -37,6 +37,28 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   dict set occupied [list [expr {([$box xMin] + [$box xMax]) / 2 / $bin}] [expr {([$box yMin] + [$box yMax]) / 2 / $bin}]] 1
 }
+# The SRAM clock spine is built after the tree, at the clock port's height, with a repeater every
+# SRAM_SPINE_PITCH up to the easternmost SRAM clock pin (sram_clocks.tcl). Where the core is much
+# taller than its logic (crepe_tip_8k), a station can stand in an empty part of the core, so with
+# SPARE_COVER_SPINE = 1 the stations' bins count as occupied too.
+if {[info exists ::env(SPARE_COVER_SPINE)] && $::env(SPARE_COVER_SPINE)} {
+  set port_box [lindex [[lindex [[$block findBTerm clk] getBPins] 0] getBoxes] 0]
+  set spine_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+  set east 0
+  foreach iterm [[$block findNet clk] getITerms] {
+    if {![[[$iterm getInst] getMaster] isBlock]} continue
+    set box [$iterm getBBox]
+    set east [expr {max($east, ([$box xMin] + [$box xMax]) / 2)}]
+  }
+  set step [expr {round($::env(SRAM_SPINE_PITCH) * $dbu)}]
+  set stations 0
+  for {set x [expr {$step / 2}]} {1} {incr x $step} {
+    dict set occupied [list [expr {$x / $bin}] [expr {$spine_y / $bin}]] 1
+    incr stations
+    if {$x + $step / 2 >= $east} break
+  }
+  puts "spare_cells: $stations SRAM clock spine stations counted as occupied"
+}
 set points [lmap key [lsort [dict keys $occupied]] { list [expr {20.0 * [lindex $key 0] + 10}] [expr {20.0 * [lindex $key 1] + 10}] }]
 
 proc nearest {point centres} {
