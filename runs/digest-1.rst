@@ -82,5 +82,10 @@ the three files, as it must, and ``make flow-inputs-retake`` took the inputs aga
 c0095bf, which holds them; the digest's header names that commit. The netlist, DEF and GDS
 entries stay release-5's.
 
+Later the spare-cell script gained a setting that only the derivative turns on (the SRAM clock
+spine's stations counted as occupied bins). A rebuild of crepe_tip with it gave the same three
+``ok`` lines and PASS, and the inputs were taken again from its commit, as the digest's header
+says.
+
 Not covered: the flow's own installed scripts and the tools themselves, which the digest can't
 see; ``make release-compare`` shows their effect in a rebuild.
