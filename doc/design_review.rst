@@ -7,8 +7,9 @@ requirements, follows in the same form (R-1 to R-4), a third for the clock sched
 1.1 (C-1 to C-3), a fourth for the layout changes of release 1.2 (E-1 to E-10), and a fifth
 for monitor mode, release 1.3's metal-only change (M-1 to M-5 from the change's review, and
 M-6 to M-13 for the cases of the change's specification). The specification's own review has
-cases S-1 to S-7, and the review of release 2.0's plan, the last section, has its own S-1 to
-S-5, which are named with their section where both could be meant. The test
+cases S-1 to S-7, and the review of release 2.0's plan has its own S-1 to S-5, which are named
+with their section where both could be meant. The last section holds the review of release
+3.0's derivative (K-1 to K-3). The test
 column names the bench run (``+test=NAME`` of the top-level bench) or the script that covers
 the case.
 
@@ -549,3 +550,80 @@ read at slow with release 1.2's lead, the line buffer and Planck reads, the port
        ``make pin-compare`` and ``make pin-compare-trial`` (fails with one pin moved by one
        track). Sign-off's frozen table could not serve: it refuses a start without cells
        ("start.v holds no cell in crepe_tip").
+
+Release 3.0: the 8K derivative
+------------------------------
+
+The derivative's plan, the requirements, the interface and block specifications, the
+integration notes, the RTL of the map, ingress, configuration and tracker, the 125 MHz
+constraints, the flow scripts, release 2.0's layout and RTL timing records, and the kit's SRAM
+datasheets, Liberty and behavioural models were reviewed with concrete cases. Found sound: 37-bit
+sums, a 15-bit select address and HEIGHT [9:0], the two-cycle read's setup and hold, a read-ahead
+of four, the spacing of reads within a frame and between frames, the 2048-word macro's input
+timing tables, the macro area and a core of 386 rows, the frame of 8,227 of 8,448 cycles and,
+once corrected, the power estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K-1
+     - A select word and four data words write all four fields of pixel 4. With the bank taken
+       from index[1:0] and index-major addresses, bank 0 is written at the ends of v + 3 to
+       v + 6, 8 ns apart, against the macro's 9 ns access, and a frame starting at v + 5 reads
+       pixel 4 from bank 0 8 ns after the last write. Neither the Liberty nor the untimed model
+       shows it.
+     - high
+     - Every bank access, read or write, at least two cycles after the bank's previous access.
+       Map addresses are field-major (field x 8192 + pixel index), so a packet's data words walk
+       the banks. Five first-word registers serve pixels 0 to 4, so a frame's first bank read
+       (pixel 5) reaches its macro two cycles after the last write that the guard lets through,
+       with the guard kept at one cycle (interface specification, Guard; block specification,
+       Map of crepe_tip_8k).
+     - The map unit's formal proof, over reads and writes (``make map-proof``, in CI; a copy that
+       reads with pixel 0 fails it). The map unit's assertions in every bench run of the
+       derivative. Bench run ``map``: packets that write all four fields of consecutive pixels
+       and a frame start in the first cycle after the guard (run bench-4).
+   * - K-2
+     - The plan named no design description, mode SDCs or flow SDC of the derivative's own, so its
+       two-cycle exception would land in ``constraints/125/func.sdc`` and time crepe_tip's
+       one-cycle reads against 16 ns, and its scan data exception in the flow's constraints would
+       move crepe_tip's layout. CI compared only the netlist.
+     - high
+     - The derivative has ``design_8k.json``, ``constraints/8k`` and ``flow/8k`` of its own. CI
+       compares crepe_tip's netlist and every file that its flow reads with release 2.0's digest.
+       A shared script changed to serve both blocks is taken only after a rebuild of crepe_tip
+       with it equals release 2.0's netlist, DEF and GDS layers.
+     - ``make netlist-compare`` and ``make flow-inputs-compare`` in CI, each seen to fail on a
+       changed input; ``make release-compare`` on the rebuilds of run digest-1 and in ``make
+       signoff``.
+   * - K-3
+     - Choosing the 2048-word wrapper through a package parameter needs a conditional generate,
+       which adds a scope to every bank's instance path and its clock tap, and moves crepe_tip's
+       netlist and DEF.
+     - medium
+     - The derivative's differences are chosen by the define ``TIP_8K`` in the preprocessor
+       inside the units, and every instance, register and generate name of crepe_tip stays.
+     - ``make netlist-compare`` in CI from the first shared RTL edit on: crepe_tip's netlist
+       equals release 2.0's (run digest-1).
+
+The power estimate was corrected to about 44.0 mW (the rest of the pipeline runs 8,192 of 8,448
+cycles against 4,096 of 4,352), and the cap is 46.0 mW.
+
+A reading of release 2.0 after its release found four points, handled here:
+
+- The power caps were not goals of either grade's configuration, so sign-off measured power but
+  did not hold it to its cap. The locked limits of both grades now hold them as goals on
+  ``power_mw`` (32.0 and 40.0 mW).
+- The flow's constraints still time every scan data input at 8 ns, which is over-tight. Release
+  2.0 keeps them as listed; the derivative's flow constraints take those inputs to the shift
+  budget from placement on (``flow/8k/flow.sdc``).
+- The fill timing stays open for crepe_tip (79.0 ps). The derivative's layout runs the same check
+  with the same bar.
+- The spare cells of crepe_tip are kept. The derivative derives its own reach bars from its own
+  slack (block specification, Floorplan of crepe_tip_8k).
