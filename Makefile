@@ -89,7 +89,7 @@ export_layout = LAYOUT_DB=$(1) LAYOUT_DEF=$(2) $(if $(3),LAYOUT_NETLIST=$(3)) \
 .PHONY: views ci synth floorplan place cts grt route eco final equivalence early check-floorplan check-placed picture \
         fanout stage-slack test-pin-paths pin-compare pin-compare-trial final-pin-compare ci-flow ci-flow-8k ci-checks-8k bench bench-8k map-proof start-utilisation clean-flow gds-layers clock-tree final-slack final-fanout \
         final-picture signoff final-slack-100 views-125 drc-full hold-buffers bench-100 signoff-lanes5 sram-paths eco-agreement spare-cells clock-rules \
-        metal-eco base-layers eco-equivalence eco-signoff eco-paths eco-map eco-scan-sim eco-spare-cells spare-cells-trial
+        metal-eco signoff-block base-layers eco-equivalence eco-signoff eco-paths eco-map eco-scan-sim eco-spare-cells spare-cells-trial
 
 # SYNTHESIS
 SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl $(GRADE_SDC_DIR)/func.sdc
@@ -597,24 +597,42 @@ signoff-lanes5:
 
 # SIGN-OFF
 # Every step from the RTL to the GDS, the project's own checks on the final layout, and then the
-# sign-off run of each grade on the one layout, as a release by default: every check, nothing
+# sign-off run of each grade on the block's layout, as a release by default: every check, nothing
 # open. A check of the project's that fails is open, not failed, where signoff/pending lists it
-# under its target's name, a key without a colon. SIGNOFF_FLAGS=--record renews runs/signoff.csv;
-# give each grade a run of its own with SIGNOFF_GRADES=125 or 100.
+# under its target's name (crepe_tip) or under the name after the block's (crepe_tip_8k.NAME), a
+# key without a colon. SIGNOFF_FLAGS=--record renews runs/signoff.csv. make signoff runs both
+# blocks, each grade in a run of its own; SIGNOFF_GRADES=125 or 100 runs one grade of crepe_tip,
+# and SIGNOFF_GRADES=8k the derivative.
+ifeq ($(BLOCK),crepe_tip)
 SIGNOFF_PARTS = release-compare final-pin-compare gds-layers clock-tree clock-rules final-slack final-slack-100 eco-agreement sram-paths \
                 final-fanout hold-buffers spare-cells spare-cells-trial power-corners power-corners-100 fill-timing xcheck \
                 scan-sim xcheck-netlist views views-125 signoff-lanes5 bench-lanes5
+PENDING_PREFIX =
+else
+SIGNOFF_PARTS = map-proof gds-layers clock-tree clock-rules final-slack eco-agreement sram-paths final-fanout hold-buffers \
+                spare-cells spare-cells-trial power-corners fill-timing xcheck scan-sim xcheck-netlist views
+PENDING_PREFIX = $(BLOCK).
+endif
 SIGNOFF_FLAGS ?= --release
-SIGNOFF_GRADES ?= 125 100
+SIGNOFF_GRADES ?= 125 100 8k
+CREPE_TIP_GRADES = $(filter 125 100,$(SIGNOFF_GRADES))
 grade_config = $(if $(filter 100,$(1)),$(SIGNOFF_CONFIG_100),$(SIGNOFF_CONFIG))
-signoff: final
+signoff:
+	@failed=0; \
+	  $(if $(CREPE_TIP_GRADES),$(MAKE) --no-print-directory BLOCK=crepe_tip signoff-block SIGNOFF_GRADES="$(CREPE_TIP_GRADES)" \
+	    || failed=$$((failed + 1));) \
+	  $(if $(filter 8k,$(SIGNOFF_GRADES)),$(MAKE) --no-print-directory BLOCK=crepe_tip_8k signoff-block SIGNOFF_GRADES=8k \
+	    || failed=$$((failed + 1));) \
+	  test $$failed -eq 0
+
+signoff-block: final
 	@failed=0; \
 	  for part in $(SIGNOFF_PARTS); do \
 	    if $(MAKE) --no-print-directory $$part; then continue; fi; \
-	    if grep -q "^$$part " signoff/pending 2>/dev/null; then echo "signoff: $$part open, as listed"; \
-	    else failed=$$((failed + 1)); echo "signoff: $$part failed"; fi; done; \
+	    if grep -q "^$(PENDING_PREFIX)$$part " signoff/pending 2>/dev/null; then echo "signoff: $(PENDING_PREFIX)$$part open, as listed"; \
+	    else failed=$$((failed + 1)); echo "signoff: $(PENDING_PREFIX)$$part failed"; fi; done; \
 	  $(foreach grade,$(SIGNOFF_GRADES),signoff run $(call grade_config,$(grade)) $(SIGNOFF_FLAGS) || failed=$$((failed + 1));) \
-	  echo "signoff: $$failed failed"; test $$failed -eq 0
+	  echo "signoff: $(BLOCK), $$failed failed"; test $$failed -eq 0
 
 # The 100 MHz grade's setup and hold on the final layout, under its own constraints.
 final-slack-100: $(FINAL_STAGE)
