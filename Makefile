@@ -569,10 +569,13 @@ early: place
 # leaves the extra rules out, and on this die they run for hours, so they have a run of their own
 # with a longer time-out: the configuration is the project's with only those two settings changed.
 DRC_FULL := $(dir $(OUT))drc_full
+# The derivative's die is 1.5 times crepe_tip's, so its time-outs are longer.
+DRC_FULL_CONFIG = $(DRC_FULL)/$(notdir $(SIGNOFF_CONFIG))
+DRC_PATIENCE = $(if $(filter crepe_tip,$(BLOCK)),8,12)
 drc-full: $(FINAL_STAGE)
-	@mkdir -p $(DRC_FULL) && { echo "patience = 8"; sed -e 's/^extra_rules = false$$/extra_rules = true/' $(SIGNOFF_CONFIG); } \
-	  > $(DRC_FULL)/crepe_tip.toml && grep -q "^extra_rules = true" $(DRC_FULL)/crepe_tip.toml
-	signoff run $(DRC_FULL)/crepe_tip.toml --only drc --out build/signoff/drc_full
+	@mkdir -p $(DRC_FULL) && { echo "patience = $(DRC_PATIENCE)"; sed -e 's/^extra_rules = false$$/extra_rules = true/' $(SIGNOFF_CONFIG); } \
+	  > $(DRC_FULL_CONFIG) && grep -q "^extra_rules = true" $(DRC_FULL_CONFIG)
+	signoff run $(DRC_FULL_CONFIG) --only drc --out build/signoff/drc_full$(if $(filter crepe_tip,$(BLOCK)),,_8k)
 
 # The testbench groups of sign-off; their configuration is kept in signoff/. The five-lane tracker
 # runs them again on the design with LANES = 5. It can't be an extra bench of the main

@@ -48,6 +48,16 @@ from = ["rst_n"]
 modes = ["shift"]
 reason = "in scan test, test_mode bypasses the synchronizer so that the tester drives the reset directly"
 
+# HAND-OFF VIEWS
+# The committed abstract and Liberty are copies of those that make views writes from the final layout.
+[[rebuilt]]
+committed = "views/8k/crepe_tip_8k.lef"
+built = "build/8k/views/crepe_tip_8k.lef"
+
+[[rebuilt]]
+committed = "views/8k/crepe_tip_8k_*.lib"
+built = "build/8k/views/crepe_tip_8k_*.lib"
+
 # DRC
 # Over 10,000 cells a release leaves the kit's extra rules out, and on this die they take hours:
 # make drc-full runs the whole deck on the final GDS in a run of its own (run record route-2).
