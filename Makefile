@@ -276,7 +276,7 @@ eco-scan-sim:
 	@mkdir -p $(ECO_NETSIM) && rm -f $(ECO_NETSIM)/chains.txt $(ECO_NETSIM)/scan.log
 	@$(call cell_models,$(CELL_LIBERTY),$(ECO_NETSIM)/cells.v)
 	@python3 scripts/scan_trace.py --netlist $(ECO_SCAN_NETLIST) --liberty $(SCAN_LIBERTIES) $(scan_stated) --out $(ECO_NETSIM)/chains.txt
-	@$(call sim_netlist,$(ECO_NETSIM)/scan.log,scan_shift_tb,$(ECO_NETSIM_MODELS) $(ECO_SCAN_NETLIST) tb/scan_shift_tb.sv,\
+	@$(call sim_netlist,$(ECO_NETSIM)/scan.log,scan_shift_tb,$(SIM_DEFINES) $(ECO_NETSIM_MODELS) $(ECO_SCAN_NETLIST) tb/scan_shift_tb.sv,\
 	  +chains=$(ECO_NETSIM)/chains.txt +seed=$(SCAN_SEED)) || { tail -20 $(ECO_NETSIM)/scan.log; exit 1; }
 	@grep "^SCAN chain" $(ECO_NETSIM)/scan.log
 	@grep -q "^SCAN PASS" $(ECO_NETSIM)/scan.log && ! grep -q "SCAN FAIL" $(ECO_NETSIM)/scan.log \

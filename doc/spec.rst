@@ -737,6 +737,47 @@ sets. Figures are from its first synthesis and placement (run place-3).
      * - ``dff``
        - 410
 
+Clock and power grid of crepe_tip_8k
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's clock is built as crepe_tip's, for its own outline, with these targets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - bar
+     - kept layout (run route-6)
+   * - insertion at slow, from the clock pin
+     - at most 3.0 ns, the trunk reaching the registers' centroid 1.6 mm from the west edge
+     - 2.511 to 2.770 ns
+   * - register spread at slow
+     - at most 266 ps
+     - 258 ps
+   * - clock network at typical, 125 MHz workload
+     - at most 6.5 mW
+     - 6.43 mW
+   * - SRAM leads over the registers' mean
+     - at least 0.85 ns at slow and 0.45 ns at fast for hold, under about 5 ns for input setup,
+       no delay cell at an SRAM pin
+     - 1.273 to 2.215 ns at slow, 0.576 to 0.962 ns at fast, no delay cell at an SRAM pin
+   * - routing rule
+     - on every clock net
+     - 954 nets, none off its level's rule
+
+The trunk keeps nine sg13g2_buf_16 at 200 um and ends at x = 1,583 um, and the SRAM spine keeps
+six sg13g2_buf_8 at 500 um, to x = 2,750 um, both along the map's channel. The spine's last
+station stands in the east part of the core away from the logic, so its bins count for the spare
+clusters (section Floorplan of crepe_tip_8k).
+
+The grid is crepe_tip's. Its straps do not depend on the core's height: the TopMetal1 straps run
+the full height and the chip's TopMetal2 feeds them along their length, and the drop is set by
+the Metal1 rails and Metal5 straps between them, whose pitch is unchanged. The power density is
+lower than crepe_tip's (about 39 mW over 4.83 mm2 against 38 mW over 3.11 mm2), so the drop
+scales down from crepe_tip's 0.045 % to about 0.035 %, far inside the specification's 3 % per
+rail. The project's report gave 0.039 % (VDD 0.467 mV, VSS 0.433 mV) at typical on the kept
+layout (run route-6).
+
 Power grid
 ~~~~~~~~~~
 
