@@ -71,17 +71,18 @@ its lock check alone; without the lock every release rebuilds as before.
 The derivative `crepe_tip_8k` has its own design description (`design_8k.json`), mode
 constraints (`constraints/8k`), flow configuration and constraints (`flow/8k`) and sign-off
 configuration (`signoff/crepe_tip_8k.toml` with the locked `crepe_tip_8k.limits.toml`). Make
-builds it with `BLOCK=crepe_tip_8k`, into `build/8k/`. Done so far:
+builds it with `BLOCK=crepe_tip_8k`, into `build/8k/`, and `make signoff` signs off both blocks
+(`SIGNOFF_GRADES=8k` the derivative alone). Done so far:
 
 - The interface and block specifications give its differences: frames up to 8,192 pixels and
   512 rows, HEIGHT [9:0], a 15-bit select address, field-major map addresses, 37-bit sums, the
-  map's two-cycle reads with five first-word registers, and its outline. The reference model
-  serves both blocks.
+  map's two-cycle reads with five first-word registers, its outline, clock and spares. The
+  reference model and the bench serve both blocks (run bench-4).
 - The RTL serves both blocks by the define, and crepe_tip's synthesized netlist equals release
   2.0's (`make netlist-compare`, in CI). The files that crepe_tip's flow reads equal those of the
-  digest (`make flow-inputs-compare`, in CI); three shared scripts were changed to serve both
-  blocks, after a rebuild of crepe_tip with them gave release 2.0's netlist, DEF and GDS layers
-  (run digest-1).
+  digest (`make flow-inputs-compare`, in CI); four shared scripts were changed to serve both
+  blocks, each after a rebuild of crepe_tip with it gave release 2.0's netlist, DEF and GDS
+  layers (run digest-1).
 - The map unit's formal proof shows that no bank is accessed in two consecutive cycles and that a
   capture register loads only at the second edge after its bank's read (`make map-proof`, in
   CI); the map unit asserts both in every bench run. The derivative's constraints give exactly
@@ -89,10 +90,38 @@ builds it with `BLOCK=crepe_tip_8k`, into `build/8k/`. Done so far:
 - First synthesis 23,207 cells; die 3,327.36 x 1,474.20 um at 54.00 % starting utilisation.
   Placed at 8 ns every stage keeps at least 0.863 ns, so the RTL is frozen with no change (run
   place-3).
+- The layout is closed (run route-6, three tries), and the metal-only ECO stage was tried on it
+  (run eco-4).
 
-Not done yet: the derivative's layout, clock tree, closure, power, spare cells, ECO trial, fill
-timing, the kit's whole DRC deck, views, sign-off and the release runs. The release 3.0 targets
-are measured there.
+![crepe_tip_8k's layout (run route-6)](runs/route-6.png)
+
+Figures of the kept layout (run route-6) from the project's reports, against the derivative's
+targets; release 2.0's figure at 125 MHz in the last column:
+
+| Target | Bar | Measured | Release 2.0 |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS with `--release` | not run yet | PASS |
+| Setup at slow, `func`, 8 ns | at least 0 at every corner | +0.749 ns slow, +2.108 typical, +2.526 fast | +0.684 |
+| Setup in `shift` | at least 0 | +3.588 ns (`rst_n`'s bound) | +4.578 |
+| Hold at fast, both modes | at least 50 ps | +0.074 ns | 0.071 |
+| Latency | W + 20, status word at tl + 36 | W + 20 for every pixel, tl + 36 (bench-4) | the same |
+| Frame | at most 8,448 cycles on 8,192 pixels | 8,227 (bench-4) | 4,131 of 4,352 |
+| Register loads | at most 24 | 20 | 20 |
+| Static IR drop | at most 3 % per rail | 0.039 % at typical | 0.045 % |
+| Power on the workload at typical | at most 46.0 mW (locked goal) | 38.98 mW | 38.19 mW |
+| Clock network at typical | at most 6.5 mW | 6.43 mW | 5.83 |
+| Register spread at slow | at most 266 ps | 258 ps | 221 |
+| Cells | stated, under 46,000 | 23,207 synthesized, 30,783 placed | 22,625, 29,992 |
+| Die | 54 % starting utilisation, 4.8 to 5.0 mm2 | 54.00 %, 4,905,114 um2 | 3,182,525 um2 |
+| Hold buffers | stated, none at an SRAM pin | 24, all on scan data inputs | 21 |
+| Fill timing | the project's check, or listed with its figure | passes: 46.5 ps against 50 ps | open, 79.0 ps |
+| Kit's whole DRC deck | every part with 0 errors | not run yet | 0 errors |
+| Spares | every reach within bars derived at 8 ns | 84 clusters, every function within its bar | 119 clusters |
+
+The power, clock and drop figures are the project's own reports at sign-off's corners; sign-off's
+own figures come with its runs. Not done yet: sign-off with `--release` on the derivative and on
+both grades of crepe_tip under the limits that now hold the power goals, the kit's whole DRC deck
+on the derivative's GDS, the integration notes for the derivative, and the release.
 
 ## Release 2.0 targets
 
@@ -235,11 +264,15 @@ of the placed netlist to the RTL, sign-off's early checks), the four-state reset
 scan shift simulation. For the derivative it runs the map unit's proof (`make map-proof`) and
 the flow through placement with the same checks (`make ci-flow-8k`).
 
-`make signoff` rebuilds crepe_tip from a clean checkout to GDS, compares it with release 2.0's
-digest (`make release-compare`), runs the project's own checks on the final layout, builds and checks the views, and then runs the whole sign-off of both grades,
-`signoff/crepe_tip_125.toml` and `signoff/crepe_tip.toml`, as a release (`SIGNOFF_FLAGS=--record`
-renews `runs/signoff.csv` instead; `SIGNOFF_GRADES=125` or `100` runs one grade). `make drc-full` runs the kit's whole DRC deck, extra rules
-included, on the final GDS. `make metal-eco` makes a metal-only change on the final database
+`make signoff` rebuilds both blocks from a clean checkout to GDS and signs off each block and
+grade in a run of its own (`SIGNOFF_GRADES=125`, `100` or `8k` runs one). For crepe_tip it
+compares the rebuild with release 2.0's digest (`make release-compare`), runs the project's own
+checks on the final layout, builds and checks the views, and then runs the whole sign-off of both grades,
+`signoff/crepe_tip_125.toml` and `signoff/crepe_tip.toml`, as a release. For the derivative it
+runs the map proof and its own checks, builds and checks its views and runs
+`signoff/crepe_tip_8k.toml`. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` instead.
+`make drc-full` runs the kit's whole DRC deck, extra rules included, on the final GDS (`BLOCK=crepe_tip_8k`
+for the derivative's). `make metal-eco` makes a metal-only change on the final database
 (`doc/metal_eco.rst`). Stages are redone when the content of their inputs changes; results go to
 `build/`.
 
