@@ -17,6 +17,8 @@ checks=(
   "ingress_rec_framing_every_cycle bad FAIL"
   "tracker_scan_centre_bit23 proof PASS"
   "tracker_scan_centre_bit23 bad FAIL"
+  "tracker_scan_centre_bit23 proof_8k PASS"
+  "tracker_scan_centre_bit23 bad_8k FAIL"
   "tracker_frame_end_spacing proof PASS"
   "tracker_frame_end_spacing bad FAIL"
   "config_geometry_range proof PASS"

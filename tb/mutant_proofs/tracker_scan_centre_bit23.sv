@@ -27,7 +27,7 @@ module tracker_scan_centre_bit23_lemma (
 
   logic first = 1'b1;
   logic [10:1] trigger_q;                 // the phases started this many cycles ago
-  logic [35:0] scan_sum_mutant;
+  logic [tip_pkg::ACC_W-1:0] scan_sum_mutant;
   logic load;
   logic load_mutant;
 
