@@ -201,10 +201,11 @@ The one survivor is the known one, now at 37 bits: ``u_tracker.lane_sum[171]`` s
 ``scan_sum = lane_sum[lane]``, bit 23 of the centre lane in the peak scan (bit 23 of lane 4 was
 ``lane_sum[167]`` at 36 bits). No pin can show it. The scan starts with ``best_sum`` at the
 centre's sum, which only grows, so the centre's scanned value, which the mutant can only lower,
-is never strictly larger and never loaded. The lemma ``tracker_scan_centre_bit23`` was run on a
-copy in the build folder with the define and its mutant word widened to the sum's width: proof
-PASS by k-induction, and its bad variant (the left lane) FAIL as it must. The lemma in
-``tb/mutant_proofs`` itself still has the 36-bit word and was not changed.
+is never strictly larger and never loaded. The lemma ``tracker_scan_centre_bit23`` now takes its
+mutant word's width from the package and has the tasks ``proof_8k`` and ``bad_8k`` (smtbmc z3,
+with the define): proof PASS by k-induction, and its bad variant (the left lane) FAIL as it
+must; ``proof`` and ``bad`` on crepe_tip gave PASS and FAIL as before. Like the other survivor
+proofs it runs by hand (``tb/mutant_proofs/run_proofs.sh``).
 
 A second draw (``--only mutants --seed 2``) passed as well, with two survivors that no pin can
 show. ``rec_number`` loaded in every cycle instead of at a frame end holds the same value at
