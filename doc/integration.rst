@@ -735,6 +735,72 @@ that differ from release 2.0's:
    * - kit's whole DRC deck
      - LU.c and LU.c1 unfinished in route-4's run, passed on release 1.2's GDS in eco-2's run
 
+The derivative crepe_tip_8k
+--------------------------
+
+Release 3.0 adds ``crepe_tip_8k``, a second macro for a camera that needs twice the region of
+interest: frames of up to 8,192 pixels and 512 rows, at 125 MHz only. It has crepe_tip's ports in
+the same order and on the same edges, the same modes, reset figures, latency (W + 20) and status
+word cycle (tl + 36), and the stream and packet rules of the interface specification with the
+derivative's widths (select address [14:0], HEIGHT [9:0], field-major map addresses). The chip's
+sender must write map packets field-major (field x 8192 + pixel index). The guard stays one idle
+cycle. Figures below are from the kept layout (run route-6) by the project's reports; sign-off's
+own figures come with its record run (run signoff-8).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - crepe_tip_8k
+   * - die, core (um)
+     - 3,327.36 x 1,474.20, core 9.60 to 3,317.76 by 7.56 to 1,466.64
+   * - sign-off configuration, limits
+     - ``signoff/crepe_tip_8k.toml``, ``signoff/crepe_tip_8k.limits.toml``
+   * - mode constraints
+     - ``constraints/8k/func.sdc`` (8 ns), ``constraints/8k/shift.sdc`` (40 ns), ``rst_n`` bound
+       at 8 ns in both
+   * - views
+     - ``views/8k/crepe_tip_8k.lef`` and ``crepe_tip_8k_{slow,typ,fast}.lib``, and from ``make
+       BLOCK=crepe_tip_8k views`` the GDS, netlist, SPEF and mode SDCs in ``build/8k/views``
+
+Pins. The 33 inputs are on the north edge on Metal2, from x = 808.80 um at 0.96 um pitch, in the
+gap between map banks 0 and 1. The 66 outputs are on the south edge on Metal2 from x =
+3,086.40 um, east of the Planck table. The 20 west pins are on Metal3 from y = 675.36 um, on the
+map's channel. Each edge keeps crepe_tip's pin order and pitch; the supply pins are the full-height
+TopMetal1 straps, and nothing is drawn on TopMetal2.
+
+Constraints. The port budgets are crepe_tip's in ns (4.0 ns in, 4.5 ns out, from the registers'
+mean clock arrival). The functional constraints carry one exception of their own: the paths from
+the map banks' read data (``u_map.u_bank*.u_macro/A_DOUT``) to their capture registers
+(``u_map.g_bank*.capture``) have two cycles for setup, with hold at the launch edge, because the
+2048-word macro's clock-to-output (up to 9.3 ns at slow) exceeds the period. The map unit's formal
+proof (``make map-proof``) shows that no bank is accessed in the cycle after an access to it and
+that a capture register loads only at the second edge after its bank's read, and assertions in the
+map unit check both in every bench run. A chip that times the block flat must keep that exception
+on exactly these paths.
+
+Clock. The trunk reaches the registers' centroid at x = 1,583 um, and the registers see 2.511 to
+2.770 ns of insertion at slow, 1.084 to 1.187 ns at fast, with 258 ps of spread at slow. The SRAMs
+lead the registers by 1.273 to 2.215 ns at slow and 0.576 to 0.962 ns at fast, from their own
+spine. Setup keeps +0.749 ns at slow in function mode and hold +0.074 ns at fast.
+
+Scan. Eight chains of 452 to 474 flip-flops, from ``scan_in[i]`` to ``scan_out[i]`` on the west
+edge, stitched by location; ``make BLOCK=crepe_tip_8k scan-sim`` shifts a pattern through each.
+The chains differ from crepe_tip's, so its test patterns can't be reused.
+
+Power and drop. On the workload (128 x 64 frames at the 8,448-cycle period) the block takes
+38.98 mW at typical, 31.73 mW at slow and 48.36 mW at fast, of which the clock network takes
+6.43 mW at typical. The static drop is 0.039 % of 1.2 V at typical, which leaves nearly all of the
+specification's 3 % to the chip's grid.
+
+Fill. With the chip's fill on Metal1 to TopMetal1 modelled as grounded wires, the largest hold
+that fill takes from any endpoint is 46.5 ps at slow (a scan data input of the tracker), within
+the ECO's 50 ps margin; setup with fill keeps 0.719 ns in function mode at slow (``make
+BLOCK=crepe_tip_8k fill-timing``).
+
+Spare cells. 84 clusters of crepe_tip's mix, placed so that every cell has a free spare of each
+function within the derivative's own reach bars (block specification, Floorplan of crepe_tip_8k).
+
 Not checked
 -----------
 
