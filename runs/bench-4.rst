@@ -36,6 +36,18 @@ Changes to the bench
        values by block; two new runs, ``map`` and ``sums``
    * - ``tb/tip_bench_if.sv``
      - unchanged
+   * - ``tb/reset_xcheck_tb.sv``, ``tb/scan_shift_tb.sv``
+     - the design under test is ``crepe_tip_8k`` with ``TIP_8K``, so that the four-state reset
+       check and the scan shift run on the derivative's RTL and netlists (``make
+       BLOCK=crepe_tip_8k xcheck scan-sim xcheck-netlist``, in CI)
+   * - ``tb/netlist_xcheck/crepe_tip.sv``
+     - the netlist's wrapper takes the derivative's module names with ``TIP_8K``
+   * - ``tb/mutant_proofs/tracker_scan_centre_bit23.*``, ``run_proofs.sh``
+     - the lemma's word takes the sums' width from the package, and two tasks run it on the
+       derivative (Survivor, below)
+   * - ``tb/map_proof/``
+     - new: the map unit's formal proof (run place-3 and the block specification, Map of
+       crepe_tip_8k); written with the RTL, not part of the bench
    * - ``design_8k.json``, bench
      - twelve runs: the nine directed runs of crepe_tip, ``map``, ``sums`` and one random run
        (seed 1), each with ``+period_ns=8``; the second random seed was left out to stay
