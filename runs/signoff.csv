@@ -29,3 +29,19 @@ crepe_tip_125,setup_slack_ns,0.684124
 crepe_tip_125,synth_cells,22625
 crepe_tip_125,timed_endpoints,15801
 crepe_tip_125,wire_length_um,1.66517e+06
+crepe_tip_8k,bench_frame_cycles,8227
+crepe_tip_8k,bench_latency_excess_cycles,20
+crepe_tip_8k,cell_area_um2,509493
+crepe_tip_8k,core_area_um2,4.82687e+06
+crepe_tip_8k,die_area_um2,4.90519e+06
+crepe_tip_8k,excepted_endpoints,462
+crepe_tip_8k,exceptions,10
+crepe_tip_8k,hold_slack_ns,0.073804
+crepe_tip_8k,max_delays_ns,8
+crepe_tip_8k,multicycles,3
+crepe_tip_8k,period_ns,8
+crepe_tip_8k,power_mw,39.8218
+crepe_tip_8k,setup_slack_ns,0.749077
+crepe_tip_8k,synth_cells,23207
+crepe_tip_8k,timed_endpoints,16393
+crepe_tip_8k,wire_length_um,1.8236e+06
