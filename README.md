@@ -90,8 +90,8 @@ builds it with `BLOCK=crepe_tip_8k`, into `build/8k/`, and `make signoff` signs 
 - First synthesis 23,207 cells; die 3,327.36 x 1,474.20 um at 54.00 % starting utilisation.
   Placed at 8 ns every stage keeps at least 0.863 ns, so the RTL is frozen with no change (run
   place-3).
-- The layout is closed (run route-6, three tries), and the metal-only ECO stage was tried on it
-  (run eco-4).
+- The layout is closed (run route-6, three tries), the metal-only ECO stage was tried on it
+  (run eco-4), and the integration notes cover the derivative.
 
 ![crepe_tip_8k's layout (run route-6)](runs/route-6.png)
 
@@ -100,7 +100,7 @@ targets; release 2.0's figure at 125 MHz in the last column:
 
 | Target | Bar | Measured | Release 2.0 |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS with `--release` | not run yet | PASS |
+| Sign-off | SIGNOFF PASS with `--release` | SIGNOFF PASS with `--record`, 30 checks (signoff-8); `--release` not run yet | PASS |
 | Setup at slow, `func`, 8 ns | at least 0 at every corner | +0.749 ns slow, +2.108 typical, +2.526 fast | +0.684 |
 | Setup in `shift` | at least 0 | +3.588 ns (`rst_n`'s bound) | +4.578 |
 | Hold at fast, both modes | at least 50 ps | +0.074 ns | 0.071 |
@@ -108,7 +108,7 @@ targets; release 2.0's figure at 125 MHz in the last column:
 | Frame | at most 8,448 cycles on 8,192 pixels | 8,227 (bench-4) | 4,131 of 4,352 |
 | Register loads | at most 24 | 20 | 20 |
 | Static IR drop | at most 3 % per rail | 0.039 % at typical | 0.045 % |
-| Power on the workload at typical | at most 46.0 mW (locked goal) | 38.98 mW | 38.19 mW |
+| Power on the workload at typical | at most 46.0 mW (locked goal) | 39.82 mW (sign-off), 38.98 mW (project's report) | 38.19 mW |
 | Clock network at typical | at most 6.5 mW | 6.43 mW | 5.83 |
 | Register spread at slow | at most 266 ps | 258 ps | 221 |
 | Cells | stated, under 46,000 | 23,207 synthesized, 30,783 placed | 22,625, 29,992 |
@@ -118,10 +118,10 @@ targets; release 2.0's figure at 125 MHz in the last column:
 | Kit's whole DRC deck | every part with 0 errors | not run yet | 0 errors |
 | Spares | every reach within bars derived at 8 ns | 84 clusters, every function within its bar | 119 clusters |
 
-The power, clock and drop figures are the project's own reports at sign-off's corners; sign-off's
-own figures come with its runs. Not done yet: sign-off with `--release` on the derivative and on
-both grades of crepe_tip under the limits that now hold the power goals, the kit's whole DRC deck
-on the derivative's GDS, the integration notes for the derivative, and the release.
+The clock and drop figures are the project's own reports at sign-off's corners. Sign-off with
+`--record` passed on the kept layout (run signoff-8). Not done yet: sign-off with `--release` from
+clean clones on the derivative and on both grades of crepe_tip under the limits that now hold
+the power goals, the kit's whole DRC deck on the derivative's GDS, and the release.
 
 ## Release 2.0 targets
 
