@@ -37,3 +37,4 @@ bench-4,2026-12-27,bench,,,,,,,,one bench for both blocks; crepe_tip unchanged a
 route-6,2026-12-27,final,0.749,0,0.074,0,0,,,crepe_tip_8k try 3 kept (tries 1 and 2 at 0.945 and 0.912 ns; try 2 missed the spare bars at the SRAM spine); spread 258 ps; 38.98 mW and clock 6.43 mW at typical; drop 0.039 %; fill check 46.5 ps; 24 hold buffers none at an SRAM pin
 eco-4,2026-12-27,metal eco,,,,,,,,crepe_tip_8k trial with two inverters on u_config.write_payload_q[10]; base layers equal; equivalent; spares within bars; chains shift
 signoff-8,2026-12-27,sign-off,0.749,,0.074,,0,509493,,crepe_tip_8k --record on route-6 try 3: SIGNOFF PASS 30 checks; 39.82 mW at typical
+proof-1,2026-12-27,formal,,,,,,,,crepe_tip_8k map unit: no bank access in consecutive cycles and capture at the second edge after the read, PASS in 146 s (abc pdr, z3); three bad copies fail
