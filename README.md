@@ -302,6 +302,17 @@ proof (`make map-proof`) needs SymbiYosys and Z3, which it runs with abc pdr and
 
 ## What was run and what was not
 
+- Run for release 3.0 so far: release 2.0's digest and its comparisons, each seen to fail on a
+  changed input, and four rebuilds of crepe_tip that equal it (digest-1); the bench groups of both
+  blocks with coverage and mutants, the survivor's lemma on the derivative (bench-4); the map
+  unit's proof and three bad copies (proof-1); the first synthesis, two floorplan arrangements and
+  the placed slack (place-3); three layouts to the final report with every project report on the
+  kept one, fill timing included (route-6); the metal-only ECO trial (eco-4); the derivative's
+  record sign-off (signoff-8).
+- Not run for release 3.0 yet: `--release` sign-off from clean clones of every block and grade,
+  the kit's whole DRC deck on the derivative's GDS, sign-off on the ECO trial's layout, the
+  five-lane tracker on the derivative, and a comparison of the derivative's SPEF with sign-off's
+  extraction.
 - Run on release 2.0: the bench groups, coverage and mutants at both lane counts and both grades,
   and the survivor proofs by hand (bench-3); the per-stage slack at placement and the test pins'
   paths (place-2); nine layouts to the final report with the project's reports, and on the kept
