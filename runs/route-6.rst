@@ -63,7 +63,9 @@ script gave release 2.0's netlist, DEF and GDS layers (run digest-1). Try 3 then
 function within its bar.
 
 Try 3 loses 0.16 ns of function setup against try 2, in a tracker lane's sum, and keeps 0.749 ns.
-No further try was made for setup: the bar is 0.
+No further try was made for setup: the bar is 0. Outside the arithmetic its stages keep at least
+1.385 ns (``port scan_out``), above the 1.221 ns that the spare bars were read from, so the bars
+still hold for it.
 
 The kept layout
 ---------------
