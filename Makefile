@@ -245,7 +245,7 @@ eco-signoff:
 	@sed -e 's|^def = "$(FINAL_DEF)"$$|def = "$(METAL_ECO)/final.def"|' -e 's|^gds = "$(FINAL_GDS)"$$|gds = "$(METAL_ECO)/final.gds"|' \
 	  $(SIGNOFF_CONFIG) > $(ECO_SIGNOFF_CONFIG)
 	@grep -q '^def = "$(METAL_ECO)/final.def"$$' $(ECO_SIGNOFF_CONFIG) && grep -q '^gds = "$(METAL_ECO)/final.gds"$$' $(ECO_SIGNOFF_CONFIG)
-	signoff run $(ECO_SIGNOFF_CONFIG) $(if $(ECO_SIGNOFF_CHECKS),--only $(ECO_SIGNOFF_CHECKS)) --out build/signoff/metal_eco
+	signoff run $(ECO_SIGNOFF_CONFIG) $(if $(ECO_SIGNOFF_CHECKS),--only $(ECO_SIGNOFF_CHECKS)) --out build/signoff/metal_eco$(if $(filter crepe_tip,$(BLOCK)),,_8k)
 
 # Slack through the spare cells that the change uses, in every mode at slow and fast.
 eco-paths:
