@@ -31,5 +31,7 @@ The first ``make eco-scan-sim`` failed because the trial list states no chain le
 second because the scan shift bench was built without the derivative's define; the Makefile now
 passes it. The run with the stitcher's lengths passed.
 
-Not run: sign-off on the changed layout (``make eco-signoff``), which release 2.0's trial ran
-(run eco-3).
+Sign-off's layout checks on the changed layout (``make BLOCK=crepe_tip_8k eco-signoff``, the
+derivative's configuration with the ECO's DEF and GDS) passed: routing, antenna, DRC (without the
+extra rules) and LVS, ``SIGNOFF PARTIAL crepe_tip_8k (not signed off): 4 passed``. The whole
+sign-off on the changed layout, which release 2.0's trial ran (run eco-3), was not run.
