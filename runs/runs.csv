@@ -38,3 +38,4 @@ route-6,2026-12-27,final,0.749,0,0.074,0,0,,,crepe_tip_8k try 3 kept (tries 1 an
 eco-4,2026-12-27,metal eco,,,,,,,,crepe_tip_8k trial with two inverters on u_config.write_payload_q[10]; base layers equal; equivalent; spares within bars; chains shift
 signoff-8,2026-12-27,sign-off,0.749,,0.074,,0,509493,,crepe_tip_8k --record on route-6 try 3: SIGNOFF PASS 30 checks; 39.82 mW at typical
 proof-1,2026-12-27,formal,,,,,,,,crepe_tip_8k map unit: no bank access in consecutive cycles and capture at the second edge after the read, PASS in 146 s (abc pdr, z3); three bad copies fail
+release-7,2026-12-27,sign-off,,,,,,,,--release from clean clones: crepe_tip 125 and 100 MHz (0d45962) and crepe_tip_8k (8d74a41) each SIGNOFF PASS with 31 checks; crepe_tip equal to release 2.0's digest
