@@ -100,7 +100,7 @@ targets; release 2.0's figure at 125 MHz in the last column:
 
 | Target | Bar | Measured | Release 2.0 |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS with `--release` | SIGNOFF PASS with `--record`, 30 checks (signoff-8); `--release` not run yet | PASS |
+| Sign-off | SIGNOFF PASS with `--release` | SIGNOFF PASS with `--release` from a clean clone, 31 checks (release-7) | PASS |
 | Setup at slow, `func`, 8 ns | at least 0 at every corner | +0.749 ns slow, +2.108 typical, +2.526 fast | +0.684 |
 | Setup in `shift` | at least 0 | +3.588 ns (`rst_n`'s bound) | +4.578 |
 | Hold at fast, both modes | at least 50 ps | +0.074 ns | 0.071 |
@@ -119,9 +119,11 @@ targets; release 2.0's figure at 125 MHz in the last column:
 | Spares | every reach within bars derived at 8 ns | 84 clusters, every function within its bar | 119 clusters |
 
 The clock and drop figures are the project's own reports at sign-off's corners. Sign-off with
-`--record` passed on the kept layout (run signoff-8). Not done yet: sign-off with `--release` from
-clean clones on the derivative and on both grades of crepe_tip under the limits that now hold
-the power goals, the kit's whole DRC deck on the derivative's GDS, and the release.
+`--record` passed on the kept layout (run signoff-8), and `make signoff` from clean clones gave
+SIGNOFF PASS with `--release` for the derivative and for both grades of crepe_tip, under the
+limits that now hold the power goals and with crepe_tip's rebuild equal to release 2.0's digest
+(run release-7). Not done yet: the kit's whole DRC deck on the derivative's GDS, and the release
+itself, which names its commit once that deck has run.
 
 ## Release 2.0 targets
 
@@ -309,10 +311,11 @@ proof (`make map-proof`) needs SymbiYosys and Z3, which it runs with abc pdr and
   the placed slack (place-3); three layouts to the final report with every project report on the
   kept one, fill timing included (route-6); the metal-only ECO trial (eco-4); the derivative's
   record sign-off (signoff-8).
-- Not run for release 3.0 yet: `--release` sign-off from clean clones of every block and grade,
-  the kit's whole DRC deck on the derivative's GDS, sign-off on the ECO trial's layout, the
-  five-lane tracker on the derivative, and a comparison of the derivative's SPEF with sign-off's
-  extraction.
+- Also run: `--release` sign-off from clean clones of every block and grade (release-7), and
+  sign-off's routing, antenna, DRC and LVS checks on the ECO trial's layout (eco-4).
+- Not run for release 3.0 yet: the kit's whole DRC deck on the derivative's GDS, the whole
+  sign-off on the ECO trial's layout, the five-lane tracker on the derivative, and a comparison
+  of the derivative's SPEF with sign-off's extraction.
 - Run on release 2.0: the bench groups, coverage and mutants at both lane counts and both grades,
   and the survivor proofs by hand (bench-3); the per-stage slack at placement and the test pins'
   paths (place-2); nine layouts to the final report with the project's reports, and on the kept
