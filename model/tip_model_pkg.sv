@@ -634,9 +634,12 @@ package tip_model_pkg;
       longint den = 2 * middle - left - right;
       longint diff = right - left;
       longint size;
-      if (den == 0)
+      if (diff == 0)
         return 0;
-      size = ((diff < 0 ? -diff : diff) * 512) / den;
+      if (den <= 0 || (diff < 0 ? -diff : diff) >= den)
+        size = 512;
+      else
+        size = ((diff < 0 ? -diff : diff) * 512) / den;
       return diff < 0 ? -size : size;
     endfunction
 
@@ -676,14 +679,15 @@ package tip_model_pkg;
       if (lane_sum[centre] == lane_sum[peak])
         peak = centre;
 
-      // Offset per axis
-      if (peak == centre) begin
+      // Offset per axis: the centre row or column's fit where the peak is not offset on the axis
+      if (lane_dx(peak) == 0)
         d_x = fit(lane_sum[lane_of(-1, 0)], lane_sum[centre], lane_sum[lane_of(1, 0)]);
-        d_y = fit(lane_sum[lane_of(0, -1)], lane_sum[centre], lane_sum[lane_of(0, 1)]);
-      end else begin
+      else
         d_x = 1024 * lane_dx(peak);
+      if (lane_dy(peak) == 0)
+        d_y = fit(lane_sum[lane_of(0, -1)], lane_sum[centre], lane_sum[lane_of(0, 1)]);
+      else
         d_y = 1024 * lane_dy(peak);
-      end
 
       next_x = next_shift(frame_shift_x, d_x);
       next_y = next_shift(frame_shift_y, d_y);

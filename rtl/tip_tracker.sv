@@ -242,10 +242,10 @@ module tip_tracker #(
       negative <= far_sum < near_sum;
     end
     if (fit_x) begin
-      target_x <= (best_lane == 4'(CENTRE)) ? fine : coarse_x;
+      target_x <= (coarse_x == 12'sd0) ? fine : coarse_x;
     end
     if (fit_y) begin
-      target_y <= (best_lane == 4'(CENTRE)) ? fine : coarse_y;
+      target_y <= (coarse_y == 12'sd0) ? fine : coarse_y;
     end
     if (frame_end) begin
       best_lane <= NO_PEAK;
