@@ -137,7 +137,7 @@ write_verilog $::env(RESULTS_DIR)/3_1_uncloned.v
 # A register whose loads, counted through buffers and inverters, are over the limit gets copies,
 # each driving one group of its loads by place; inverted loads move to Q_N. The scan load stays
 # with the source. Copies can overload the registers that feed them, so the pass repeats. The
-# synchronizer stages are never copied.
+# registers that sample the reset's assertion are never copied.
 proc scan_successor {net} {
   foreach iterm [$net getITerms] {
     if {[[$iterm getMTerm] getName] eq "SCD"} { return $iterm }
@@ -181,11 +181,18 @@ proc is_scan_leaf {leaf} {
   expr {[[$pin getMTerm] getName] eq "SCD"}
 }
 
+proc never_cloned {inst} {
+  foreach pattern $::env(NEVER_CLONED) {
+    if {[string match $pattern [$inst getName]]} { return 1 }
+  }
+  return 0
+}
+
 set copies 0
 for {set pass 1} {$pass <= 4} {incr pass} {
   set cloned 0
   foreach inst [$block getInsts] {
-    if {![is_register $inst] || [string match $::stages [$inst getName]]} continue
+    if {![is_register $inst] || [never_cloned $inst]} continue
     set leaves [register_loads $inst]
     if {[llength $leaves] <= $limit} continue
     set functional [lmap leaf $leaves { if {[is_scan_leaf $leaf]} continue else { set leaf } }]
@@ -220,5 +227,10 @@ for {set pass 1} {$pass <= 4} {incr pass} {
   if {$cloned == 0} break
 }
 puts "clone: $copies copies, [sweep_repeaters] idle buffers and inverters removed"
+foreach inst [$block getInsts] {
+  if {[is_register $inst] && [never_cloned $inst]} {
+    puts "clone: [$inst getName] kept single with [llength [register_loads $inst]] loads"
+  }
+}
 puts "scan: chains of [join [lmap chain [lsort -integer [array names ::chain_flops]] { llength $::chain_flops($chain) }] {, }] flops"
 global_connect

@@ -54,6 +54,10 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export SCAN_CHAINS = 8
 # Neither cloned nor last in a chain.
 export SYNCHRONIZER_STAGES = u_reset_sync.stage*
+# The registers that sample the reset's assertion, which falls at any moment: two copies could take
+# it in different cycles, so none is copied. The unit reset registers behind the root take its
+# copies' place.
+export NEVER_CLONED = u_reset_sync.stage* u_reset_sync.reset_root*
 export MAX_REGISTER_LOADS = 24
 # Cloning aims below the limit, because repair later copies gates and so adds loads.
 export CLONE_REGISTER_LOADS = 20
