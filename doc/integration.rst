@@ -329,7 +329,8 @@ Reset, scan and test
 - ``rst_n`` is asynchronous and active low. The block synchronizes its release in two stages
   and resets everything else synchronously from them. Hold it low for at least 2 cycles of
   ``clk`` with the clock running. The first word is accepted 4 cycles after the cycle in which
-  ``rst_n`` rises. Tables in the SRAMs survive reset. (Interface specification, Reset.)
+  ``rst_n`` rises. Tables in the SRAMs survive reset. (Interface specification, Reset.) The chip
+  holds the laser controller off until the block's first reset has acted.
 - The synchronizer, its root register and the gates in front of them are placed beside the
   ``rst_n`` pin, 20 um inside the west edge, after global placement. Placed by its loads, the
   synchronizer sat 1.7 mm east of the pin (run route-3), and the bound's path crossed that
@@ -388,13 +389,13 @@ The SRAMs are not on the chains, and their BIST pins are tied off.
 Stream
 ------
 
-- The sensor receiver must keep frames 256 cycles apart (a frame start sooner is refused and
-  the frame is lost) and leave one cycle without a frame start after the last configuration
-  word of a gap.
+- The sensor receiver must keep frames 256 cycles apart, and at least W + 24 cycles after the
+  first pixel of a short frame (a frame start sooner is refused and the frame is lost), and
+  leave one cycle without a frame start after the last configuration word of a gap.
 - A Planck table load needs W + 15 + n cycles of gap for n words after a frame of width W.
 - The laser controller receives each temperature W + 20 cycles after its pixel, and the frame
-  status 36 cycles after the frame's last pixel, before the last line's temperatures when W is
-  above 15. A temperature of 0xFFFF means a saturated ratio, not a reading.
+  status 36 cycles after the frame's last pixel, before the temperatures of the frame's last
+  W - 16 pixels. A temperature of 0xFFFF means a saturated ratio, not a reading.
 - The tracker uses plain correlation sums. On scenes with a strong brightness gradient its shift
   runs to the clamp. The controller can hold the shift with the CONTROL register and set it with
   SHIFT_X and SHIFT_Y.

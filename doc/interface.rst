@@ -311,7 +311,7 @@ Registers
      - MONITOR: with the tracker disabled, report the peak without updating the shift
 
 The registers are pending values, which a frame takes at its start. SHIFT_X and SHIFT_Y
-are commands: a value written replaces, at the next frame start, the shift that the tracker
+are commands: a value written replaces, at the next accepted frame start, the shift that the tracker
 would give that axis. Range checks look at the register's own bits only, since the bits
 above are ignored: value [8:0] for WIDTH, and for HEIGHT value [8:0] in crepe_tip and
 value [9:0] in crepe_tip_8k. Registers cannot be read.
@@ -337,7 +337,8 @@ Entry i (0 to 255) holds field 0, the temperature T_i (unsigned 12.4 K), and fie
 slope S_i (signed 16-bit two's complement, in 1/16 K per ratio bin). A Planck data word in
 cycle v is written only if v >= tl + W + 15, where tl is the last pixel of the most recent
 frame and W its width; an earlier one is dropped. Writes are always accepted before the
-first frame after reset. Loading n Planck words after a frame of width W therefore needs a
+first frame after reset. The frame that ended never reads a word written in its gap.
+Loading n Planck words after a frame of width W therefore needs a
 gap of at least W + 15 + n cycles, guard included, so a full table (512 words) after a
 64-wide frame needs a gap of 591 cycles, and at the minimum gap of 256 no Planck
 word can be written after a frame with W >= 241.
@@ -521,15 +522,15 @@ the input order.
    * - [31]
      - frame start (sigma = 0)
 
-``out_data`` holds its last value while ``out_valid`` is 0, and is 0 after reset.
+``out_data`` holds its last value while ``out_valid`` is 0, and is 0 from cycle c + 3 of a reset.
 
 Status word
 -----------
 
 The status word of a frame leaves on ``out_stat_data`` with ``out_stat_valid`` = 1 in
-cycle tl + 36, where tl is its last pixel, once the tracker's update is known. For W > 15
-it leaves before the frame's last results. ``out_stat_data`` holds its value otherwise,
-and is 0 after reset.
+cycle tl + 36, where tl is its last pixel, once the tracker's update is known. The results of
+the frame's last W - 16 pixels leave after it. ``out_stat_data`` holds its value otherwise,
+and is 0 from cycle c + 3 of a reset.
 
 .. list-table::
    :header-rows: 1
@@ -573,11 +574,10 @@ In crepe_tip, where CONTROL [1] is never written with 1, ``out_valid``, ``out_da
 Reset
 -----
 
-``rst_n`` may fall at any time. Let cycle c be the cycle in which it falls. Results of
-words presented before cycle c still leave in cycles c + 1 and c + 2, unchanged. From
-cycle c + 3 on, ``out_valid`` and ``out_stat_valid`` are 0, the frames in flight are
-abandoned without further results or a status word, and the registers hold their reset
-values. Words presented in cycle c and later are ignored (they are not counted as
+``rst_n`` may fall at any time. Let cycle c be the cycle in which it falls. Results and
+status words due in cycles c + 1 and c + 2 still leave, unchanged. From cycle c + 3 on,
+``out_valid`` and ``out_stat_valid`` are 0, the frames in flight are abandoned without
+further results or a status word, and the registers hold their reset values. Words presented in cycle c and later are ignored (they are not counted as
 dropped, and reset clears the GAP and DROP history), except that a frame start in cycle c
 still discards a configuration word from cycle c - 1 under the guard rule. Every other
 configuration word presented before cycle c completes its write in full. The map and the Planck table are
@@ -590,7 +590,7 @@ is the first one accepted. (If ``rst_n`` rises within the synchronizer's recover
 of an edge, r may move by one cycle.) The first frame after reset is accepted, with frame number 0,
 and the Planck window is open. A frame that is in progress when rst_n falls ends with the
 last pixel presented before cycle c. At power-up the tables hold unknown values and must
-be loaded before use.
+be loaded before use. Until cycle c + 3 of the first reset the outputs are undefined.
 
 ``test_mode`` = 1 bypasses the reset synchronizer, so that a tester controls the reset
 from ``rst_n`` without the synchronizer's delay (the root and unit reset registers still
