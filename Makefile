@@ -70,7 +70,7 @@ flow_setting = $(shell sed -n 's/^export $(1) = //p' $(FLOW_CONFIG))
 CHECK_ENV = MACRO_HALO=$(call flow_setting,MACRO_HALO) MACRO_PIN_HALO=$(call flow_setting,MACRO_PIN_HALO) \
             SCAN_CHAINS=$(call flow_setting,SCAN_CHAINS) SYNCHRONIZER_STAGES='$(call flow_setting,SYNCHRONIZER_STAGES)' \
             MAX_REGISTER_LOADS=$(call flow_setting,MAX_REGISTER_LOADS) UTILISATION_MIN=50 UTILISATION_MAX=65 \
-            FUNC_SDC=$(GRADE_SDC_DIR)/func.sdc
+            FUNC_SDC=$(GRADE_SDC_DIR)/func.sdc ASYNC_INPUTS=rst_n
 LAYOUT ?= $(OUT)/placed.def
 # The stage that the reports on the final layout wait for; a changed layout names its own.
 FINAL_STAGE ?= final
@@ -309,6 +309,8 @@ check-placed: place
 	  $(call pnr_script,$(OUT)/check_placed.$$(basename $$sdc .sdc).log,scripts/check_placed.tcl) > /dev/null \
 	  || { grep -E "^FAIL|check_placed" $(OUT)/check_placed.$$(basename $$sdc .sdc).log; exit 1; }; \
 	  grep "^check_placed" $(OUT)/check_placed.$$(basename $$sdc .sdc).log; done
+	@rm -f $(OUT)/async_samplers.log; $(CHECK_ENV) LAYOUT_DEF=$(LAYOUT) $(call pnr_script,$(OUT)/async_samplers.log,scripts/check_async_samplers.tcl) > /dev/null; \
+	  status=$$?; grep -E "^(  |FAIL|async_samplers)" $(OUT)/async_samplers.log || tail -5 $(OUT)/async_samplers.log; exit $$status
 
 check-floorplan: place
 	@$(CHECK_ENV) LAYOUT_DEF=$(LAYOUT) $(call pnr_script,$(OUT)/check_floorplan.log,scripts/check_floorplan.tcl) > /dev/null; \
