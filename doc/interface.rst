@@ -12,11 +12,13 @@ it is part of the RTL; both speed grades of release 2.0 behave alike in every cy
 Blocks
 ------
 
-The note specifies two blocks built from one RTL. ``crepe_tip`` is release 2.0, and nothing
-here changes it in any cycle or bit. ``crepe_tip_8k`` is its derivative with a larger map and
-wider tracker sums, built from the same sources with the define ``TIP_8K``. It has the same
-ports in the same order and on the same edges, the same modes, and the same latencies and
-cycle behaviour, and it runs at 125 MHz. It differs from crepe_tip in these items only:
+The note specifies two blocks built from one RTL. ``crepe_tip`` is release 2.0 with one change
+of function, the tracker's fit on an axis on which the peak is not offset (section Tracker).
+Section Status word says where its outputs differ from release 2.0's. ``crepe_tip_8k`` is its
+derivative with a larger map and wider tracker sums, built from the same sources with the
+define ``TIP_8K``. It has the same ports in the same order and on the same edges, the same
+modes, and the same latencies and cycle behaviour, and it runs at 125 MHz. It differs from
+crepe_tip in these items only:
 
 .. list-table::
    :header-rows: 1
@@ -468,12 +470,30 @@ enable is 1. Its update is computed after its last pixel:
 
 - The peak is the lane with the largest sum. Ties go to the centre if it is among the
   largest, otherwise to the lowest lane number.
-- Peak at the centre: per axis, with L, M, R the sums of the lanes at -1, 0, +1 on that
-  axis (the other offset 0), ``den = 2M - L - R``. If den = 0 the offset d is 0; otherwise
-  ``d = sign(R - L) * floor(abs(R - L) * 512 / den)``, in 1/1024 px, -512 to 512.
-- Peak elsewhere: d = 1024 x the peak's offset on each axis. No fit is made, so the
-  missing neighbours of an off-centre peak with LANES = 5 never matter.
+- Per axis, the offset d (in 1/1024 px) is 1024 x the peak's offset on that axis if that
+  offset is -1 or +1.
+- On an axis on which the peak's offset is 0, at the centre or not, d is fitted with a
+  parabola through the centre row (x) or the centre column (y). L, M and R are the sums of
+  the lanes at -1, 0 and +1 on that axis with the other offset 0, which both lane counts
+  have. With ``den = 2M - L - R`` and ``N = abs(R - L)``, d is given by the table below.
 - Per axis: ``s_new = clamp(s + ((d - s) >> 2), -512, 511)``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fit
+     - d
+   * - N = 0
+     - 0
+   * - den <= 0 (a flat or inverted parabola), or N >= den
+     - ``sign(R - L) * 512``, half a pixel toward the larger neighbour
+   * - 0 < N < den
+     - ``sign(R - L) * floor(N * 512 / den)``
+
+d therefore lies in -512 to 512 on a fitted axis. At a centre peak M is at least L and R, so
+den is at least N, and the table gives ``sign(R - L) * floor(N * 512 / den)`` wherever den > 0
+and 0 where L = M = R. Off the centre a neighbour can be larger than M, and the second row
+keeps d within half a pixel.
 
 The update is done by cycle tl + 34, where tl is the frame's last pixel, well before the
 next frame can start.
@@ -566,10 +586,13 @@ cycles for every frame of 4,096 pixels, within the frame period of 4,352 cycles.
 the same in crepe_tip_8k, 8,227 cycles at 8,192 pixels, within its frame period of 8,448
 cycles. A monitor frame's status word leaves at the same cycle as any other frame's.
 
-In crepe_tip, where CONTROL [1] is never written with 1, ``out_valid``, ``out_data``,
-``out_stat_valid`` and ``out_stat_data`` are those of release 1.2 in every cycle, with
-``test_mode`` and ``scan_en`` at 0. Each layout stitches its own scan chains, so the
-``scan_out`` sequences of one release differ from another's.
+In crepe_tip, with CONTROL [1] never written with 1 and ``test_mode`` and ``scan_en`` at 0,
+``out_valid``, ``out_data``, ``out_stat_valid`` and ``out_stat_data`` are those of release 1.2
+and release 2.0 in every cycle up to the first updating frame whose peak is off the centre on
+exactly one axis and whose fit on the other axis is not 0. From that frame's status word on,
+the shift can differ from theirs, and so can the registered band B and the temperatures of
+the frames after it. Each layout stitches its own scan chains, so the ``scan_out`` sequences
+of one release differ from another's.
 
 Reset
 -----

@@ -14,8 +14,10 @@ two cycles, and its tracker sums have 37 bits. The define is resolved by the pre
 the units and the package ``tip_pkg``, as ``TIP_LANES`` is, and the top module takes its name
 from it too. A package parameter must not pick the code through a conditional generate,
 because the generate block would add a scope to crepe_tip's instance names. Without the define
-every instance, register, generate block, net and width must be release 2.0's, so that
-crepe_tip's synthesized netlist stays that of release 2.0. The sections up to Memories give the
+every instance, register, generate block, net and width is release 2.0's but in the tracker,
+whose fit on an axis on which the peak is not offset changed the shift's target selection and
+added two registers to the divider (section Units and pipeline). The synthesized netlist of
+crepe_tip is therefore no longer release 2.0's. The sections up to Memories give the
 derivative's differences. Those from Speed grades on describe crepe_tip's layout.
 
 Units and pipeline
@@ -88,19 +90,29 @@ The lane sums have 36 bits in crepe_tip and 37 bits in crepe_tip_8k, and every o
 them widens with them. The peak search compares whole sums, and the fit's L, M, R and
 numerator abs(R - L) have the sums' width. The denominator 2M - L - R has two bits more (38 and
 39 bits) and the divider's remainder three more (39 and 40 bits). At a centre peak the
-numerator never exceeds the denominator, so the quotient has 10 bits in both blocks. In
-crepe_tip_8k the wider compare and divider keep crepe_tip's cycles, so the report stays at
-tl + 31, and the three spare cycles up to tl + 34 are the reserve for these paths at 8 ns. None
-of them is spent. Placed at 8 ns, the lanes' sums keep 0.897 ns and the divider 1.069 ns (run
-place-3).
+numerator never exceeds the denominator. On an axis on which an off-centre peak is not offset,
+the fit takes the centre row or column, whose numerator can exceed the denominator and whose
+denominator can be zero or negative (top bit set). The divider's first step sets a flag in
+either case, and the quotient is then held at 512, half a pixel toward the larger neighbour,
+as the interface specification's rule gives. The flag is needed because the later quotient
+bits mean nothing there and the doubled remainder could overflow its width. The quotient
+therefore has 10 bits in both blocks. In crepe_tip_8k the wider compare and divider keep
+crepe_tip's cycles, so the report stays at tl + 31, and the three spare cycles up to tl + 34
+are the reserve for these paths at 8 ns. None of them is spent. Placed at 8 ns, the lanes'
+sums keep 0.897 ns and the divider 1.069 ns (run place-3).
 
 The sums are plain products without mean removal, as the requirements define them. On a scene
 with a strong intensity gradient across the region (a hot spot on a sloped background, as in
 the bench's workload) the largest sum then lies at an edge lane, in the direction in which the
 image grows brighter, and the shift walks to its clamp instead of to the true offset. The model
-and the RTL agree on this; it is a limit of the method, noted for the laser-loop integration,
-and the tracker converges as intended on scenes without such a gradient (bench run
-``tracker``).
+and the RTL agree on this. It is a limit of the method, noted for the laser-loop integration.
+On scenes without such a gradient the shift settles near the offset, but short of it by up to
+about half, because the three-point fit is biased toward the whole pixel (run bench-5). An
+offset of up to half a pixel on one axis is registered too when the peak lies on the other
+axis's neighbour lane. A hot spot with band B 0.30 px right of band A and 0.50 px below it
+peaks at the lane below the centre, and its shift settles at 0.291 px on x, with y at its
+clamp of 511/1024 px (bench run ``tracker``, crepe_tip with either lane count and
+crepe_tip_8k).
 
 Units of crepe_tip_8k
 ~~~~~~~~~~~~~~~~~~~~~
@@ -846,3 +858,7 @@ frame-end cycles stay spare.
      - 3,308.16
      - 1,459.08
      - 4,826,870
+
+After both freezes the tracker's fit on an axis on which the peak is not offset changed the RTL
+of both blocks (section Units and pipeline), for the failing bench case recorded in run
+bench-5. It adds no stage and no cycle, and the update is still done by tl + 34.

@@ -39,3 +39,4 @@ eco-4,2026-12-27,metal eco,,,,,,,,crepe_tip_8k trial with two inverters on u_con
 signoff-8,2026-12-27,sign-off,0.749,,0.074,,0,509493,,crepe_tip_8k --record on route-6 try 3: SIGNOFF PASS 30 checks; 39.82 mW at typical
 proof-1,2026-12-27,formal,,,,,,,,crepe_tip_8k map unit: no bank access in consecutive cycles and capture at the second edge after the read, PASS in 146 s (abc pdr, z3); three bad copies fail
 release-7,2026-12-27,sign-off,,,,,,,,--release from clean clones: crepe_tip 125 and 100 MHz (0d45962) and crepe_tip_8k (8d74a41) each SIGNOFF PASS with 31 checks; crepe_tip equal to release 2.0's digest
+bench-5,2026-12-28,bench,,,,,,,,tracker fit on an axis on which the peak is not offset: a hot spot 0.30 px right and 0.50 px down settles at s_x 298 and s_y 511 in crepe_tip at 9 and 5 lanes and in crepe_tip_8k (s_x 0 before the mend); degenerate fits and a wide denominator in the tracker run; lines and branches 100 %; mutants 29/30 and 19/20 with the two known survivors; 14 hand mutants of the new logic caught

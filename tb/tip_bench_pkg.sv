@@ -1379,6 +1379,36 @@ package tip_bench_pkg;
       return sum;
     endfunction
 
+    // FIT
+    // The offset of one axis from the sums at -1, 0 and +1 on it, in 1/1024 px
+    function longint parabola(longint left, longint middle, longint right);
+      longint den = 2 * middle - left - right;
+      longint size = right > left ? right - left : left - right;
+      if (size == 0)
+        return 0;
+      if (den <= 0 || size >= den)
+        return right > left ? 512 : -512;
+      size = size * 512 / den;
+      return right > left ? size : -size;
+    endfunction
+
+    function string fit_case(longint left, longint middle, longint right);
+      longint den = 2 * middle - left - right;
+      longint size = right > left ? right - left : left - right;
+      if (size == 0)
+        return den < 0 ? "inverted and level" : "level";
+      if (den == 0)
+        return "flat";
+      if (den < 0)
+        return "inverted";
+      return size >= den ? "difference above the denominator" : "within the denominator";
+    endfunction
+
+    function int approach(int shift, longint d);
+      longint moved = longint'(shift) + ((d - longint'(shift)) >>> 2);
+      return int'(moved < -512 ? -512 : moved > 511 ? 511 : moved);
+    endfunction
+
     // TIES
     // Band A is high where k = (step_x * x + step_y * y) mod period is 0 and band B where k is
     // phase_b, so every lane whose offset moves k by phase_b gets the same, largest sum.
@@ -1425,13 +1455,21 @@ package tip_bench_pkg;
     endtask
 
     // Frame f of an edge peak: the peak's axis has reached its clamp, and the other axis has
-    // moved a quarter of the way to 0 (d = 0), as no fit is made.
-    task expect_edge_peak(int f, bit on_x, int clamp);
+    // moved a quarter of the way to the fit of the centre column or row, from the scene's sums.
+    task expect_edge_peak(int f, bit on_x, int clamp, scene_t scene);
       logic [31:0] earlier = status_of(f - 1);
       logic [31:0] status = status_of(f);
       int other_earlier = on_x ? status_shift_y(earlier) : status_shift_x(earlier);
       int other = on_x ? status_shift_y(status) : status_shift_x(status);
-      int expected = other_earlier + ((0 - other_earlier) >>> 2);
+      longint d;
+      int expected;
+
+      table_from_scene(scene);
+      if (on_x)
+        d = parabola(table_lane_sum(0, -1), table_lane_sum(0, 0), table_lane_sum(0, 1));
+      else
+        d = parabola(table_lane_sum(-1, 0), table_lane_sum(0, 0), table_lane_sum(1, 0));
+      expected = approach(other_earlier, d);
       expect_that((on_x ? status_shift_x(status) : status_shift_y(status)) == clamp && other == expected,
                   $sformatf("status word %0d: %s clamps at %0d and the other axis goes to %0d: %s", f, on_x ? "x" : "y",
                             clamp, expected, status_text(status)));
@@ -1471,9 +1509,111 @@ package tip_bench_pkg;
       tracker_frames(scene, 1);
     endtask
 
+    // FITS OFF THE PEAK
+    // Table frames whose peak is the lane below the centre, or the lane right of it with on_y, so
+    // that the other axis takes the fit of the centre row or column. Band A has spikes every fourth
+    // pixel along that axis, on every fifth line in two sets. Band B one line further on pairs
+    // with the first set for the peak. Band B on the lines of the second set, at left, middle and
+    // right of each spike, gives the fit its three sums. No other pair lies within one pixel.
+    string fit_names[$];
+    int fit_frames[$];
+    int fit_peaks[$];
+    bit fit_on_y[$];
+    longint fit_offsets[$];
+
+    task fit_frame(string kind, bit on_y, int left, int middle, int right);
+      string name = $sformatf("%s fit off the peak, %s", on_y ? "y" : "x", kind);
+      scene_t scene = uniform_scene(0, 0);
+      longint sum[3];
+      int peak;
+      int tied;
+
+      for (int p = 0; p < 32 * 24; p++) begin
+        int along = on_y ? p / 32 : p % 32;
+        int across = on_y ? p % 32 : p / 32;
+        int a = 0;
+        int b = 0;
+        if (along % 4 == 2 && across % 5 == 0)
+          a = 200;
+        if (along % 4 == 2 && across % 5 == 1)
+          b = 250;
+        if (along % 4 == 2 && across % 5 == 3)
+          a = 100;
+        if (across % 5 == 3)
+          case (along % 4)
+            1: b = left;
+            2: b = middle;
+            3: b = right;
+            default: ;
+          endcase
+        table_a[p] = 20 + 4 * a;
+        table_b[p] = 20 + 4 * b;
+      end
+
+      for (int offset = -1; offset <= 1; offset++)
+        sum[offset + 1] = on_y ? table_lane_sum(0, offset) : table_lane_sum(offset, 0);
+      peak = table_peak(tied);
+      expect_that(peak == (on_y ? lane_at(1, 0) : lane_at(0, 1)) && $countones(tied) == 1
+                  && fit_case(sum[0], sum[1], sum[2]) == kind,
+                  $sformatf("%s: peak lane %0d, sums %0d, %0d, %0d (%s)", name, peak, sum[0], sum[1], sum[2],
+                            fit_case(sum[0], sum[1], sum[2])));
+
+      fit_names.push_back(name);
+      fit_frames.push_back(tracker_sent);
+      fit_peaks.push_back(peak);
+      fit_on_y.push_back(on_y);
+      fit_offsets.push_back(parabola(sum[0], sum[1], sum[2]));
+      scene.kind = SCENE_TABLE;
+      tracker_frames(scene, 1);
+    endtask
+
+    // HOT SPOT
+    // Band A is 3,500 counts with sigma 2 px at (31.3, 30.7) on a background of 200, and band B
+    // is 0.8 of band A moved 0.30 px right and 0.50 px down, both truncated.
+    function void hot_spot_table();
+      for (int p = 0; p < 64 * 64; p++) begin
+        real dx_a = real'(p % 64) - 31.3;
+        real dy_a = real'(p / 64) - 30.7;
+        real dx_b = dx_a - 0.30;
+        real dy_b = dy_a - 0.50;
+        table_a[p] = $rtoi(200.0 + 3500.0 * $exp(-(dx_a * dx_a + dy_a * dy_a) / 8.0));
+        table_b[p] = $rtoi(0.8 * (200.0 + 3500.0 * $exp(-(dx_b * dx_b + dy_b * dy_b) / 8.0)));
+      end
+    endfunction
+
+    // WIDE DENOMINATOR
+    // Bright column stripes over the frame limit under a gain of 3.75: the centre's sum is at
+    // least 2^(ACC_W - 1) and its neighbours on x are far smaller, so the x fit's denominator
+    // needs bit ACC_W of the divisor while its top bit stays clear. Band B's last column gives
+    // the right lane a small sum, and the fit a small quotient.
+    localparam int STRIPE_GAIN = 16'hF000;
+    localparam int STRIPE_HEIGHT = 3 * MAP_PIXELS / 128;
+
+    function void stripe_table();
+      for (int p = 0; p < MAP_PIXELS; p++) begin
+        table_a[p] = p % 2 == 0 ? 4095 : 0;
+        table_b[p] = p % 2 == 0 || p % 64 == 63 ? 4095 : 0;
+      end
+    endfunction
+
+    function longint stripe_lane_sum(int dx, int dy);
+      longint sum = 0;
+      for (int p = 64; p < (STRIPE_HEIGHT - 1) * 64; p++)
+        if (p % 64 >= 1 && p % 64 <= 62)
+          sum += longint'(correct(table_a[p % MAP_PIXELS], 0, STRIPE_GAIN) >> 2)
+               * longint'(correct(table_b[(p + dy * 64 + dx) % MAP_PIXELS], 0, STRIPE_GAIN) >> 2);
+      return sum;
+    endfunction
+
     task test_tracker();
+      localparam int HOT_SPOT_FRAMES = 24;
+      localparam int HOT_SPOT_LOW = 256;    // 0.25 px
+      localparam int HOT_SPOT_HIGH = 358;   // 0.35 px
       scene_t scene;
       int phase_end[8];
+      int hot_spot_first;
+      longint stripe_sum[3];
+      longint stripe_den;
       int peak;
       logic [31:0] status;
 
@@ -1532,6 +1672,62 @@ package tip_bench_pkg;
       tie_frame("checkerboard, the four edge neighbours tied", 3000, 1000, 1, 1, 2, 1);
       tie_frame("diagonal stripes, right and down tied", 3000, 1000, 1, 1, 4, 1);
       near_tie_frame("near tie, the right lanes ahead of the centre by less than 1024", 1776);
+
+      // Fits of the centre row and column at edge peaks, all but one degenerate
+      fit_frame("difference above the denominator", 0, 0, 200, 300);
+      fit_frame("flat", 0, 300, 200, 100);
+      fit_frame("inverted", 0, 250, 100, 50);
+      fit_frame("inverted and level", 0, 200, 100, 200);
+      fit_frame("within the denominator", 0, 100, 300, 200);
+      fit_frame("difference above the denominator", 1, 300, 200, 0);
+      fit_frame("inverted", 1, 50, 100, 250);
+
+      // Hot spot from reset, 64 x 64 frames under a flat map without dark and a linear table
+      run_to(sent_last + 257);
+      set_reset(1'b0);
+      idle(2);
+      set_reset(1'b1);
+      idle(4);
+      map_flat(0, 16'h4000);
+      for (int i = 0; i < 256; i++) begin
+        planck_temp[i] = 256 * i;
+        planck_slope[i] = 256;
+      end
+      load_planck();
+      load_map(0, MAP_PIXELS);
+      write_registers(0, '{64, 64, 16'h8000, 0, 0, 1});
+      idle(1);
+      hot_spot_table();
+      scene = uniform_scene(0, 0);
+      scene.kind = SCENE_TABLE;
+      hot_spot_first = tracker_sent;
+      for (int f = 0; f < HOT_SPOT_FRAMES; f++) begin
+        if (f > 0)
+          run_to(sent_last + 257);
+        send_frame(scene, 64, 64);
+        tracker_sent++;
+      end
+
+      // Bright stripes over the frame limit, the x fit's denominator past 2^ACC_W
+      map_flat(0, STRIPE_GAIN);
+      load_map(0, MAP_PIXELS);
+      write_registers(1, '{STRIPE_HEIGHT});
+      idle(1);
+      stripe_table();
+      for (int offset = -1; offset <= 1; offset++)
+        stripe_sum[offset + 1] = stripe_lane_sum(offset, 0);
+      stripe_den = 2 * stripe_sum[1] - stripe_sum[0] - stripe_sum[2];
+      $display("stripes: x sums %0d, %0d, %0d, den %0d, d %0d", stripe_sum[0], stripe_sum[1], stripe_sum[2], stripe_den,
+               parabola(stripe_sum[0], stripe_sum[1], stripe_sum[2]));
+      expect_that(stripe_sum[1] < 64'd1 << tip_pkg::ACC_W && stripe_den >= 64'd1 << tip_pkg::ACC_W
+                  && stripe_den < 64'd1 << (tip_pkg::ACC_W + 1) && stripe_sum[1] == stripe_lane_sum(0, -1)
+                  && stripe_sum[1] == stripe_lane_sum(0, 1),
+                  $sformatf("stripes: x sums %0d, %0d, %0d give den %0d, to lie in [2^%0d, 2^%0d) with the column tied",
+                            stripe_sum[0], stripe_sum[1], stripe_sum[2], stripe_den, tip_pkg::ACC_W,
+                            tip_pkg::ACC_W + 1));
+      run_past(sent_last + 257);
+      send_frame(scene, 64, STRIPE_HEIGHT);
+      tracker_sent++;
       finish_run();
 
       expect_status_count(tracker_sent);
@@ -1567,7 +1763,7 @@ package tip_bench_pkg;
                     $sformatf("an up-left displacement peaks at the left or upper lane: %s", status_text(status)));
         for (int f = phase_end[4] + 2; f <= phase_end[5]; f++)
           expect_peak(f, peak);
-        expect_edge_peak(phase_end[5], peak == lane_at(-1, 0), -512);
+        expect_edge_peak(phase_end[5], peak == lane_at(-1, 0), -512, tracker_scene(15.5, 11.5, -1.3, -1.3));
       end
       status = status_of(phase_end[5] + 1);
       peak = status[23:20];
@@ -1581,7 +1777,7 @@ package tip_bench_pkg;
                     $sformatf("a down-right displacement peaks at the right or lower lane: %s", status_text(status)));
         for (int f = phase_end[5] + 2; f <= phase_end[6]; f++)
           expect_peak(f, peak);
-        expect_edge_peak(phase_end[6], peak == lane_at(1, 0), 511);
+        expect_edge_peak(phase_end[6], peak == lane_at(1, 0), 511, tracker_scene(15.5, 11.5, 1.3, 1.3));
       end
       status = status_of(phase_end[7]);
       expect_that(registration_step(status_shift_x(status)) == 3 && registration_step(status_shift_y(status)) == 3,
@@ -1594,6 +1790,41 @@ package tip_bench_pkg;
         status = status_of(tie_frames[i]);
         expect_that(status[23:20] === tie_peaks[i][3:0],
                     $sformatf("%s: %s, expected peak lane %0d", tie_names[i], status_text(status), tie_peaks[i]));
+      end
+
+      foreach (fit_frames[i]) begin
+        logic [31:0] earlier = status_of(fit_frames[i] - 1);
+        int shift_x = approach(status_shift_x(earlier), fit_on_y[i] ? 1024 : fit_offsets[i]);
+        int shift_y = approach(status_shift_y(earlier), fit_on_y[i] ? fit_offsets[i] : 1024);
+        status = status_of(fit_frames[i]);
+        expect_that(status[23:20] === fit_peaks[i][3:0] && status_shift_x(status) == shift_x
+                    && status_shift_y(status) == shift_y,
+                    $sformatf("%s: %s, expected peak %0d s (%0d, %0d) from d = %0d", fit_names[i], status_text(status),
+                              fit_peaks[i], shift_x, shift_y, fit_offsets[i]));
+      end
+
+      // The shift settles near the residual on x, short of it by the fit's bias and the last
+      // quarter step, and at the clamp on y, where the peak lane lies.
+      for (int f = hot_spot_first; f < hot_spot_first + HOT_SPOT_FRAMES; f++)
+        expect_peak(f, lane_at(0, 1));
+      status = status_of(hot_spot_first + HOT_SPOT_FRAMES - 1);
+      $display("hot spot: s (%0d, %0d), (%.3f, %.3f) px after %0d frames", status_shift_x(status),
+               status_shift_y(status), real'(status_shift_x(status)) / 1024.0, real'(status_shift_y(status)) / 1024.0,
+               HOT_SPOT_FRAMES);
+      expect_that(status_shift_x(status) >= HOT_SPOT_LOW && status_shift_x(status) <= HOT_SPOT_HIGH
+                  && status_shift_y(status) == 511,
+                  $sformatf("hot spot 0.30 px right and 0.50 px down: %s, expected s_x %0d to %0d and s_y 511",
+                            status_text(status), HOT_SPOT_LOW, HOT_SPOT_HIGH));
+
+      begin
+        logic [31:0] earlier = status_of(tracker_sent - 2);
+        int shift_x = approach(status_shift_x(earlier), parabola(stripe_sum[0], stripe_sum[1], stripe_sum[2]));
+        int shift_y = approach(status_shift_y(earlier), 0);
+        status = status_of(tracker_sent - 1);
+        expect_that(status[23:20] === 4'(lane_at(0, 0)) && status_shift_x(status) == shift_x
+                    && status_shift_y(status) == shift_y,
+                    $sformatf("stripes: %s, expected the centre and s (%0d, %0d) from d = %0d", status_text(status),
+                              shift_x, shift_y, parabola(stripe_sum[0], stripe_sum[1], stripe_sum[2])));
       end
     endtask
 
@@ -2245,21 +2476,6 @@ package tip_bench_pkg;
       end
     endfunction
 
-    function longint parabola(longint left, longint middle, longint right);
-      longint den = 2 * middle - left - right;
-      longint diff = right - left;
-      longint size;
-      if (den == 0)
-        return 0;
-      size = ((diff < 0 ? -diff : diff) * 512) / den;
-      return diff < 0 ? -size : size;
-    endfunction
-
-    function int approach(int shift, longint d);
-      longint moved = longint'(shift) + ((d - longint'(shift)) >>> 2);
-      return int'(moved < -512 ? -512 : moved > 511 ? 511 : moved);
-    endfunction
-
     // Peak and shift update of the sums taken modulo 2^bits, packed as status bits [23:0]
     function logic [23:0] bright_update(int bits, int shift_x, int shift_y);
       longint sum[9];
@@ -2277,13 +2493,14 @@ package tip_bench_pkg;
           peak = lane;
       if (sum[centre] == sum[peak])
         peak = centre;
-      if (peak == centre) begin
+      if (model.lane_dx(peak) == 0)
         d_x = parabola(sum[lane_at(-1, 0)], sum[centre], sum[lane_at(1, 0)]);
-        d_y = parabola(sum[lane_at(0, -1)], sum[centre], sum[lane_at(0, 1)]);
-      end else begin
+      else
         d_x = 1024 * model.lane_dx(peak);
+      if (model.lane_dy(peak) == 0)
+        d_y = parabola(sum[lane_at(0, -1)], sum[centre], sum[lane_at(0, 1)]);
+      else
         d_y = 1024 * model.lane_dy(peak);
-      end
       next_x = approach(shift_x, d_x);
       next_y = approach(shift_y, d_y);
       return {peak[3:0], next_y[9:0], next_x[9:0]};

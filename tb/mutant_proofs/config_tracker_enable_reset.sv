@@ -5,7 +5,7 @@ module config_tracker_enable_reset_lemma (
   input  logic in_valid,
   input  logic [31:0] in_data,
   input  logic [8:0] pending_width,
-  input  logic [8:0] pending_height,
+  input  logic [tip_pkg::HEIGHT_W-1:0] pending_height,
   input  logic frame_tracker_enable,
   input  logic frame_monitor,
   input  logic config_drop
