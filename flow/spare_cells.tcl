@@ -40,15 +40,21 @@ foreach inst [$block getInsts] {
 # The SRAM clock spine is built after the tree, at the clock port's height, with a repeater every
 # SRAM_SPINE_PITCH up to the easternmost SRAM clock pin (sram_clocks.tcl). Where the core is much
 # taller than its logic (crepe_tip_8k), a station can stand in an empty part of the core, so with
-# SPARE_COVER_SPINE = 1 the stations' bins count as occupied too.
+# SPARE_COVER_SPINE = 1 the stations' bins count as occupied too, and so do those of the taps,
+# which stand halfway between the spine and each SRAM's clock pin.
 if {[info exists ::env(SPARE_COVER_SPINE)] && $::env(SPARE_COVER_SPINE)} {
   set port_box [lindex [[lindex [[$block findBTerm clk] getBPins] 0] getBoxes] 0]
   set spine_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
   set east 0
+  set taps 0
   foreach iterm [[$block findNet clk] getITerms] {
     if {![[[$iterm getInst] getMaster] isBlock]} continue
     set box [$iterm getBBox]
-    set east [expr {max($east, ([$box xMin] + [$box xMax]) / 2)}]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set east [expr {max($east, $pin_x)}]
+    dict set occupied [list [expr {$pin_x / $bin}] [expr {($pin_y + $spine_y) / 2 / $bin}]] 1
+    incr taps
   }
   set step [expr {round($::env(SRAM_SPINE_PITCH) * $dbu)}]
   set stations 0
@@ -57,7 +63,7 @@ if {[info exists ::env(SPARE_COVER_SPINE)] && $::env(SPARE_COVER_SPINE)} {
     incr stations
     if {$x + $step / 2 >= $east} break
   }
-  puts "spare_cells: $stations SRAM clock spine stations counted as occupied"
+  puts "spare_cells: $stations SRAM clock spine stations and $taps taps counted as occupied"
 }
 set points [lmap key [lsort [dict keys $occupied]] { list [expr {20.0 * [lindex $key 0] + 10}] [expr {20.0 * [lindex $key 1] + 10}] }]
 

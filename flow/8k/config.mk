@@ -71,8 +71,8 @@ export CLONE_REGISTER_LOADS = 20
 # extent and legalisation (block specification, section Floorplan of crepe_tip_8k).
 export POST_GLOBAL_PLACE_TCL = $(HOOKS)/global_place_post.tcl
 export SPARE_REACH = 155
-# The SRAM clock spine's stations get spares too: the last one stands in the east part of the core,
-# away from the logic (run record route-6).
+# The SRAM clock spine's stations and taps get spares too: the last station and the Planck table's
+# tap stand in the east part of the core, away from the logic (runs route-6 and route-7).
 export SPARE_COVER_SPINE = 1
 
 # CLOCK TREE
