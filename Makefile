@@ -153,15 +153,17 @@ final: eco
 	  $(call export_layout,$(RESULTS)/6_final.odb,$(OUT)/final.def,$(OUT)/final.v) && \
 	  cp $(RESULTS)/6_final.gds $(OUT)/final.gds)
 
-# RELEASE 2.0'S BLOCK
-# crepe_tip stays as release 2.0 built it. The release's digest holds the sha256 of its
+# RELEASED BLOCK
+# crepe_tip stays as its latest release built it. The release's digest holds the sha256 of its
 # synthesized netlist and final DEF, of the shapes of each GDS layer, and of every file that its
 # flow reads from the netlist on (the RTL and the synthesis script are judged by the netlist).
-# It was taken once by make release-digest from the build of a clean clone of 2d12369, named by
+# make release-digest takes it once from the build of the release's commit, named by
 # RELEASE_BUILD. netlist-compare and flow-inputs-compare run in CI, release-compare in make
-# signoff on the rebuilt layout.
-RELEASE_DIGEST := views/release_2.0/crepe_tip.digest
-RELEASE_COMMIT := 2d12369
+# signoff on the rebuilt layout. RELEASE_COMMIT is the commit whose build gave the digest; the
+# release's own commit, in the README, reads the same files. Release 2.0's digest stays beside it.
+RELEASE := 2.1
+RELEASE_DIGEST := views/release_$(RELEASE)/crepe_tip.digest
+RELEASE_COMMIT := 20ad3f2
 RELEASE_BUILD ?= $(OUT)
 CREPE_TIP_FLOW_INPUTS = $(sort $(filter-out $(STAMPS)/% $(NETLIST),$(FLOORPLAN_INPUTS) $(PLACE_INPUTS) $(CTS_INPUTS) \
                         $(GRT_INPUTS) $(ROUTE_INPUTS) $(ECO_INPUTS) $(FINAL_INPUTS)) scripts/export.tcl $(MODE_SDCS_100) \
@@ -172,7 +174,7 @@ need_crepe_tip = test "$(BLOCK)" = crepe_tip || { echo "$@ reads crepe_tip's fil
 
 release-digest:
 	@$(need_crepe_tip)
-	@mkdir -p $(dir $(RELEASE_DIGEST)) && $(release_digest) write --out $(RELEASE_DIGEST) --release 2.0 \
+	@mkdir -p $(dir $(RELEASE_DIGEST)) && $(release_digest) write --out $(RELEASE_DIGEST) --release $(RELEASE) \
 	  --commit $$(git rev-parse $(RELEASE_COMMIT)) --netlist $(RELEASE_BUILD)/synth/crepe_tip.v \
 	  --def $(RELEASE_BUILD)/final.def --gds $(RELEASE_BUILD)/final.gds --inputs $(CREPE_TIP_FLOW_INPUTS)
 
