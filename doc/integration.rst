@@ -7,12 +7,12 @@ sensor receiver (north) and the laser controller interface (south). The block is
 TopMetal2. These notes give what the chip level must provide and what it can rely on. Figures
 name the run that gave them (runs/ holds the records).
 
-Release 2.0 is the current release. It is a new layout of the same block (run route-5), closed
-at 8 ns and signed off in two grades on that one layout (runs signoff-6 and signoff-7, and with
-``--release`` from clean clones in runs release-5 and release-6). Its
-outline, pins, pin order and behaviour in cycles are release 1.3's, and monitor mode (CONTROL
-[1], interface specification, Tracker) is part of its RTL. The chip picks a grade and times the
-block with that grade's constraints:
+Release 2.1 is the current release. It is a new layout of the same block (run route-7), closed
+at 8 ns and timed in both grades on that one layout. Its outline, pins and pin order are release
+2.0's (``make final-pin-compare`` on route-7), and so are its modes and its behaviour in cycles,
+except for the tracker's fit on an axis on which the peak is not offset (interface specification,
+sections Tracker and Status word). Section Taking release 2.1 in place of 2.0 gives what changes
+for the chip. The chip picks a grade and times the block with that grade's constraints:
 
 .. list-table::
    :header-rows: 1
@@ -34,7 +34,8 @@ block with that grade's constraints:
      - 8 ns
 
 Both grades share the corners, the 5 % OCV, the uncertainties and the port budgets in ns. One
-set of views serves both. Releases 1.0 to 1.3 ran at 100 MHz only. Release 1.3 is commit dc384ac
+set of views serves both. Release 2.0 is commit 2d12369 (runs route-5, signoff-6, signoff-7,
+release-5 and release-6). Releases 1.0 to 1.3 ran at 100 MHz only. Release 1.3 is commit dc384ac
 and release 1.2 commit d8fb4fd, and sections Release 1.3 and Release 1.2 give what differs in
 them.
 
@@ -109,7 +110,7 @@ The exact position of every pin is in the abstract (``views/crepe_tip.lef``), wh
 check holds equal to the final layout. Every pin, with its layer, shape and place, is the same as
 in release 1.3's abstract (``views/release_1.3/crepe_tip.lef``). ``make pin-compare`` holds the
 placed layout's pins and their order to that abstract, and ``make final-pin-compare`` holds the
-final layout's 121 pins to it (run route-5). The budgets assume a
+final layout's 121 pins to it (run route-7). The budgets assume a
 ``sg13g2_buf_4`` driving each input and 20 fF on each output. Each input is buffered once inside
 the block, and each output leaves a buffer.
 
@@ -138,7 +139,7 @@ each of that net's straps it crosses. TopMetal1 between the straps is an obstruc
 abstract, and TopMetal2 is free over the whole block. The SRAMs' own supplies join the straps
 through Metal5 inside the block, and the chip needs no connection to them.
 
-.. list-table:: Power on the workload and static drop by grade, route-5
+.. list-table:: Power on the workload and static drop by grade, route-7
    :header-rows: 1
 
    * - corner
@@ -151,53 +152,53 @@ through Metal5 inside the block, and the chip needs no connection to them.
    * - slow, 125 C
      - 1.08
      - 125 MHz
-     - 30.24
-     - 4.70 / 8.19 / 0.049
-     - 0.478 / 0.485
-     - 0.045
+     - 30.54
+     - 4.85 / 8.19 / 0.049
+     - 0.511 / 0.454
+     - 0.047
    * - typical, 25 C
      - 1.20
      - 125 MHz
-     - 37.41
-     - 5.83 / 10.12 / 0.010
-     - 0.537 / 0.534
-     - 0.045
+     - 37.75
+     - 6.02 / 10.12 / 0.010
+     - 0.574 / 0.500
+     - 0.048
    * - fast, -40 C
      - 1.32
      - 125 MHz
-     - 47.36
-     - 7.16 / 14.04 / 0.022
-     - 0.599 / 0.589
-     - 0.045
+     - 47.77
+     - 7.40 / 14.04 / 0.022
+     - 0.640 / 0.550
+     - 0.048
    * - slow, 125 C
      - 1.08
      - 100 MHz
-     - 24.21
-     - 3.76 / 6.56 / 0.049
-     - 0.383 / 0.388
-     - 0.036
+     - 24.44
+     - 3.88 / 6.56 / 0.049
+     - 0.409 / 0.363
+     - 0.038
    * - typical, 25 C
      - 1.20
      - 100 MHz
-     - 29.93
-     - 4.67 / 8.10 / 0.010
-     - 0.430 / 0.427
-     - 0.036
+     - 30.21
+     - 4.81 / 8.10 / 0.010
+     - 0.459 / 0.400
+     - 0.038
    * - fast, -40 C
      - 1.32
      - 100 MHz
-     - 37.89
-     - 5.73 / 11.23 / 0.022
-     - 0.479 / 0.471
-     - 0.036
+     - 38.22
+     - 5.92 / 11.23 / 0.022
+     - 0.512 / 0.440
+     - 0.039
 
 The workload is the bench's workload run (51,797 cycles) on the final netlist, with the clock at
 the grade's period and every pin's activity from that run (``make power-corners`` at 125 MHz,
 ``make power-corners-100`` at 100 MHz). The drop is the block's own, from its TopMetal1 pins to
 the cells, with the pins held at the supply. The specification gives 3 % of
-static drop per rail, so the block takes 1.5 % of that budget at 125 MHz and 1.2 % at 100 MHz,
+static drop per rail, so the block takes 1.6 % of that budget at 125 MHz and 1.3 % at 100 MHz,
 and leaves the rest to the chip's grid above it. Sign-off's own power and drop figures at typical
-are in the README.
+for release 2.0 are in the README. Those for release 2.1 come with its sign-off record.
 
 Clock
 -----
@@ -209,18 +210,18 @@ delay. Port budgets count from the mean clock arrival at the block's registers (
 insertion delay below is the block's reference edge.
 
 Inside the block a trunk of nine ``sg13g2_buf_16`` repeaters, 200 um apart, carries the clock
-from the west pin along the map's channel to the registers' centroid (x = 1,587 um), where the
-register tree starts. The seven SRAMs are clocked from a spine of their own, six
+from the west pin along the map's channel to the registers' centroid (x = 1,599 um on route-7),
+where the register tree starts. The seven SRAMs are clocked from a spine of their own, six
 ``sg13g2_buf_8`` 500 um apart from the clock port along the same channel, and one
 ``sg13g2_buf_8`` tap for each SRAM drives its clock pins (both ports of a two-port SRAM). The map
 banks take the spine's first and third repeaters, the line buffer's two SRAMs the fifth and the
 Planck table the sixth, so the SRAMs lead the registers on purpose, the banks most. Their hold
 times are thus met by clock timing and not by delay cells, and no hold buffer sits at an SRAM
 pin. The lead is internal. No port path starts or ends at an SRAM, and the chip sees only the
-registers' insertion delay. Trunk, register tree, spine and taps have 774 buffers and inverters
-in all, besides the 61 clock gates (run route-5).
+registers' insertion delay. Trunk, register tree, spine and taps have 815 buffers and inverters
+in all, besides the 61 clock gates (run route-7).
 
-.. list-table:: Insertion delay and spread by sink group, route-5 (``make clock-tree``)
+.. list-table:: Insertion delay and spread by sink group, route-7 (``make clock-tree``)
    :header-rows: 1
 
    * - corner
@@ -230,25 +231,25 @@ in all, besides the 61 clock gates (run route-5).
      - SRAMs: latency, ns (lead on the register mean)
      - worst clock slew, ps
    * - slow
-     - 2.317 to 2.539 (2.409)
-     - 221
-     - 1.718 to 2.067
-     - 0.414 to 1.339 (1.071 to 1.996)
-     - 173
+     - 2.471 to 2.683 (2.564)
+     - 212
+     - 1.940 to 2.209
+     - 0.419 to 1.359 (1.205 to 2.145)
+     - 180
    * - typical
-     - 1.469 to 1.596 (1.526)
-     - 127
-     - 1.097 to 1.318
-     - 0.257 to 0.837 (0.689 to 1.269)
-     - 114
+     - 1.562 to 1.697 (1.625)
+     - 135
+     - 1.234 to 1.402
+     - 0.257 to 0.851 (0.774 to 1.367)
+     - 119
    * - fast
-     - 0.997 to 1.078 (1.039)
-     - 80
-     - 0.757 to 0.903
-     - 0.168 to 0.552 (0.487 to 0.871)
-     - 76
+     - 1.063 to 1.154 (1.107)
+     - 91
+     - 0.848 to 0.964
+     - 0.165 to 0.560 (0.547 to 0.941)
+     - 79
 
-.. list-table:: SRAM clock latency by instance, ns (lead on the register mean), route-5
+.. list-table:: SRAM clock latency by instance, ns (lead on the register mean), route-7
    :header-rows: 1
 
    * - SRAM
@@ -256,38 +257,37 @@ in all, besides the 61 clock gates (run route-5).
      - typical
      - fast
    * - ``u_map.u_bank0``, ``u_map.u_bank2``
-     - 0.417 (1.992), 0.414 (1.996)
-     - 0.260 (1.267), 0.257 (1.269)
-     - 0.170 (0.869), 0.168 (0.871)
+     - 0.419 (2.145), 0.419 (2.145)
+     - 0.257 (1.367), 0.258 (1.367)
+     - 0.165 (0.941), 0.166 (0.940)
    * - ``u_map.u_bank1``, ``u_map.u_bank3``
-     - 0.805 (1.605), 0.801 (1.608)
-     - 0.499 (1.027), 0.497 (1.030)
-     - 0.326 (0.712), 0.324 (0.714)
+     - 0.808 (1.756), 0.804 (1.760)
+     - 0.502 (1.123), 0.499 (1.126)
+     - 0.328 (0.778), 0.326 (0.781)
    * - ``u_linebuf.u_lines_b`` (both ports), ``u_linebuf.u_delay_a`` (both ports)
-     - 1.214 (1.196), 1.208 (1.202)
-     - 0.759 (0.767), 0.753 (0.773)
-     - 0.498 (0.540), 0.493 (0.545)
+     - 1.233 (1.331), 1.229 (1.335)
+     - 0.772 (0.853), 0.769 (0.855)
+     - 0.507 (0.599), 0.505 (0.601)
    * - ``u_planck.u_table``
-     - 1.339 (1.071)
-     - 0.837 (0.689)
-     - 0.552 (0.487)
+     - 1.359 (1.205)
+     - 0.851 (0.774)
+     - 0.560 (0.547)
 
 Function and shift modes have the same tree and the same figures, and so do both grades, which
-share the layout. Release 1.3 kept release 1.2's tree (run route-4), which had a trunk of six
-``sg13g2_buf_16`` 300 um apart, a spine of ``sg13g2_buf_16`` and 869 buffers and inverters.
-Against it the mean insertion delay of release 2.0 is 33 ps longer at slow (2.409 against 2.376
-ns), 22 ps longer at typical (1.526 against 1.504 ns) and 21 ps longer at fast (1.039 against
-1.018 ns). The register spread at slow is 221 ps, where release 1.2 had 252 ps and release 1.3 250
-ps (run eco-2). The SRAMs lead by 1.071 to 1.996 ns at slow and 0.487 to 0.871 ns at fast, against
-1.199 to 1.976 and 0.479 to 0.848 ns on route-4. What the chip's clock must meet is unchanged. It
-brings the clock to the pin and balances against the mean insertion delay above, which the Liberty
-models carry, since they give each port's timing from the clock pin.
+share the layout. Release 2.1 keeps release 2.0's clock design (trunk, register tree, SRAM spine
+and taps) on a new placement. Against release 2.0 (run route-5) the mean insertion delay is
+155 ps longer at slow (2.564 against 2.409 ns), 99 ps longer at typical (1.625 against 1.526 ns)
+and 68 ps longer at fast (1.107 against 1.039 ns). The register spread at slow is 212 ps, where
+release 2.0 had 221 ps. The SRAMs lead by 1.205 to 2.145 ns at slow and 0.547 to 0.941 ns at
+fast, against 1.071 to 1.996 and 0.487 to 0.871 ns on route-5. What the chip's clock must meet is
+unchanged. It brings the clock to the pin and balances against the mean insertion delay above,
+which the Liberty models carry, since they give each port's timing from the clock pin.
 
 Every clock net is routed with a non-default rule, set after the tree is built. The clock pin's
 net and the trunk take twice the default width and twice the spacing (rule ``CLOCK_WIDE``), and
 every other level twice the spacing at the default width (``CLOCK_SPACED``):
 
-.. list-table:: Clock routing rules by level, route-5 (``make clock-rules``)
+.. list-table:: Clock routing rules by level, route-7 (``make clock-rules``)
    :header-rows: 1
 
    * - level
@@ -309,19 +309,19 @@ every other level twice the spacing at the default width (``CLOCK_SPACED``):
      - every other net of the tree that drives no register clock pin, clock gate outputs included
      - ``CLOCK_SPACED``
      - 0.20 / 0.42
-     - 292
+     - 299
    * - leaf
      - the nets that reach register clock pins
      - ``CLOCK_SPACED``
      - 0.20 / 0.42
-     - 521
+     - 555
 
 On Metal1 the rules give 0.32 um (trunk) and 0.16 um of width with 0.36 um of spacing. The leaves
 take the wider spacing too, because the chip's fill took slightly less hold with it in a trial on
 release 1.2's layout (60 ps against 63 ps at slow, run route-4, tries D and E), and global routing
-uses only about 16 % of the tracks (15.86 % on route-5). ``make clock-rules`` follows the tree
-through the final DEF and fails on any net whose rule is not its level's. Route-5 has 836 clock
-nets, where route-4 had 931.
+uses only about 16 % of the tracks (16.18 % on route-7). ``make clock-rules`` follows the tree
+through the final DEF and fails on any net whose rule is not its level's. Route-7 has 877 clock
+nets, none off its level's rule, where route-5 had 836.
 
 Reset, scan and test
 --------------------
@@ -338,16 +338,21 @@ Reset, scan and test
   (``sg13g2_buf_8``, dont_touch), because the repair after the tree otherwise takes it off the
   short ``rst_n`` net and sign-off's electrical check fails on a port without a buffer. The
   root's output then travels east to the unit reset registers on a path of a whole clock period.
+- The root register is never copied (``NEVER_CLONED`` in the flow's settings), because two
+  copies could take ``rst_n``'s fall in different cycles and assert the unit resets a cycle
+  apart, and ``make check-placed`` in CI fails on any copy of a register that takes ``rst_n``'s
+  events. The unit reset registers behind the root are copied instead, and the root drives 20
+  loads (run route-7, against the limit of 24).
 - The bound from ``rst_n`` is the grade's period in both modes, and it is shift mode's worst
-  path. At slow it keeps 4.578 ns of slack against the 8 ns bound of the 125 MHz grade and
-  6.578 ns against the 10 ns bound of the 100 MHz grade (run route-5).
+  path, into the root register. At slow it keeps 4.587 ns of slack against the 8 ns bound of the
+  125 MHz grade and 6.587 ns against the 10 ns bound of the 100 MHz grade (run route-7).
 - Function: ``test_mode`` = 0 and ``scan_en`` = 0, held statically.
 - Scan test: ``test_mode`` = 1, which bypasses the reset synchronizer so that the tester drives
   the reset directly. ``rst_n`` = 1 while the chains shift, because the synchronizer's stages are
   on the chains and ``rst_n`` clears them asynchronously. ``scan_en`` = 1 shifts and 0 captures.
   Shift runs at 25 MHz in both grades. The eight chains are:
 
-.. list-table:: Scan chains of route-5 (``make scan-sim``)
+.. list-table:: Scan chains of route-7 (``make scan-sim``)
    :header-rows: 1
 
    * - chain
@@ -355,33 +360,33 @@ Reset, scan and test
      - flops
    * - 0
      - ``scan_in[0]``, ``scan_out[0]``
-     - 441
+     - 442
    * - 1
      - ``scan_in[1]``, ``scan_out[1]``
-     - 449
+     - 450
    * - 2
      - ``scan_in[2]``, ``scan_out[2]``
      - 450
    * - 3
      - ``scan_in[3]``, ``scan_out[3]``
-     - 438
+     - 439
    * - 4
      - ``scan_in[4]``, ``scan_out[4]``
-     - 439
+     - 446
    * - 5
      - ``scan_in[5]``, ``scan_out[5]``
-     - 439
+     - 441
    * - 6
      - ``scan_in[6]``, ``scan_out[6]``
-     - 446
+     - 442
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
-     - 451
+     - 446
 
-``make scan-sim`` shifted a random pattern of 515 bits through every chain of the final netlist
-with no wrong bit (run route-5). The chains are stitched again in release 2.0, so the test
-patterns must be generated again from its netlist. The longest chain holds 451 flops (452 in
-release 1.3). Every flip-flop of the design is on a chain, 3,553 with the register copies and the
+``make scan-sim`` shifted a random pattern of 514 bits through every chain of the final netlist
+with no wrong bit (run route-7). The chains are stitched again in release 2.1, so the test
+patterns must be generated again from its netlist. The longest chain holds 450 flops (451 in
+release 2.0). Every flip-flop of the design is on a chain, 3,556 with the register copies and the
 two MONITOR registers, and no chain ends on a synchronizer stage. The spare flip-flops are not on
 the chains (section Spare cells). ``scan_en`` opens every clock gate, so every register shifts.
 The SRAMs are not on the chains, and their BIST pins are tied off.
@@ -417,9 +422,9 @@ inside a block that leaves TopMetal2 to the chip. The chip's fill runs over the 
 
 We timed the block with fill drawn by the flow's density fill on Metal1 to TopMetal1, modelled as
 grounded metal (the most capacitance that fill can add), in both modes at the slow, typical and
-fast corners, under the 125 MHz grade's constraints (``make fill-timing``, run route-5):
+fast corners, under the 125 MHz grade's constraints (``make fill-timing``, run route-7):
 
-.. list-table:: Worst slack without and with fill, ns, route-5
+.. list-table:: Worst slack without and with fill, ns, route-7
    :header-rows: 1
 
    * - corner
@@ -428,33 +433,33 @@ fast corners, under the 125 MHz grade's constraints (``make fill-timing``, run r
      - hold, both modes
      - largest hold taken by fill
    * - slow
-     - 0.684 / 0.629
-     - 4.578 / 4.491
-     - 0.271 / 0.260
-     - 79.0 ps
+     - 0.683 / 0.618
+     - 4.587 / 4.496
+     - 0.282 / 0.305
+     - 59.4 ps
    * - typical
-     - 1.754 / 1.731
-     - 5.849 / 5.787
-     - 0.147 / 0.151
-     - 47.1 ps
+     - 2.156 / 2.100
+     - 5.853 / 5.800
+     - 0.152 / 0.165
+     - 35.6 ps
    * - fast
-     - 2.371 / 2.349
-     - 6.549 / 6.523
-     - 0.071 / 0.073
-     - 26.7 ps
+     - 2.573 / 2.543
+     - 6.548 / 6.516
+     - 0.071 / 0.077
+     - 20.7 ps
 
-Net capacitance rises by 5.61 % at every corner. Fill takes the most hold from the SRAMs' read
-paths into the map's capture registers (``u_map.g_bank[0].capture[3]`` at slow), which keep
-4.74 ns of hold at slow with fill. The SRAMs' clock comes from a spine with less wire than the
-register tree, so fill slows the two apart. At the endpoints with under 0.25 ns of hold, fill
-takes at most 19.0 ps (typical, 663 endpoints) and 15.2 ps (fast, 5,015 endpoints), which the
+Net capacitance rises by 5.37 % at every corner. Fill takes the most hold from the SRAMs' read
+paths into the map's capture registers (``u_map.g_bank[0].capture[12]`` at every corner), which
+keep 4.63 ns of hold at slow with fill. The SRAMs' clock comes from a spine with less wire than
+the register tree, so fill slows the two apart. At the endpoints with under 0.25 ns of hold, fill
+takes at most 20.0 ps (typical, 630 endpoints) and 10.9 ps (fast, 4,824 endpoints), which the
 block's 50 ps hold margin covers, and none has so little at slow. The project's check holds every
 endpoint, these read paths included, to the 50 ps, so it fails at slow in both modes and stands
-open. This is the fifth attempt at it. A spine started on the register trunk passed the check on
-tries 4, 5 and 7 of route-5 (38.3 to 46.8 ps), but then the SRAMs' lead followed the tree's
-insertion delay, which moved by 0.35 ns from one placement to the next, and the SRAM pins took
-2 to 212 hold buffers. The kept layout keeps the lead and no hold buffer at an SRAM pin (run
-route-5, section Fill timing, the fifth attempt).
+open, at 59.4 ps against 79.0 ps on release 2.0's layout (run route-5). The fifth attempt at it
+(run route-5, section Fill timing, the fifth attempt) started the spine on the register trunk
+and passed the check on tries 4, 5 and 7 (38.3 to 46.8 ps), but then the SRAMs' lead followed the
+tree's insertion delay, which moved by 0.35 ns from one placement to the next, and the SRAM pins
+took 2 to 212 hold buffers. Releases 2.0 and 2.1 keep the lead and no hold buffer at an SRAM pin.
 
 Hold does not depend on the period, so the hold figures above hold for the 100 MHz grade too.
 Fill-aware setup was not run under the 100 MHz grade's constraints. On release 1.0 the fill was
@@ -470,10 +475,11 @@ corner's timing model is written in a session of its own from the 100 MHz grade'
 constraints without driving cells, and ``make views`` checks the models against flat timing of
 the layout under those constraints. ``make views-125`` writes the models again under the
 125 MHz grade's constraints, finds them equal to the committed ones, and checks them under those
-constraints. Every port's setup, hold and clock-to-output agreed with flat timing within 2.9 ps
-at every corner in both checks (run route-5). ``make signoff`` builds the views from a clean
+constraints. Every port's setup, hold and clock-to-output agreed with flat timing within 2.8 ps
+at every corner in both checks (run route-7). ``make signoff`` builds the views from a clean
 checkout and checks them, and sign-off holds the committed abstract and Liberty equal to the
-rebuilt ones (passed in signoff-6, signoff-7, release-5 and release-6).
+rebuilt ones. That passed on release 2.0's views (signoff-6, signoff-7, release-5 and
+release-6). No sign-off run is recorded on release 2.1's views yet.
 
 .. list-table::
    :header-rows: 1
@@ -485,9 +491,10 @@ rebuilt ones (passed in signoff-6, signoff-7, release-5 and release-6).
    * - ``crepe_tip.gds``
      - the layout, cells and SRAMs merged, no metal fill
      -
-     - sign-off's DRC without the kit's extra rules, and LVS (signoff-6, signoff-7, release-5,
-       release-6). The kit's whole DRC deck, extra rules included, found nothing in any part,
-       LU.c and LU.c1 included (``make drc-full`` on release-5's GDS).
+     - sign-off's DRC without the kit's extra rules, LVS, and the kit's whole DRC deck
+       (``make drc-full``). On release 2.0's GDS sign-off's DRC and LVS passed (signoff-6,
+       signoff-7, release-5, release-6), and the whole deck found nothing, LU.c and LU.c1
+       included (release-5's GDS). None of them is recorded on release 2.1's GDS yet.
    * - ``views/crepe_tip.lef``
      - abstract: outline, signal pins, TopMetal1 supply pins, obstructions on Metal1 to
        TopMetal1, nothing on TopMetal2
@@ -520,16 +527,17 @@ rebuilt ones (passed in signoff-6, signoff-7, release-5 and release-6).
 The models merge both modes. They have no case analysis and no reset exception, so ``scan_en``,
 ``test_mode`` and ``rst_n`` carry setup and hold arcs, and the chip applies its own modes. The
 setup and hold arcs include the block's 5 % derates. The clock-to-output arcs do not, so the
-chip's cell derate must apply to them, or they read about 5 % short (about 160 ps on
-``out_valid`` at slow, route-5).
+chip's cell derate must apply to them, or they read about 5 % short (about 165 ps of the
+3.456 ns that flat timing gives ``out_valid`` at slow, route-7).
 
 Spare cells
 -----------
 
-The block carries 119 clusters of spare cells (run route-5, where releases 1.2 and 1.3 had 39), so
-that a later logic change can be made in the metal layers alone. A cluster holds 13 gates and a
-scan flip-flop, with the tie cells that hold their inputs: 19 cells, 2,261 in all. No spare is
-used in release 2.0. The mix follows the design's own cell use. It was chosen on release 1.2's
+The block carries 113 clusters of spare cells (run route-7, where release 2.0 had 119 and
+releases 1.2 and 1.3 had 39), so that a later logic change can be made in the metal layers alone.
+A cluster holds 13 gates and a scan flip-flop, with the tie cells that hold their inputs: 19
+cells, 2,147 in all. No spare is used in release 2.1. The mix follows the design's own cell use.
+It was chosen on release 1.2's
 counts (route-4), and the counts below, from the final netlist of route-5 with the spares left
 out and every drive strength of a function counted together, rank the functions the same way:
 
@@ -580,9 +588,9 @@ out and every drive strength of a function counted together, rank the functions 
 .. figure:: spare_map.png
    :width: 100 %
 
-   Spare clusters of route-5, each outlined in red and named. The picture is generated by
-   ``make spare-map`` (``build/flow/spare_map.png``, drawn by OpenROAD's GUI offscreen, because
-   highlights need it) and committed as a copy.
+   The 113 spare clusters of release 2.1's layout (route-7), each outlined in red and named. The
+   picture is generated by ``make spare-map`` (``build/flow/spare_map.png``, drawn by OpenROAD's
+   GUI offscreen, because highlights need it) and committed as a copy.
 
 The clusters are placed after global placement. The placed logic is binned on a 20 um grid, and
 the sites are the centres of k-means clusters of the occupied bins, with further sites for
@@ -594,7 +602,7 @@ so no later legalisation or repair moves, sizes or removes them.
 Every input of a spare is tied and every output is left open. Four ``sg13g2_tielo`` a cluster
 hold the 29 inputs, eight loads to a tie at most (the library's fanout limit), and one
 ``sg13g2_tiehi`` holds the flip-flop's ``RESET_B`` inactive. The names are
-``spare_cNN_FUNCTION_K`` for a spare (cluster ``NN``, two or three digits, c00 to c118, and
+``spare_cNN_FUNCTION_K`` for a spare (cluster ``NN``, two or three digits, c00 to c112, and
 index ``K``), ``spare_cNN_tielo_K`` and ``spare_cNN_tiehi_0`` for the ties, and
 ``spare_cNN_lo_K`` and ``spare_cNN_hi_0`` for their nets.
 
@@ -609,21 +617,23 @@ A change is made by the metal-only ECO stage, which maps the cells of a change l
 nearest free spares and routes only the nets that changed. The change list, the spare choice and
 the ECO's checks are in the Metal-only ECO notes (sections Change list, Spare choice and Checks).
 
-.. list-table:: Spare cells of route-5 (``make spare-cells``)
+.. list-table:: Spare cells of route-7 (``make spare-cells``)
    :header-rows: 1
 
    * - figure
      - value
    * - clusters, cells with their ties
-     - 119, 2,261
+     - 113, 2,147
    * - area
-     - 29,364 um2, 0.94 % of the core
+     - 27,884 um2, 0.90 % of the core
    * - leakage at typical
-     - 0.376 uW
+     - 0.357 uW
    * - farthest placed cell from a complete cluster
-     - 102 um
+     - 105 um
    * - farthest placed cell from a free ``oai21``, the function with the smallest bar
-     - 119 um, against 140 um
+     - 137 um, against 140 um
+   * - functions with a free spare within their bar of every placed cell
+     - 11 of 11
 
 ``make spare-cells`` fails on a missing spare, an unused spare's input off its cluster's tie nets,
 a spare that is not dont_touch or not fixed, a placed cell over 160 um from a complete
@@ -639,6 +649,31 @@ After a metal ECO of the block the chip must:
 - Rerun its timing with the block's views rebuilt from the changed layout (netlist, Liberty and
   SPEF).
 
+Taking release 2.1 in place of 2.0
+----------------------------------
+
+Release 2.1 is a new layout with one change of function, so every view changes although the
+outline and pins stay. For the chip this means:
+
+- The block's GDS, netlist, abstract, Liberty and SPEF are replaced by release 2.1's. The
+  abstract's outline, pins and pin order are release 2.0's (``make final-pin-compare``, run
+  route-7), and so are its supply straps. The constraints of each grade are unchanged.
+- The scan chains are stitched again, so the test patterns must be generated again from release
+  2.1's netlist. The chains hold 439 to 450 flops (route-7), against 438 to 451 in release 2.0.
+- The insertion delay has moved. The register mean is 2.564 ns at slow, 1.625 ns at typical and
+  1.107 ns at fast (route-7), against 2.409, 1.526 and 1.039 ns in release 2.0 (route-5), so the
+  chip's clock balance against the block must be redone with release 2.1's Liberty.
+- The power on the workload at typical is 37.75 mW at 125 MHz and 30.21 mW at 100 MHz (route-7),
+  against 37.41 and 29.93 mW in release 2.0 (route-5).
+- The tracker's fit on an axis on which the peak is not offset has changed. The outputs are
+  release 2.0's up to the first updating frame whose peak is off the centre on exactly one axis
+  (interface specification, sections Tracker and Status word), so chip tests that check the
+  shift or the temperatures after such a frame must follow release 2.1's fit.
+- The reset root is a single register, so a fall of ``rst_n`` asserts every unit reset in the
+  same cycle. The reset figures at the pins are unchanged (section Reset, scan and test).
+- The chip's metal fill over the block, its timing with fill and its own DRC, LVS and antenna
+  checks on the merged layout must be run again, because every wire of the block is new.
+
 Taking release 2.0 in place of 1.3
 ----------------------------------
 
@@ -652,9 +687,8 @@ function stay. For the chip this means:
 - The chip times the block with the constraints of its grade (table at the top). At 100 MHz these
   are release 1.3's constraints. At 125 MHz the clock is 8 ns in function mode and ``rst_n``'s
   bound is 8 ns, with the same port budgets in ns and the same shift mode at 40 ns.
-- The scan chains are stitched again (section Reset, scan and test), so the test patterns must
-  be generated again from release 2.0's netlist. The longest chain holds 451 flops, and shift
-  stays at 25 MHz in both grades.
+- The scan chains are stitched again, so the test patterns must be generated again from release
+  2.0's netlist. The longest chain holds 451 flops, and shift stays at 25 MHz in both grades.
 - The chip's metal fill over the block must be redone, because every wire of the block is new,
   and the chip's timing with fill must be run again. The block's own fill check is open
   (section Fill, density and TopMetal2).
@@ -737,7 +771,7 @@ that differ from release 2.0's:
      - LU.c and LU.c1 unfinished in route-4's run, passed on release 1.2's GDS in eco-2's run
 
 The derivative crepe_tip_8k
---------------------------
+---------------------------
 
 Release 3.0 adds ``crepe_tip_8k``, a second macro for a camera that needs twice the region of
 interest: frames of up to 8,192 pixels and 512 rows, at 125 MHz only. It has crepe_tip's ports in
@@ -745,8 +779,9 @@ the same order and on the same edges, the same modes, reset figures, latency (W 
 word cycle (tl + 36), and the stream and packet rules of the interface specification with the
 derivative's widths (select address [14:0], HEIGHT [9:0], field-major map addresses). The chip's
 sender must write map packets field-major (field x 8192 + pixel index). The guard stays one idle
-cycle. Figures below are from the kept layout (run route-6) by the project's reports; sign-off's
-own figures come with its record run (run signoff-8).
+cycle. Figures below are from its layout of run route-7 by the project's reports. Sign-off's
+record run signoff-8 was on the previous layout (run route-6), and none is recorded on route-7's
+yet.
 
 .. list-table::
    :header-rows: 1
@@ -780,27 +815,43 @@ that a capture register loads only at the second edge after its bank's read, and
 map unit check both in every bench run. A chip that times the block flat must keep that exception
 on exactly these paths.
 
-Clock. The trunk reaches the registers' centroid at x = 1,583 um, and the registers see 2.511 to
-2.770 ns of insertion at slow, 1.084 to 1.187 ns at fast, with 258 ps of spread at slow. The SRAMs
-lead the registers by 1.273 to 2.215 ns at slow and 0.576 to 0.962 ns at fast, from their own
-spine. Setup keeps +0.749 ns at slow in function mode and hold +0.074 ns at fast.
+Clock. The trunk reaches the registers' centroid at x = 1,564 um, and the registers see 2.416 to
+2.654 ns of insertion at slow (mean 2.508 ns), 1.018 to 1.123 ns at fast, with 237 ps of spread
+at slow against the bar of 266 ps. The SRAMs lead the registers by 1.122 to 2.087 ns at slow and
+0.503 to 0.901 ns at fast, from their own spine. The tree has 828 buffers and inverters besides
+its 63 clock gates, and all 892 clock nets carry their level's rule. Setup keeps +0.876 ns at
+slow in function mode and +4.429 ns in shift mode, and hold +0.066 ns at fast. The repair left
+120 hold buffers (14 at port registers, 104 on scan data inputs, 2 at other register and gate
+inputs), none at an SRAM pin.
 
-Scan. Eight chains of 452 to 474 flip-flops, from ``scan_in[i]`` to ``scan_out[i]`` on the west
-edge, stitched by location; ``make BLOCK=crepe_tip_8k scan-sim`` shifts a pattern through each.
-The chains differ from crepe_tip's, so its test patterns can't be reused.
+Reset. As in crepe_tip the root register is a single register, never copied, and it drives 21
+loads (route-7, against the limit of 24).
+
+Scan. Eight chains of 454 to 480 flip-flops (3,694 in all), from ``scan_in[i]`` to
+``scan_out[i]`` on the west edge, stitched by location. ``make BLOCK=crepe_tip_8k scan-sim``
+shifted a pattern of 544 bits through each with no wrong bit (route-7). The chains differ from
+crepe_tip's, so its test patterns can't be reused.
 
 Power and drop. On the workload (128 x 64 frames at the 8,448-cycle period) the block takes
-38.98 mW at typical, 31.73 mW at slow and 48.36 mW at fast, of which the clock network takes
-6.43 mW at typical. The static drop is 0.039 % of 1.2 V at typical, which leaves nearly all of the
-specification's 3 % to the chip's grid.
+38.44 mW at typical, 31.28 mW at slow and 47.72 mW at fast, of which the clock network takes
+6.07 mW at typical (route-7, ``make BLOCK=crepe_tip_8k power-corners``). The static drop is
+0.054 % of the supply at every corner (0.457 mV on VDD and 0.645 mV on VSS at typical), which
+leaves nearly all of the specification's 3 % to the chip's grid.
 
-Fill. With the chip's fill on Metal1 to TopMetal1 modelled as grounded wires, the largest hold
-that fill takes from any endpoint is 46.5 ps at slow (a scan data input of the tracker), within
-the ECO's 50 ps margin; setup with fill keeps 0.719 ns in function mode at slow (``make
-BLOCK=crepe_tip_8k fill-timing``).
+Fill. With the chip's fill on Metal1 to TopMetal1 modelled as grounded wires (``make
+BLOCK=crepe_tip_8k fill-timing``, route-7), the largest hold that fill takes from any endpoint is
+59.7 ps at slow, at the map's read path into ``u_map.g_bank[0].capture[51]``, which keeps 6.44 ns
+of hold with fill. That is over the ECO's 50 ps margin, so the check fails at slow in both modes
+and is listed as a known miss with its figure. At the endpoints with under 0.25 ns of hold, fill
+takes at most 18.7 ps (typical) and 13.0 ps (fast), and none has so little at slow. Net
+capacitance rises by 6.05 %, and setup with fill keeps 0.863 ns in function mode at slow.
 
-Spare cells. 84 clusters of crepe_tip's mix, placed so that every cell has a free spare of each
-function within the derivative's own reach bars (block specification, Floorplan of crepe_tip_8k).
+Spare cells. 77 clusters of crepe_tip's mix, 1,463 cells (route-7), placed so that every cell has
+a free spare of each function within the derivative's own reach bars (block specification,
+Floorplan of crepe_tip_8k). Every placed cell lies within 134 um of a complete cluster. The places
+of the SRAM clock spine's stations and taps count as occupied when the clusters are sited
+(``SPARE_COVER_SPINE``), because the last station and the Planck table's tap stand in the east
+part of the core, away from the logic.
 
 Not checked
 -----------
@@ -823,10 +874,13 @@ Not checked
 - Gate-level simulation ran without delays (sign-off's and the project's netlist checks). No
   simulation with back-annotated delays was run.
 - Reset edges inside a flip-flop's setup or recovery window were not simulated.
+- Sign-off has not been recorded on release 2.1's layout or on the derivative's layout of
+  route-7. The figures of these notes for both are the project's reports.
 - The kit's whole DRC deck, extra rules included, passed on the GDS of releases 1.0 (run route-2),
-  1.2 and 1.3 (run eco-2) and 2.0 (run release-5), and was not run on release 1.1's (run
-  release-2). It checks the SRAMs as black boxes, and density was not checked.
-- The SPEF was not compared with sign-off's own extraction on release 2.0's layout.
+  1.2 and 1.3 (run eco-2) and 2.0 (run release-5). It was not run on release 1.1's (run
+  release-2), and no run is recorded on release 2.1's. It checks the SRAMs as black boxes, and
+  density was not checked.
+- The SPEF was not compared with sign-off's own extraction on release 2.0's or 2.1's layout.
 - ``make clock-rules`` checks the rule that each clock net carries, not the spacing of its wires
   as routed. Sign-off's routing check holds nets with a non-default rule to the LEF's spacing,
   not to the rule's.
@@ -834,3 +888,4 @@ Not checked
   whose checker would count a spare flip-flop's tied clock as a second clock.
 - No views were built from a metal ECO's layout of release 2.0. The metal-only ECO stage was
   tried once on it with a change that keeps the function (run eco-3), and it repairs no timing.
+  It has not been tried on release 2.1's layout.

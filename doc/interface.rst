@@ -7,14 +7,15 @@ cycle of every output, and the outcome wherever two requests meet on one resourc
 bench and the reference model are written from it. Cycle numbers count rising edges of
 ``clk``; "cycle t" is the clock period in which a word is presented at the pins and at whose
 end it is sampled. Monitor mode (CONTROL [1]) came with release 1.3, and from release 2.0
-it is part of the RTL; both speed grades of release 2.0 behave alike in every cycle.
+it is part of the RTL; both speed grades of a release behave alike in every cycle.
 
 Blocks
 ------
 
-The note specifies two blocks built from one RTL. ``crepe_tip`` is release 2.0 with one change
-of function, the tracker's fit on an axis on which the peak is not offset (section Tracker).
-Section Status word says where its outputs differ from release 2.0's. ``crepe_tip_8k`` is its
+The note specifies two blocks built from one RTL. ``crepe_tip`` is release 2.1, which differs
+from release 2.0 in one function, the tracker's fit on an axis on which the peak is not offset
+(section Tracker). Section Status word says where its outputs differ from release 2.0's.
+``crepe_tip_8k`` is its
 derivative with a larger map and wider tracker sums, built from the same sources with the
 define ``TIP_8K``. It has the same ports in the same order and on the same edges, the same
 modes, and the same latencies and cycle behaviour, and it runs at 125 MHz. It differs from

@@ -14,11 +14,9 @@ two cycles, and its tracker sums have 37 bits. The define is resolved by the pre
 the units and the package ``tip_pkg``, as ``TIP_LANES`` is, and the top module takes its name
 from it too. A package parameter must not pick the code through a conditional generate,
 because the generate block would add a scope to crepe_tip's instance names. Without the define
-every instance, register, generate block, net and width is release 2.0's but in the tracker,
-whose fit on an axis on which the peak is not offset changed the shift's target selection and
-added two registers to the divider (section Units and pipeline). The synthesized netlist of
-crepe_tip is therefore no longer release 2.0's. The sections up to Memories give the
-derivative's differences. Those from Speed grades on describe crepe_tip's layout.
+the code is crepe_tip's, and crepe_tip's synthesized netlist is held to release 2.1's digest
+(``make netlist-compare``, in CI). The sections up to Memories give the derivative's
+differences. Those from Speed grades on describe crepe_tip's layout.
 
 Units and pipeline
 ------------------
@@ -474,11 +472,11 @@ reset figures: outputs stop from the third cycle after the fall, and the first w
 accepted four cycles after the cycle of the rise.
 
 Clock distribution: ``clk`` enters on the west edge. A trunk of nine sg13g2_buf_16, 200 um
-apart along the map's channel, carries it to the centroid of the clock sinks (x = 1,587 um),
-where the register tree starts; the tree balances every register and clock gate. The SRAMs are
-not in that tree. A spine of six sg13g2_buf_8, 500 um apart, runs from the clock pin along the
-channel, and a sg13g2_buf_8 between the spine and each SRAM drives its clock pins (both ports
-of a two-port SRAM). The SRAMs therefore lead the registers on purpose, the map banks (west)
+apart along the map's channel, carries it to the centroid of the clock sinks (x = 1,599 um on
+route-7), where the register tree starts; the tree balances every register and clock gate. The
+SRAMs are not in that tree. A spine of six sg13g2_buf_8, 500 um apart, runs from the clock pin
+along the channel, and a sg13g2_buf_8 between the spine and each SRAM drives its clock pins (both
+ports of a two-port SRAM). The SRAMs therefore lead the registers on purpose, the map banks (west)
 most and the Planck table (east) least. Every SRAM input comes from a register clocked on the
 same edge, and with balanced clocks each input's hold time, less the data path's own delay and
 with the 50 ps hold uncertainty, leaves the deficit below (worst pin of each SRAM, placed design,
@@ -494,7 +492,7 @@ and they raise each SRAM's lead by about 0.25 ns at slow. The tree's own inserti
 by only 0.37 and 0.42 ns at fast on one of them (run route-5). The spine takes buf_8 rather than
 buf_16, which saved 64 uW of clock power at 125 MHz.
 
-.. list-table:: Lead needed and lead built, ns (lead from run route-5)
+.. list-table:: Lead needed and lead built, ns (lead from run route-7)
    :header-rows: 1
 
    * - SRAM
@@ -504,28 +502,28 @@ buf_16, which saved 64 uW of clock power at 125 MHz.
    * - map banks 0 to 3
      - 0.28 / 0.67
      - 0.38 / 0.85
-     - 0.71 to 0.87 / 1.61 to 2.00
+     - 0.778 to 0.941 / 1.756 to 2.145
    * - line buffer (band B lines)
      - 0.24 / 0.59
      - 0.36 / 0.80
-     - 0.54 / 1.20
+     - 0.599 / 1.331
    * - band A delay
      - 0.17 / 0.36
      - 0.29 / 0.57
-     - 0.55 / 1.20
+     - 0.601 / 1.335
    * - Planck table
      - 0.22 / 0.50
      - 0.34 / 0.72
-     - 0.49 / 1.07
+     - 0.547 / 1.205
 
 The fast corner binds: the lead shrinks more from slow to fast than the hold times do. The lead
-costs only setup into the SRAM inputs, which keep at least 3.89 ns at slow (run route-5), and the
-read paths gain it. No port
-path starts or ends at an SRAM, so the lead does not reach the port budgets, which count from the
-registers' mean clock arrival. The chip's metal fill slows every path a little. It slows the
-register tree more than the spine, so the paths between an SRAM and a register move most. The map's
-read paths lose the most, up to 79.0 ps of hold at slow on the kept layout (84.5 ps on try 8),
-and keep about 4.7 ns, while paths into the SRAMs gain hold and lose setup (run route-5).
+costs only setup into the SRAM inputs, which keep at least 2.642 ns at slow (run route-7), and
+the read paths gain it. No port path starts or ends at an SRAM, so the lead does not reach the
+port budgets, which count from the registers' mean clock arrival. The chip's metal fill slows
+every path a little. It slows the register tree more than the spine, so the paths between an
+SRAM and a register move most. The map's read paths lose the most, 59.4 ps of hold at slow on
+route-7 (79.0 ps on route-5), and keep 4.63 ns, while paths into the SRAMs gain hold and lose
+setup.
 Starting the spine on the trunk kept fill under 50 ps, but the lead then shrank with the tree,
 and the SRAM pins took hold buffers. Run route-5 gives the tries.
 
@@ -560,9 +558,10 @@ Repair and ECO: the repair after the tree mends setup only. Hold is repaired aft
 routing to a margin of 50 ps, and the ECO mends what routing leaves. The ECO times each mode
 under its own constraints, read after the routed parasitics so that the port budgets count from
 the routed tree, and aims at 50 ps of hold and, at 8 ns, at 0.05 ns (function) and 3.70 ns
-(shift) of setup. After routing the ECO timer reads 0.556 ns in function mode and 4.582 ns in shift mode, whose
-worst path is ``rst_n``'s bound of 8 ns (run route-5), so both aims stay well below. No delay cell sits at an
-SRAM pin, and the layout has 21 hold buffers, 17 of them on scan data inputs (run route-5).
+(shift) of setup. After routing the ECO timer reads 0.682 ns in function mode and 4.598 ns in
+shift mode (run route-7), so both aims stay well below. No delay cell sits at an SRAM pin, and
+the layout has 24 hold buffers, 23 of them at port registers and one on a scan data input (run
+route-7).
 
 Scan: after the floorplan every flip-flop becomes sg13g2_sdfrbp_1, and eight chains of
 about equal length are stitched by placement from ``scan_in`` to ``scan_out`` on the west
@@ -574,7 +573,9 @@ metal-only change that uses one splices it into a chain.
 Registers with high fanout (the unit reset registers, the frame's shift weights, the
 emissivity factor, the stream valid, the tracker's centre sample and the map bank select)
 are cloned after global placement, by location, until no register drives more than 24
-loads counted through buffers and inverters.
+loads counted through buffers and inverters. The synchronizer's stages and the root register,
+which take ``rst_n``'s events, are never cloned, because two copies could take its fall in
+different cycles. The root drives 20 loads on route-7.
 
 Floorplan
 ---------
@@ -599,19 +600,18 @@ output on the south edge. Figures are from the first placement (run place-1 in r
 - West edge: clk, rst_n, test_mode, scan_en, scan_in and scan_out. The reset synchronizer, its
   root register and the gates in front of them are moved beside rst_n after global placement.
   Placed by their loads they sat 1.7 mm east of the pin, and the 10 ns bound from rst_n was
-  shift mode's worst path at 5.29 ns of slack (run route-4, try D). Beside the pin it keeps 4.578 ns
-  against the 125 MHz grade's 8 ns bound and 6.578 ns against the 100 MHz grade's 10 ns (run
-  route-5), and
-  the root's output reaches the unit resets on a path of a whole period. The buffer that rst_n
-  drives moves with them and is kept (sg13g2_buf_8, dont_touch), so the port keeps its input
-  buffer through the repair after the tree.
-- Spare cells: 119 clusters, each of 13 gates and a scan flip-flop with five tie cells, are
-  placed after global placement and legalised at once. Their sites are k-means centres of the
-  occupied 20 um bins of the placed logic, with more sites for outlying bins, so that every
-  occupied bin lies within 115 um (Manhattan) of a cluster. They are locked and dont_touch, with
-  their nets, and take 29,364 um2 (0.94 % of the core, run route-5). Every input is tied, every output is open, and the flip-flop's
-  clock is tied low and its reset held inactive. The integration notes give the mix and the
-  map (section Spare cells).
+  shift mode's worst path at 5.29 ns of slack (run route-4, try D). Beside the pin it keeps
+  4.587 ns against the 125 MHz grade's 8 ns bound and 6.587 ns against the 100 MHz grade's 10 ns
+  (run route-7), and the root's output reaches the unit resets on a path of a whole period. The
+  buffer that rst_n drives moves with them and is kept (sg13g2_buf_8, dont_touch), so the port
+  keeps its input buffer through the repair after the tree.
+- Spare cells: clusters of 13 gates and a scan flip-flop with five tie cells are placed after
+  global placement and legalised at once. Their sites are k-means centres of the occupied 20 um
+  bins of the placed logic, with more sites for outlying bins, so that every occupied bin lies
+  within 115 um (Manhattan) of a cluster. They are locked and dont_touch, with their nets. Route-7
+  has 113 clusters, which take 27,884 um2 (0.90 % of the core). Every input is tied, every output
+  is open, and the flip-flop's clock is tied low and its reset held inactive. The integration
+  notes give the mix and the map (section Spare cells).
 
   A change leaves clusters with used spares, which no longer count as complete. Each function is
   therefore held to a bar of its own: every placed cell must lie within the bar of a free spare
@@ -759,36 +759,38 @@ The derivative's clock is built as crepe_tip's, for its own outline, with these 
 
    * - target
      - bar
-     - kept layout (run route-6)
+     - layout of run route-7
    * - insertion at slow, from the clock pin
      - at most 3.0 ns, the trunk reaching the registers' centroid 1.6 mm from the west edge
-     - 2.511 to 2.770 ns
+     - 2.416 to 2.654 ns
    * - register spread at slow
      - at most 266 ps
-     - 258 ps
+     - 237 ps
    * - clock network at typical, 125 MHz workload
      - at most 6.5 mW
-     - 6.43 mW
+     - 6.07 mW
    * - SRAM leads over the registers' mean
      - at least 0.85 ns at slow and 0.45 ns at fast for hold, under about 5 ns for input setup,
        no delay cell at an SRAM pin
-     - 1.273 to 2.215 ns at slow, 0.576 to 0.962 ns at fast, no delay cell at an SRAM pin
+     - 1.122 to 2.087 ns at slow, 0.503 to 0.901 ns at fast, no delay cell at an SRAM pin
    * - routing rule
      - on every clock net
-     - 954 nets, none off its level's rule
+     - 892 nets, none off its level's rule
 
-The trunk keeps nine sg13g2_buf_16 at 200 um and ends at x = 1,583 um, and the SRAM spine keeps
-six sg13g2_buf_8 at 500 um, to x = 2,750 um, both along the map's channel. The spine's last
-station stands in the east part of the core away from the logic, so its bins count for the spare
-clusters (section Floorplan of crepe_tip_8k).
+The trunk keeps nine sg13g2_buf_16 at 200 um and ends at x = 1,564 um on route-7, and the SRAM
+spine keeps six sg13g2_buf_8 at 500 um, to x = 2,750 um, both along the map's channel. The
+spine's last station and the Planck table's tap stand in the east part of the core away from
+the logic, so the bins of the spine's stations and of the taps count as occupied when the spare
+clusters are sited (``SPARE_COVER_SPINE``, section Floorplan of crepe_tip_8k).
 
 The grid is crepe_tip's. Its straps do not depend on the core's height: the TopMetal1 straps run
 the full height and the chip's TopMetal2 feeds them along their length, and the drop is set by
 the Metal1 rails and Metal5 straps between them, whose pitch is unchanged. The power density is
 lower than crepe_tip's (about 39 mW over 4.83 mm2 against 38 mW over 3.11 mm2), so the drop
 scales down from crepe_tip's 0.045 % to about 0.035 %, far inside the specification's 3 % per
-rail. The project's report gave 0.039 % (VDD 0.467 mV, VSS 0.433 mV) at typical on the kept
-layout (run route-6).
+rail. The project's report gave 0.054 % (VDD 0.457 mV, VSS 0.645 mV) at typical on the layout of
+run route-7, above that estimate and above crepe_tip's 0.048 %, though still far inside the 3 %.
+Why VSS drops more than VDD there was not looked into.
 
 Power grid
 ~~~~~~~~~~
@@ -802,8 +804,8 @@ estimated static drop is below 0.2 mV per rail, against the specification's 3 % 
 strap sizes are set by current density and by the Metal5 left for signals. The Metal5 straps
 across the cell rows form a grid of their own, 1.8 um wide, VSS and VDD five rows apart at a pitch
 of 20 rows (75.6 um), midway between rails, because in the rail grid the generator could not
-repair the rails beneath them (PDN-0179; run route-1). The static drop on release 2.0's layout is
-0.045 % at 125 MHz and 0.036 % at 100 MHz (run route-5).
+repair the rails beneath them (PDN-0179; run route-1). The static drop on release 2.1's layout is
+at most 0.048 % at 125 MHz and 0.039 % at 100 MHz over the three corners (run route-7).
 
 RTL freeze
 ----------
