@@ -40,3 +40,6 @@ signoff-8,2026-12-27,sign-off,0.749,,0.074,,0,509493,,crepe_tip_8k --record on r
 proof-1,2026-12-27,formal,,,,,,,,crepe_tip_8k map unit: no bank access in consecutive cycles and capture at the second edge after the read, PASS in 146 s (abc pdr, z3); three bad copies fail
 release-7,2026-12-27,sign-off,,,,,,,,--release from clean clones: crepe_tip 125 and 100 MHz (0d45962) and crepe_tip_8k (8d74a41) each SIGNOFF PASS with 31 checks; crepe_tip equal to release 2.0's digest
 bench-5,2026-12-28,bench,,,,,,,,tracker fit on an axis on which the peak is not offset: a hot spot 0.30 px right and 0.50 px down settles at s_x 298 and s_y 511 in crepe_tip at 9 and 5 lanes and in crepe_tip_8k (s_x 0 before the mend); degenerate fits and a wide denominator in the tracker run; lines and branches 100 %; mutants 29/30 and 19/20 with the two known survivors; 14 hand mutants of the new logic caught
+route-7,2026-12-28,layout at 8 ns,0.683,0.000,0.071,0,0,498744,56.49,crepe_tip release 2.1 (tracker fit on an axis where the peak is not offset; reset root never copied): one try; 100 MHz setup 2.683; shift 4.587; spread 212 ps; 24 hold buffers none at an SRAM pin; clock network 6.02 mW at 125 MHz and 4.81 mW at 100 MHz; 113 spare clusters; fill takes 59.4 ps (open)
+route-7,2026-12-28,layout at 8 ns,0.876,0.000,0.066,0,0,509057,55.50,crepe_tip_8k with the same mends: try 1 missed the spare reach at the Planck table's SRAM clock tap (190 um over 180); try 2 kept with the taps counted as occupied; spread 237 ps; 120 hold buffers none at an SRAM pin; clock network 6.07 mW; drop 0.054 %; fill takes 59.7 ps (listed)
+signoff-9,2026-12-28,sign-off,0.683,,0.071,,0,498744,,--record on route-7: crepe_tip_125 and crepe_tip SIGNOFF PASS 30 checks each (38.54 and 30.83 mW at typical; setup 0.683 and 2.683 ns); crepe_tip_8k SIGNOFF PASS 30 checks (setup 0.876 ns; hold 0.065 ns; 39.30 mW)

@@ -6,17 +6,39 @@ receiver on its north edge, corrects both bands for dark level and gain, registe
 A by bilinear interpolation at a shift that a correlation tracker updates every frame, divides A
 by B, scales by emissivity and inverts the Planck relation through a table. A temperature for
 each pixel leaves on the south edge, towards the laser controller, one line time plus 20 cycles
-after its pixel arrived. The block has seven SRAMs, 22,625 synthesized cells and 29,992 placed,
-with the clock tree, repair and hold buffers, antenna diodes and 2,261 spare cells. Releases 1.0
-to 1.3 run at 100 MHz; release 2.0 is the same block closed at 125 MHz and signed off at both.
+after its pixel arrived. The block has seven SRAMs, 22,675 synthesized cells and 30,052 placed,
+with the clock tree, repair and hold buffers, antenna diodes and 2,147 spare cells. Releases 1.0
+to 1.3 run at 100 MHz. Releases 2.0 and 2.1 are the same block closed at 125 MHz and signed off
+at both grades, and release 2.1 mends two defects of release 2.0.
 
 The tree builds a second block, `crepe_tip_8k`, from the same RTL with the define `TIP_8K`: the
 derivative of release 3.0, for frames of up to 8,192 pixels, with four 2048-word map macros read
 in two cycles, 37-bit tracker sums and an outline of its own, closed at 125 MHz. Release 3.0 is
-in progress (section Release 3.0, in progress); `crepe_tip` stays as release 2.0 built it, which
-CI and `make signoff` show against release 2.0's digest.
+in progress (section Release 3.0, in progress). `crepe_tip` stays as release 2.1 built it, which
+CI and `make signoff` show against release 2.1's digest.
 
-![Release 2.0's layout (run route-5)](runs/route-5.png)
+![Release 2.1's layout (run route-7)](runs/route-7.png)
+
+**Release 2.1** is in its release runs (runs bench-5, route-7 and signoff-9 so far). It lays out
+release 2.0's block again with two mends, and signs it off in both grades on one layout, as
+release 2.0 did:
+
+- The tracker fits a parabola to the centre row (x) or column (y) on every axis on which the
+  peak is not offset, where release 2.0 took an offset of 0 there whenever the peak was off the
+  centre, so that axis lost its registration (interface specification, Tracker). A hot spot with
+  band B 0.30 px right of band A and 0.50 px below it now settles at (0.291, 0.499) px, where
+  release 2.0 ended at (0.000, 0.499) px (bench run `tracker`, run bench-5). The outputs are
+  release 2.0's up to the first updating frame whose peak is off the centre on one axis alone
+  (interface specification, Status word).
+- The flow never copies the register that samples the reset's assertion, so that exactly one
+  register samples it (`NEVER_CLONED` in the flow's settings). `make check-placed`, in
+  CI, fails where a register that takes `rst_n`'s events has a copy (run route-7).
+- The layout (run route-7) keeps release 2.0's outline, pins and pin order (`make
+  final-pin-compare`). Its figures are in section Release 2.1 targets.
+- Sign-off with `--record` gave SIGNOFF PASS on both grades (run signoff-9). The `--release`
+  runs from clean clones are next.
+- Open: the fill timing (59.4 ps, listed) and the scan data inputs in the flow's constraints
+  (section Status). The kit's whole DRC deck is running on its GDS.
 
 **Release 2.0** is commit 2d12369 (runs place-2, route-5, eco-3, signoff-6, signoff-7, release-5
 and release-6). It is a new layout of the same block, with the same pins, outline and behaviour
@@ -63,8 +85,42 @@ ahead of the registers from a spine of their own and the register tree at the en
 **Release 1.0** is commit 51f0c37 (run release-1). Releases are named by their commit; the
 repository holds no tag. A clean clone checked out at a release's commit rebuilds that release
 with `make signoff`. The sign-off's lock check compares a project with the lock installed on
-the machine, which holds release 2.0's bench and model, so an older release rebuilt beside that lock fails
-its lock check alone; without the lock every release rebuilds as before.
+the machine, which holds today's limits, so an older release rebuilt beside that lock fails its
+lock check alone; without the lock every release rebuilds as before.
+
+## Release 2.1 targets
+
+Figures of the layout of run route-7, from the project's reports and from sign-off's record runs
+on it (signoff-9). The release runs from clean clones are next.
+Release 2.0's figures (route-5) are in the last column.
+
+| Target | Bar | Measured | Release 2.0 |
+|---|---|---|---|
+| Sign-off, both grades | SIGNOFF PASS with `--release` | `--record` PASS, 30 checks each (signoff-9); `--release` not run yet | PASS, 31 checks |
+| Setup at slow, `func`, 125 MHz | at least 0 at every corner | +0.683 ns slow, +2.156 typical, +2.573 fast | +0.684 |
+| Setup at slow, `func`, 100 MHz | at least 0 | +2.683 ns slow | +2.684 |
+| Setup in `shift` | at least 0 | +4.587 ns slow (`rst_n`'s bound of 8 ns to the root), +6.587 at 100 MHz | +4.578 |
+| Hold at fast, both modes | at least 50 ps | +0.071 ns; +0.282 ns at slow | +0.071 |
+| Latency | W + 20, status word at tl + 36 | W + 20 for every pixel, status word at tl + 36 (bench-5) | the same |
+| Frame | at most 4,352 cycles | 4,131 (bench-5) | 4,131 |
+| Tracker, hot spot 0.30 px right and 0.50 px down | s_x from 0.25 to 0.35 px, s_y 0.499 px | (0.291, 0.499) px at both lane counts (bench-5) | (0.000, 0.499) |
+| Reset root | one register takes `rst_n`'s fall | the stages and the root, none copied (`make check-placed`) | not checked |
+| Register loads | at most 24 | 20 | 20 |
+| Static IR drop | at most 3 % per rail | 0.048 % at 125 MHz, 0.038 % at 100 MHz (project's report) | 0.045, 0.036 % |
+| Power on the workload at typical | at most 40.0 mW (125 MHz), 32.0 mW (100 MHz) | 38.54 mW (sign-off) and 37.75 mW (project's report) at 125 MHz, 30.21 mW (project's report) at 100 MHz | 38.19, 30.56 |
+| Clock network at typical | at most 6.04 mW (125 MHz), 4.83 mW (100 MHz) | 6.02 and 4.81 mW | 5.83, 4.67 |
+| Register spread at slow | at most 266 ps | 212 ps (insertion 2.471 to 2.683 ns) | 221 |
+| Cell area with spares | at most 500,000 um2 | 498,744 um2 | 497,608 |
+| Cells | stated, under the limit of 45,000 | 22,675 synthesized, 30,052 placed | 22,625, 29,992 |
+| Outline, pins, pin order | release 1.3's | equal (`make final-pin-compare`) | equal |
+| Hold buffers | stated, none at an SRAM pin | 24 (23 at port registers, 1 on a scan data input), none at an SRAM pin | 21 |
+| Fill timing | the project's check, or listed | **open**: fill takes 59.4 ps of hold at slow at a map read endpoint that keeps 4.63 ns | 79.0 ps |
+| Kit's whole DRC deck | every part with 0 errors | running | 0 errors |
+| Spares | every reach within bars derived at 8 ns | 113 clusters, every function within its bar | 119 clusters |
+
+The clock network's two figures are within 0.02 mW of their bars, with the leaves the largest
+part (3.01 mW at 125 MHz); release 2.0 had 0.21 and 0.16 mW of room. The cell area is within
+1,256 um2 of its bar.
 
 ## Release 3.0, in progress
 
@@ -77,53 +133,48 @@ builds it with `BLOCK=crepe_tip_8k`, into `build/8k/`, and `make signoff` signs 
 - The interface and block specifications give its differences: frames up to 8,192 pixels and
   512 rows, HEIGHT [9:0], a 15-bit select address, field-major map addresses, 37-bit sums, the
   map's two-cycle reads with five first-word registers, its outline, clock and spares. The
-  reference model and the bench serve both blocks (run bench-4).
-- The RTL serves both blocks by the define, and crepe_tip's synthesized netlist equals release
-  2.0's (`make netlist-compare`, in CI). The files that crepe_tip's flow reads equal those of the
-  digest (`make flow-inputs-compare`, in CI); four shared scripts were changed to serve both
-  blocks, each after a rebuild of crepe_tip with it gave release 2.0's netlist, DEF and GDS
-  layers (run digest-1).
+  reference model and the bench serve both blocks (runs bench-4 and bench-5).
+- The RTL serves both blocks by the define. Release 2.1's mends are the derivative's too: the
+  tracker's fit (bench-5) and the single reset root (route-7).
 - The map unit's formal proof shows that no bank is accessed in two consecutive cycles and that a
   capture register loads only at the second edge after its bank's read (`make map-proof`, in
   CI); the map unit asserts both in every bench run. The derivative's constraints give exactly
   those paths two cycles.
 - First synthesis 23,207 cells; die 3,327.36 x 1,474.20 um at 54.00 % starting utilisation.
   Placed at 8 ns every stage keeps at least 0.863 ns, so the RTL is frozen with no change (run
-  place-3).
-- The layout is closed (run route-6, three tries), the metal-only ECO stage was tried on it
-  (run eco-4), and the integration notes cover the derivative.
+  place-3). With the tracker's fit it synthesizes to 23,324 cells.
+- The layout is closed (run route-7, two tries; route-6 was the layout before the mends), the
+  metal-only ECO stage was tried on route-6's layout (run eco-4), and the integration notes cover
+  the derivative.
 
-![crepe_tip_8k's layout (run route-6)](runs/route-6.png)
+![crepe_tip_8k's layout (run route-7)](runs/route-7-8k.png)
 
-Figures of the kept layout (run route-6) from the project's reports, against the derivative's
-targets; release 2.0's figure at 125 MHz in the last column:
+Figures of the kept layout (run route-7) from the project's reports and sign-off's record run
+(signoff-9), against the derivative's targets; release 2.1's figure at 125 MHz in the last
+column:
 
-| Target | Bar | Measured | Release 2.0 |
+| Target | Bar | Measured | Release 2.1 |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS with `--release` | SIGNOFF PASS with `--release` from a clean clone, 31 checks (release-7) | PASS |
-| Setup at slow, `func`, 8 ns | at least 0 at every corner | +0.749 ns slow, +2.108 typical, +2.526 fast | +0.684 |
-| Setup in `shift` | at least 0 | +3.588 ns (`rst_n`'s bound) | +4.578 |
-| Hold at fast, both modes | at least 50 ps | +0.074 ns | 0.071 |
-| Latency | W + 20, status word at tl + 36 | W + 20 for every pixel, tl + 36 (bench-4) | the same |
-| Frame | at most 8,448 cycles on 8,192 pixels | 8,227 (bench-4) | 4,131 of 4,352 |
-| Register loads | at most 24 | 20 | 20 |
-| Static IR drop | at most 3 % per rail | 0.039 % at typical | 0.045 % |
-| Power on the workload at typical | at most 46.0 mW (locked goal) | 39.82 mW (sign-off), 38.98 mW (project's report) | 38.19 mW |
-| Clock network at typical | at most 6.5 mW | 6.43 mW | 5.83 |
-| Register spread at slow | at most 266 ps | 258 ps | 221 |
-| Cells | stated, under 46,000 | 23,207 synthesized, 30,783 placed | 22,625, 29,992 |
-| Die | 54 % starting utilisation, 4.8 to 5.0 mm2 | 54.00 %, 4,905,114 um2 | 3,182,525 um2 |
-| Hold buffers | stated, none at an SRAM pin | 24, all on scan data inputs | 21 |
-| Fill timing | the project's check, or listed with its figure | passes: 46.5 ps against 50 ps | open, 79.0 ps |
-| Kit's whole DRC deck | every part with 0 errors | not run yet | 0 errors |
-| Spares | every reach within bars derived at 8 ns | 84 clusters, every function within its bar | 119 clusters |
+| Sign-off | SIGNOFF PASS with `--release` | `--record` PASS, 30 checks (signoff-9); `--release` not run yet | PASS |
+| Setup at slow, `func`, 8 ns | at least 0 at every corner | +0.876 ns slow, +2.145 typical, +2.549 fast | +0.683 |
+| Setup in `shift` | at least 0 | +4.429 ns (`rst_n`'s bound) | +4.587 |
+| Hold at fast, both modes | at least 50 ps | +0.066 ns | 0.071 |
+| Latency | W + 20, status word at tl + 36 | W + 20 for every pixel, tl + 36 (bench-5) | the same |
+| Frame | at most 8,448 cycles on 8,192 pixels | 8,227 (bench-5) | 4,131 of 4,352 |
+| Register loads | at most 24 | 21 (the reset root) | 20 |
+| Static IR drop | at most 3 % per rail | 0.054 % at typical | 0.048 % |
+| Power on the workload at typical | at most 46.0 mW (locked goal) | 39.30 mW (sign-off), 38.44 mW (project's report) | 38.54 mW |
+| Clock network at typical | at most 6.5 mW | 6.07 mW | 6.02 |
+| Register spread at slow | at most 266 ps | 237 ps | 212 |
+| Cells | stated, under 46,000 | 23,324 synthesized, 30,759 placed | 22,675, 30,052 |
+| Die | 54 % starting utilisation, 4.8 to 5.0 mm2 | 54.00 % (place-3), 4,905,194 um2 | 3,182,525 um2 |
+| Hold buffers | stated, none at an SRAM pin | 120 (104 on scan data inputs, 14 at port registers, 2 at register and gate inputs), none at an SRAM pin | 24 |
+| Fill timing | the project's check, or listed with its figure | **listed**: 59.7 ps at a map read endpoint that keeps 6.44 ns (route-6 passed at 46.5 ps) | open, 59.4 ps |
+| Kit's whole DRC deck | every part with 0 errors | running | 0 errors on release 2.0 |
+| Spares | every reach within bars derived at 8 ns | 77 clusters, every function within its bar | 113 clusters |
 
-The clock and drop figures are the project's own reports at sign-off's corners. Sign-off with
-`--record` passed on the kept layout (run signoff-8), and `make signoff` from clean clones gave
-SIGNOFF PASS with `--release` for the derivative and for both grades of crepe_tip, under the
-limits that now hold the power goals and with crepe_tip's rebuild equal to release 2.0's digest
-(run release-7). Not done yet: the kit's whole DRC deck on the derivative's GDS, and the release
-itself, which names its commit once that deck has run.
+The clock and drop figures are the project's own reports at sign-off's corners. Not done yet:
+the `--release` runs, the kit's whole DRC deck on the derivative's GDS, and the release itself.
 
 ## Release 2.0 targets
 
@@ -197,38 +248,38 @@ of hold at fast (`make eco-paths`).
 
 ## Status
 
-Release 2.0 is released as commit 2d12369. Closed on its layout (route-5): setup and hold in both modes at every
-corner for both grades, the clock network's power at both grades (release 1.2's and 1.3's miss
-of 4.96 mW is taken up: 4.67 mW at 100 MHz), the register spread, the SRAM leads with no hold
-buffer at an SRAM pin, the cell area with spares, the pins against release 1.3's abstract, the
-spare reach against the bars derived at 8 ns, and the views against the layout (within 2.9 ps).
-One set of views serves both grades: the timing models written under the 125 MHz grade's
-constraints equal the committed ones, written under the 100 MHz grade's, and pass the views
-check under either (`make views-125`, seen to fail on a Liberty with one value changed).
-Sign-off with `--record` gave SIGNOFF PASS on both grades' configurations, 30 checks each (runs
-signoff-6 at 100 MHz and signoff-7 at 125 MHz, in the build that made the layout). From clean
-clones of 2d12369, `make signoff SIGNOFF_GRADES=125` and `make signoff SIGNOFF_GRADES=100` gave
-SIGNOFF PASS with `--release`, 31 checks each (runs release-5 and release-6), and every project
-check of `make signoff` passed in both but the fill timing, which is open as listed. The kit's
-whole DRC deck with its extra rules found nothing on the release GDS, LU.c and LU.c1 included
-(`make drc-full`, run release-5).
+Release 2.1 is in its release runs. Closed on its layout (route-7): setup and hold in both modes at
+every corner for both grades, the clock network's power at both grades, the register spread, the
+SRAM leads with no hold buffer at an SRAM pin, the cell area with spares, the pins against
+release 1.3's abstract, the spare reach against the bars derived at 8 ns, the single reset root,
+and the views against the layout (within 2.8 ps). One set of views serves both grades: the
+timing models written under the 125 MHz grade's constraints equal the committed ones, written
+under the 100 MHz grade's (`make views-125`). Sign-off with `--record` gave SIGNOFF PASS on both
+grades' configurations and on the derivative's, 30 checks each (run signoff-9, in the build that
+made the layouts). The `--release` runs from clean clones and the kit's whole DRC deck are
+next.
+
+Release 2.0 (commit 2d12369, route-5) was signed off the same way (runs signoff-6, signoff-7,
+release-5 and release-6), and the kit's whole DRC deck found nothing on its GDS (run release-5).
 
 Open:
 
 - Fill timing (`make fill-timing`, listed in `signoff/pending`): the check holds every endpoint to
-  the ECO's 50 ps hold margin, and at slow the chip's fill takes 79.0 ps from the map's SRAM read
-  paths, which keep 4.74 ns with fill. At endpoints with under 0.25 ns of hold, fill takes at most
-  19 ps. This was the fifth attempt (route-5, Fill timing, the fifth attempt): a spine started on the register trunk
-  passed the check (38.3 to 46.8 ps), but the SRAMs' lead then follows the tree's insertion,
-  which moved by 0.35 ns from one placement to the next, and the SRAM pins took 2 to 212 hold
-  buffers. The kept layout keeps the lead and no hold buffer at an SRAM pin. Setting each SRAM's
+  the ECO's 50 ps hold margin, and at slow the chip's fill takes 59.4 ps from the map's SRAM read
+  paths on release 2.1's layout (79.0 ps on release 2.0's), which keep 4.63 ns with fill. At
+  endpoints with under 0.25 ns of hold, fill takes at most 20 ps. The derivative's check misses
+  in the same way, at 59.7 ps, and is listed too. The fifth attempt, on release 2.0's layout
+  (route-5, Fill timing, the fifth attempt), started the spine on the register trunk and passed
+  the check (38.3 to 46.8 ps), but the SRAMs' lead then follows the tree's insertion, which moved
+  by 0.35 ns from one placement to the next, and the SRAM pins took 2 to 212 hold buffers. The
+  kept layouts keep the lead and no hold buffer at an SRAM pin. Setting each SRAM's
   tap from the tree's measured insertion is the next step.
 - The flow's constraints still time every register's scan data input at the 8 ns period, which
   neither mode has (function mode holds `scan_en` at 0, shift mode times those paths at 40 ns).
   A trial with five cycles on them, as `scan_en` and `test_mode` have, gave another repair after
   the tree and a layout no better (0.391 ns func and 3.412 ns shift in the ECO timer, against
-  0.556 and 4.582; route-5, Scan data paths in the flow's constraints), so release 2.0 keeps the
-  old constraints. The paths are short, and sign-off times them in shift mode.
+  0.556 and 4.582; route-5, Scan data paths in the flow's constraints), so releases 2.0 and 2.1
+  keep the old constraints. The paths are short, and sign-off times them in shift mode.
 - The metal-only ECO stage can prove a change against the RTL that describes it; release 1.3's
   proof of a change of function, and its limit (a wrong gate in a new register's D logic left it
   undecided after 1,958 s, run eco-2), stay with release 1.3's commit.
@@ -248,7 +299,8 @@ Open:
   of the main configuration, because sign-off's mutants check builds every bench around the
   nine-lane design and a five-lane bench then fails with no mutant on.
 
-`signoff/pending` holds the row of the fill timing, above, and there is no `tb/pending`.
+`signoff/pending` holds the rows of the fill timing of both blocks, above, and there is no
+`tb/pending`.
 
 ## Running it
 
@@ -256,19 +308,20 @@ The test command, which CI runs, is
 
     make ci
 
-It runs crepe_tip's netlist and flow-input comparisons with release 2.0's digest (`make
+It runs crepe_tip's netlist and flow-input comparisons with release 2.1's digest (`make
 netlist-compare`, `make flow-inputs-compare`), sign-off's bench groups (lock, design, bench,
 mutants, coverage) for LANES = 9 and for LANES = 5 on the 125 MHz configuration, the bench on the
 100 MHz configuration (`make bench-100`), the five-lane bench in the four-state simulator with
 the monitor run, synthesis and the flow through placement with its checks (the outline's
-starting utilisation, constraints against the layout, the floorplan and scan check, equivalence
+starting utilisation, constraints against the layout, the check that no register taking
+`rst_n`'s events has a copy, the floorplan and scan check, equivalence
 of the placed netlist to the RTL, sign-off's early checks), the four-state reset check and the
 scan shift simulation. For the derivative it runs the map unit's proof (`make map-proof`) and
 the flow through placement with the same checks (`make ci-flow-8k`).
 
 `make signoff` rebuilds both blocks from a clean checkout to GDS and signs off each block and
 grade in a run of its own (`SIGNOFF_GRADES=125`, `100` or `8k` runs one). For crepe_tip it
-compares the rebuild with release 2.0's digest (`make release-compare`), runs the project's own
+compares the rebuild with release 2.1's digest (`make release-compare`), runs the project's own
 checks on the final layout, builds and checks the views, and then runs the whole sign-off of both grades,
 `signoff/crepe_tip_125.toml` and `signoff/crepe_tip.toml`, as a release. For the derivative it
 runs the map proof and its own checks, builds and checks its views and runs
@@ -297,25 +350,36 @@ proof (`make map-proof`) needs SymbiYosys and Z3, which it runs with abc pdr and
 | `constraints/` | one SDC per mode (`func`, `shift`) for crepe_tip's 100 MHz grade, in `125/` for its 125 MHz grade, and in `8k/` for the derivative |
 | `flow/` | flow configuration and the team's floorplan, grid, scan, cloning, spare cell, clock, ECO and metal-only ECO scripts, which serve both blocks; the derivative's configuration and flow constraints in `8k/` |
 | `scripts/` | project checks and reports (extraction at the sign-off corners, slack, ECO agreement, clock tree, clock rules, SRAM ports, fanout, hold buffers, spare cells, power, fill timing, views, base layers, scan trace, spare paths) |
-| `views/` | committed hand-off abstract and Liberty of release 2.0's layout (generated by `make views`), release 2.0's digest in `release_2.0/` (generated by `make release-digest`), and release 1.3's abstract in `release_1.3/` |
+| `views/` | committed hand-off abstract and Liberty of release 2.1's layout and, in `8k/`, of the derivative's (generated by `make views`), the digests of releases 2.1 and 2.0 in `release_2.1/` and `release_2.0/` (generated by `make release-digest`), and release 1.3's abstract in `release_1.3/` |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | the sign-off configurations of crepe_tip's two grades and of the derivative, the locked limits and the open items |
 | `runs/` | run table (`runs.csv`), `signoff.csv`, and a record of each run that decided something |
 
 ## What was run and what was not
 
-- Run for release 3.0 so far: release 2.0's digest and its comparisons, each seen to fail on a
-  changed input, and four rebuilds of crepe_tip that equal it (digest-1); the bench groups of both
-  blocks with coverage and mutants, the survivor's lemma on the derivative (bench-4); the map
-  unit's proof and three bad copies (proof-1); the first synthesis, two floorplan arrangements and
-  the placed slack (place-3); three layouts to the final report with every project report on the
-  kept one, fill timing included (route-6); the metal-only ECO trial (eco-4); the derivative's
-  record sign-off (signoff-8).
-- Also run: `--release` sign-off from clean clones of every block and grade (release-7), and
-  sign-off's routing, antenna, DRC and LVS checks on the ECO trial's layout (eco-4).
-- Not run for release 3.0 yet: the kit's whole DRC deck on the derivative's GDS, the whole
-  sign-off on the ECO trial's layout, the five-lane tracker on the derivative, and a comparison
-  of the derivative's SPEF with sign-off's extraction.
+- Run for release 2.1: the bench groups of both blocks with coverage and mutants, the tracker's
+  new cases seen to fail on release 2.0's RTL and model, 14 hand-made mutants of the new logic,
+  and the survivor lemmas that read the tracker (bench-5); the placed check of `rst_n`'s
+  samplers, seen to fail on the derivative's previous placement and on hand-made copies
+  (route-7); both blocks through the whole flow, two tries of the derivative, and every project
+  report of `make signoff` on both kept layouts, fill timing, views, scan shift and four-state
+  checks included (route-7); sign-off with `--record` on crepe_tip's two grades and on the
+  derivative (signoff-9).
+- Not run for release 2.1: a metal-only ECO trial on its layout, and a comparison of the views'
+  SPEF with sign-off's own extraction. The survivor proofs that don't read the tracker were not
+  run again.
+- Run for release 3.0 before release 2.1: release 2.0's digest and its comparisons, each seen to
+  fail on a changed input, and four rebuilds of crepe_tip that equal it (digest-1); the bench
+  groups of both blocks with coverage and mutants, the survivor's lemma on the derivative
+  (bench-4); the map unit's proof and three bad copies (proof-1); the first synthesis, two
+  floorplan arrangements and the placed slack (place-3); three layouts to the final report with
+  every project report on the kept one (route-6); the metal-only ECO trial on route-6's layout
+  and sign-off's routing, antenna, DRC and LVS checks on it (eco-4); the derivative's record
+  sign-off (signoff-8); `--release` sign-off from clean clones of every block and grade
+  (release-7). Those layouts are replaced by route-7's.
+- Not run for release 3.0 yet: the whole sign-off on an ECO trial's layout, the five-lane
+  tracker on the derivative, and a comparison of the derivative's SPEF with sign-off's
+  extraction.
 - Run on release 2.0: the bench groups, coverage and mutants at both lane counts and both grades,
   and the survivor proofs by hand (bench-3); the per-stage slack at placement and the test pins'
   paths (place-2); nine layouts to the final report with the project's reports, and on the kept
