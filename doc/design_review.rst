@@ -93,10 +93,12 @@ Plan review
        synchronizer would break it.
      - medium
      - Reset through a root register and a register per unit after the synchronizer;
-       all listed registers are cloned by location after global placement; the fanout
-       report counts through buffers and inverters.
+       all listed registers are cloned by location after global placement, but for the
+       synchronizer's stages and the root, which take ``rst_n``'s events and are never
+       copied; the fanout report counts through buffers and inverters.
      - register fanout report on the placed and routed layout; bench ``reset`` at the
-       minimum length
+       minimum length; ``make check-placed`` fails where a register that takes ``rst_n``'s
+       events has a copy (run route-7)
    * - DR-9
      - The correction result cannot exceed 16,380, so its 14-bit saturation could never
        act and its test could never pass as a saturation test.

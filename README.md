@@ -365,8 +365,10 @@ proof (`make map-proof`) needs SymbiYosys and Z3, which it runs with abc pdr and
   report of `make signoff` on both kept layouts, fill timing, views, scan shift and four-state
   checks included (route-7); sign-off with `--record` on crepe_tip's two grades and on the
   derivative (signoff-9).
-- Not run for release 2.1: a metal-only ECO trial on its layout, and a comparison of the views'
-  SPEF with sign-off's own extraction. The survivor proofs that don't read the tracker were not
+- Also run on both new layouts: the metal-only ECO trial with its base layers, equivalence, spare
+  paths, spare reading, scan shift and sign-off's routing, antenna, DRC and LVS checks (eco-5).
+- Not run for release 2.1: the whole sign-off on an ECO trial's layout, and a comparison of the
+  views' SPEF with sign-off's own extraction. The survivor proofs that don't read the tracker were not
   run again.
 - Run for release 3.0 before release 2.1: release 2.0's digest and its comparisons, each seen to
   fail on a changed input, and four rebuilds of crepe_tip that equal it (digest-1); the bench
