@@ -478,8 +478,8 @@ the layout under those constraints. ``make views-125`` writes the models again u
 constraints. Every port's setup, hold and clock-to-output agreed with flat timing within 2.8 ps
 at every corner in both checks (run route-7). ``make signoff`` builds the views from a clean
 checkout and checks them, and sign-off holds the committed abstract and Liberty equal to the
-rebuilt ones. That passed on release 2.0's views (signoff-6, signoff-7, release-5 and
-release-6). No sign-off run is recorded on release 2.1's views yet.
+rebuilt ones. That passed on release 2.1's views (signoff-9 and release-8), as on release
+2.0's.
 
 .. list-table::
    :header-rows: 1
@@ -492,9 +492,9 @@ release-6). No sign-off run is recorded on release 2.1's views yet.
      - the layout, cells and SRAMs merged, no metal fill
      -
      - sign-off's DRC without the kit's extra rules, LVS, and the kit's whole DRC deck
-       (``make drc-full``). On release 2.0's GDS sign-off's DRC and LVS passed (signoff-6,
-       signoff-7, release-5, release-6), and the whole deck found nothing, LU.c and LU.c1
-       included (release-5's GDS). None of them is recorded on release 2.1's GDS yet.
+       (``make drc-full``). On release 2.1's GDS sign-off's DRC and LVS passed (signoff-9,
+       release-8), and the whole deck found nothing, LU.c and LU.c1 included (release-8). On
+       release 2.0's GDS it found nothing too (release-5).
    * - ``views/crepe_tip.lef``
      - abstract: outline, signal pins, TopMetal1 supply pins, obstructions on Metal1 to
        TopMetal1, nothing on TopMetal2
@@ -779,9 +779,9 @@ the same order and on the same edges, the same modes, reset figures, latency (W 
 word cycle (tl + 36), and the stream and packet rules of the interface specification with the
 derivative's widths (select address [14:0], HEIGHT [9:0], field-major map addresses). The chip's
 sender must write map packets field-major (field x 8192 + pixel index). The guard stays one idle
-cycle. Figures below are from its layout of run route-7 by the project's reports. Sign-off's
-record run signoff-8 was on the previous layout (run route-6), and none is recorded on route-7's
-yet.
+cycle. Figures below are from its layout of run route-7 by the project's reports. Sign-off
+passed on that layout with ``--record`` (run signoff-9) and with ``--release`` from a clean
+clone (run release-8).
 
 .. list-table::
    :header-rows: 1
@@ -874,12 +874,10 @@ Not checked
 - Gate-level simulation ran without delays (sign-off's and the project's netlist checks). No
   simulation with back-annotated delays was run.
 - Reset edges inside a flip-flop's setup or recovery window were not simulated.
-- Sign-off has not been recorded on release 2.1's layout or on the derivative's layout of
-  route-7. The figures of these notes for both are the project's reports.
 - The kit's whole DRC deck, extra rules included, passed on the GDS of releases 1.0 (run route-2),
   1.2 and 1.3 (run eco-2) and 2.0 (run release-5). It was not run on release 1.1's (run
-  release-2), and no run is recorded on release 2.1's. It checks the SRAMs as black boxes, and
-  density was not checked.
+  release-2). On release 2.1's GDS it passed with 0 errors (run release-8). It checks the
+  SRAMs as black boxes, and density was not checked.
 - The SPEF was not compared with sign-off's own extraction on release 2.0's or 2.1's layout.
 - ``make clock-rules`` checks the rule that each clock net carries, not the spacing of its wires
   as routed. Sign-off's routing check holds nets with a non-default rule to the LEF's spacing,
@@ -888,4 +886,6 @@ Not checked
   whose checker would count a spare flip-flop's tied clock as a second clock.
 - No views were built from a metal ECO's layout of release 2.0. The metal-only ECO stage was
   tried once on it with a change that keeps the function (run eco-3), and it repairs no timing.
-  It has not been tried on release 2.1's layout.
+  On release 2.1's layout and the derivative's it was tried with the same change, and sign-off's
+  routing, antenna, DRC and LVS checks passed on the changed layouts (run eco-5); the whole
+  sign-off was not run on them.

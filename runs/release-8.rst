@@ -61,5 +61,13 @@ The kit's whole DRC deck
 each block's GDS in clean clones of 20ad3f2, whose flow inputs are those of 75acc16 and whose
 final DEFs are byte-equal to the release clones'. Both started at 01:18.
 
-At 04:10 every part but the one that holds LU.c and LU.c1 had ended in both runs, and that part
-was still running in both.
+crepe_tip's ended at 04:29 after 11,614 s::
+
+   PASS  drc          3 of 3 items passed, 11614 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_1024x64_c2_bm_bist, ... (the kit's)
+           note: density was not checked
+
+Its deck item reads "ran 862 KLayout rules" with 0 violations, so every part of the deck, LU.c
+and LU.c1 included, found nothing on release 2.1's GDS.
+
+The derivative's run was still in the part that holds LU.c and LU.c1 when this record was written.

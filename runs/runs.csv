@@ -44,4 +44,4 @@ route-7,2026-12-28,layout at 8 ns,0.683,0.000,0.071,0,0,498744,56.49,crepe_tip r
 route-7,2026-12-28,layout at 8 ns,0.876,0.000,0.066,0,0,509057,55.50,crepe_tip_8k with the same mends: try 1 missed the spare reach at the Planck table's SRAM clock tap (190 um over 180); try 2 kept with the taps counted as occupied; spread 237 ps; 120 hold buffers none at an SRAM pin; clock network 6.07 mW; drop 0.054 %; fill takes 59.7 ps (listed)
 signoff-9,2026-12-28,sign-off,0.683,,0.071,,0,498744,,--record on route-7: crepe_tip_125 and crepe_tip SIGNOFF PASS 30 checks each (38.54 and 30.83 mW at typical; setup 0.683 and 2.683 ns); crepe_tip_8k SIGNOFF PASS 30 checks (setup 0.876 ns; hold 0.065 ns; 39.30 mW)
 eco-5,2026-12-28,metal eco,,,,,,,,trial with two inverters on u_config.write_payload_q[10] on route-7's layouts of both blocks: base layers equal; equivalent; spare bars kept; chains shift; sign-off's routing antenna drc and lvs pass on both
-release-8,2026-12-28,release,0.683,0.000,0.071,0,0,498744,56.49,release 2.1 (commit 75acc16): make signoff from clean clones; crepe_tip_125 and crepe_tip SIGNOFF PASS with --release (31 checks each; record 17 of 17) with the rebuild equal to release 2.1's digest; crepe_tip_8k SIGNOFF PASS with --release (31 checks; record 18 of 18); every project check passes but fill-timing of both blocks (listed); 100 and 86 min side by side
+release-8,2026-12-28,release,0.683,0.000,0.071,0,0,498744,56.49,release 2.1 (commit 75acc16): make signoff from clean clones; crepe_tip_125 and crepe_tip SIGNOFF PASS with --release (31 checks each; record 17 of 17) with the rebuild equal to release 2.1's digest; crepe_tip_8k SIGNOFF PASS with --release (31 checks; record 18 of 18); every project check passes but fill-timing of both blocks (listed); 100 and 86 min side by side; the kit's whole DRC deck on release 2.1's GDS: every part 0 errors including LU.c and LU.c1 in 11614 s

@@ -40,7 +40,8 @@ release 2.0 did:
   grades, 31 checks each, with the rebuild equal to release 2.1's digest and every project check
   passed but the fill timing, which is listed (run release-8).
 - Open: the fill timing (59.4 ps, listed) and the scan data inputs in the flow's constraints
-  (section Status). The kit's whole DRC deck is running on its GDS.
+  (section Status). The kit's whole DRC deck, LU.c and LU.c1 included, found nothing on its
+  GDS (`make drc-full`, run release-8).
 
 **Release 2.0** is commit 2d12369 (runs place-2, route-5, eco-3, signoff-6, signoff-7, release-5
 and release-6). It is a new layout of the same block, with the same pins, outline and behaviour
@@ -117,7 +118,7 @@ Release 2.0's figures (route-5) are in the last column.
 | Outline, pins, pin order | release 1.3's | equal (`make final-pin-compare`) | equal |
 | Hold buffers | stated, none at an SRAM pin | 24 (23 at port registers, 1 on a scan data input), none at an SRAM pin | 21 |
 | Fill timing | the project's check, or listed | **open**: fill takes 59.4 ps of hold at slow at a map read endpoint that keeps 4.63 ns | 79.0 ps |
-| Kit's whole DRC deck | every part with 0 errors | running | 0 errors |
+| Kit's whole DRC deck | every part with 0 errors | every part with 0 errors, LU.c and LU.c1 included (`make drc-full`, 3 h 14 min) | 0 errors |
 | Spares | every reach within bars derived at 8 ns | 113 clusters, every function within its bar | 119 clusters |
 
 The clock network's two figures are within 0.02 mW of their bars, with the leaves the largest
@@ -262,7 +263,9 @@ under the 100 MHz grade's (`make views-125`). Sign-off with `--record` gave SIGN
 grades' configurations and on the derivative's, 30 checks each (run signoff-9, in the build that
 made the layouts). From clean clones of 75acc16, `make signoff` gave SIGNOFF PASS with
 `--release` on both grades and on the derivative, 31 checks each, and every project check passed
-but the fill timing of both blocks, which is listed (run release-8).
+but the fill timing of both blocks, which is listed (run release-8). The kit's whole DRC deck
+with its extra rules found nothing on release 2.1's GDS, LU.c and LU.c1 included (`make
+drc-full`, run release-8).
 
 Release 2.0 (commit 2d12369, route-5) was signed off the same way (runs signoff-6, signoff-7,
 release-5 and release-6), and the kit's whole DRC deck found nothing on its GDS (run release-5).
