@@ -33,11 +33,11 @@ fill-1,2026-12-26,fill timing,,,,,,,,the chip's metal fill over route-2's final 
 views-1,2026-12-26,views,,,,,,,,hand-off views at the sign-off corners written and checked against the layout (record added to this table later)
 digest-1,2026-12-27,digest,,,,,,,,release 2.0's netlist DEF GDS layers and flow inputs digested from release-5's clean-clone build; each comparison seen to fail on a changed input
 place-3,2026-12-27,placement,0.863,,,,,501863,55.4,crepe_tip_8k first synthesis 23207 cells (3618 flops); outline 3327.36 x 1474.20 at 54.00 % starting utilisation; arrangement A kept (trial B 0.648 ns and 4.8 % more wire); RTL frozen
-bench-4,2026-12-27,bench,,,,,,,,one bench for both blocks; crepe_tip unchanged at both grades; crepe_tip_8k 12 runs pass, frame 8227 cycles, latency W + 20, coverage 100 %, mutants 29/30 and 20/20
+bench-4,2026-12-27,bench,,,,,,,,"one bench for both blocks; crepe_tip unchanged at both grades; crepe_tip_8k 12 runs pass, frame 8227 cycles, latency W + 20, coverage 100 %, mutants 29/30 and 20/20"
 route-6,2026-12-27,final,0.749,0,0.074,0,0,,,crepe_tip_8k try 3 kept (tries 1 and 2 at 0.945 and 0.912 ns; try 2 missed the spare bars at the SRAM spine); spread 258 ps; 38.98 mW and clock 6.43 mW at typical; drop 0.039 %; fill check 46.5 ps; 24 hold buffers none at an SRAM pin
 eco-4,2026-12-27,metal eco,,,,,,,,crepe_tip_8k trial with two inverters on u_config.write_payload_q[10]; base layers equal; equivalent; spares within bars; chains shift
 signoff-8,2026-12-27,sign-off,0.749,,0.074,,0,509493,,crepe_tip_8k --record on route-6 try 3: SIGNOFF PASS 30 checks; 39.82 mW at typical
-proof-1,2026-12-27,formal,,,,,,,,crepe_tip_8k map unit: no bank access in consecutive cycles and capture at the second edge after the read, PASS in 146 s (abc pdr, z3); three bad copies fail
+proof-1,2026-12-27,formal,,,,,,,,"crepe_tip_8k map unit: no bank access in consecutive cycles and capture at the second edge after the read, PASS in 146 s (abc pdr, z3); three bad copies fail"
 release-7,2026-12-27,sign-off,,,,,,,,--release from clean clones: crepe_tip 125 and 100 MHz (0d45962) and crepe_tip_8k (8d74a41) each SIGNOFF PASS with 31 checks; crepe_tip equal to release 2.0's digest
 bench-5,2026-12-28,bench,,,,,,,,tracker fit on an axis on which the peak is not offset: a hot spot 0.30 px right and 0.50 px down settles at s_x 298 and s_y 511 in crepe_tip at 9 and 5 lanes and in crepe_tip_8k (s_x 0 before the mend); degenerate fits and a wide denominator in the tracker run; lines and branches 100 %; mutants 29/30 and 19/20 with the two known survivors; 14 hand mutants of the new logic caught
 route-7,2026-12-28,layout at 8 ns,0.683,0.000,0.071,0,0,498744,56.49,crepe_tip release 2.1 (tracker fit on an axis where the peak is not offset; reset root never copied): one try; 100 MHz setup 2.683; shift 4.587; spread 212 ps; 24 hold buffers none at an SRAM pin; clock network 6.02 mW at 125 MHz and 4.81 mW at 100 MHz; 113 spare clusters; fill takes 59.4 ps (open)
