@@ -70,4 +70,7 @@ crepe_tip's ended at 04:29 after 11,614 s::
 Its deck item reads "ran 862 KLayout rules" with 0 violations, so every part of the deck, LU.c
 and LU.c1 included, found nothing on release 2.1's GDS.
 
-The derivative's run was still in the part that holds LU.c and LU.c1 when this record was written.
+The derivative's run had ended every other part by 03:50, and was still in the part that holds
+LU.c and LU.c1 at 06:22, after 5 h 4 min, when the session's time to land ran out. It ends with
+the session, so the derivative's whole deck has no verdict: it stays a target of release 3.0, to
+be started at the beginning of a session, with about 6 h to run.

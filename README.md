@@ -173,13 +173,14 @@ column:
 | Die | 54 % starting utilisation, 4.8 to 5.0 mm2 | 54.00 % (place-3), 4,905,194 um2 | 3,182,525 um2 |
 | Hold buffers | stated, none at an SRAM pin | 120 (104 on scan data inputs, 14 at port registers, 2 at register and gate inputs), none at an SRAM pin | 24 |
 | Fill timing | the project's check, or listed with its figure | **listed**: 59.7 ps at a map read endpoint that keeps 6.44 ns (route-6 passed at 46.5 ps) | open, 59.4 ps |
-| Kit's whole DRC deck | every part with 0 errors | running | 0 errors on release 2.0 |
+| Kit's whole DRC deck | every part with 0 errors | **not finished**: still in the part with LU.c and LU.c1 after 5 h 4 min when the session ended it (release-8) | 0 errors |
 | Spares | every reach within bars derived at 8 ns | 77 clusters, every function within its bar | 113 clusters |
 
 The clock and drop figures are the project's own reports at sign-off's corners. `make signoff
 SIGNOFF_GRADES=8k` from a clean clone of 75acc16 gave SIGNOFF PASS with `--release`, 31 checks,
 with every project check passed but the fill timing, which is listed (run release-8). Not done
-yet: the kit's whole DRC deck on the derivative's GDS (below), and the release itself.
+yet: the kit's whole DRC deck on the derivative's GDS, which ran over 5 hours without ending
+(release-8) and needs a session's start, and the release itself.
 
 ## Release 2.0 targets
 
