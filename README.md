@@ -389,7 +389,8 @@ proof (`make map-proof`) needs SymbiYosys and Z3, which it runs with abc pdr and
   and sign-off's routing, antenna, DRC and LVS checks on it (eco-4); the derivative's record
   sign-off (signoff-8); `--release` sign-off from clean clones of every block and grade
   (release-7). Those layouts are replaced by route-7's.
-- Not run for release 3.0 yet: the whole sign-off on an ECO trial's layout, the five-lane
+- Not run for release 3.0 yet: the kit's whole DRC deck to its end on the derivative's GDS
+  (release-8 stopped it after 5 h 4 min), the whole sign-off on an ECO trial's layout, the five-lane
   tracker on the derivative, and a comparison of the derivative's SPEF with sign-off's
   extraction.
 - Run on release 2.0: the bench groups, coverage and mutants at both lane counts and both grades,
